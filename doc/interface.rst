@@ -1,0 +1,332 @@
+Micro-op cache interface
+========================
+
+The micro-op cache ``uoc`` has one functional clock (``clk``), one configuration
+clock (``clk_ring``) and the ports below. Port names carry the prefix of their
+interface. Every output of a functional interface is driven from a register,
+and every input of one is registered before it is used, except where a table
+says otherwise. Bit ``[0]`` is the least significant bit, and an array of
+fields packed into one port places element ``i`` at ``[W*i +: W]``.
+
+Parameters
+----------
+
+========================  =======  ==============================================
+Name                      Value    Meaning
+========================  =======  ==============================================
+``WAYS``                  4        ways per set (4 to 6 build; the plan picks 4 or 5)
+sets                      64       set index is address bits ``[10:5]``
+window                    32 B     offsets are 5 bits, ``0`` to ``31``
+line                      6 + 2    six 64-bit micro-ops and two branch slots
+``UQ_DEPTH``              8        micro-op queue entries (beats), the credit reset value
+``MISS_IDS``              8        outstanding misses at most, ``miss_id`` is 3 bits
+window queue              8        windows between acceptance and stage C exit
+========================  =======  ==============================================
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ====  =====  ==================================================
+Port                Dir   Width  Meaning
+==================  ====  =====  ==================================================
+``clk``             in    1      core clock, 850 MHz
+``rst_n``           in    1      core reset, active low, asserted asynchronously
+``clk_ring``        in    1      configuration ring clock, 100 MHz, asynchronous to ``clk``
+``rst_ring_n``      in    1      ring reset, active low, asserted asynchronously
+``scan_en``         in    1      scan shift enable, also the clock gates' test enable
+``scan_mode``       in    1      test mode: bypasses the reset synchronizers, holds SRAM chip enables low
+``scan_in``         in    17     chain inputs, chains 0 to 15 on ``clk``, chain 16 on ``clk_ring``
+``scan_out``        out   17     chain outputs (tied low in the RTL, connected by scan insertion)
+==================  ====  =====  ==================================================
+
+Prediction windows (``pw_``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ====  =====  ==================================================
+Port                Dir   Width  Meaning
+==================  ====  =====  ==================================================
+``pw_valid``        in    1      a window is presented
+``pw_ready``        out   1      the unit accepts a window this cycle
+``pw_addr``         in    48     fetch address; ``[47:5]`` names the window, ``[4:0]`` equals ``pw_start``
+``pw_start``        in    5      offset of the first byte fetched in the window
+``pw_end``          in    5      offset of the last byte of the predicted-taken branch (read only when ``pw_taken``)
+``pw_taken``        in    1      the predictor predicts a taken branch ending at ``pw_end``
+``pw_target``       in    48     predicted target of that branch
+``pw_flush``        in    1      one-cycle flush of all windows in the unit
+==================  ====  =====  ==================================================
+
+A window is accepted in a cycle where ``pw_valid`` and ``pw_ready`` are high and
+``pw_flush`` is low. ``pw_ready`` is low in every cycle where ``redir_valid`` is
+high, during either reset, and until the reset sweep and the first
+configuration have both completed. Windows are numbered in acceptance order.
+
+Redirects (``redir_``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ====  =====  ==================================================
+Port                Dir   Width  Meaning
+==================  ====  =====  ==================================================
+``redir_valid``     out   1      one-cycle redirect
+``redir_addr``      out   48     fetch address to restart from
+``redir_cause``     out   2      0 predicted branch not in the line, 1 unconditional direct branch not predicted, 2 wrong direct target
+==================  ====  =====  ==================================================
+
+A redirect is raised by a window that hits, in the cycle of its first beat.
+Every window accepted before that cycle and younger than the redirecting
+window is discarded: it produces no beat, no miss and no
+redirect. The predictor restarts at ``redir_addr`` from the next cycle.
+
+Fills (``fill_``)
+~~~~~~~~~~~~~~~~~
+
+==================  ====  =====  ==================================================
+Port                Dir   Width  Meaning
+==================  ====  =====  ==================================================
+``fill_valid``      in    4      micro-op ``i`` of the beat is valid; contiguous from bit 0
+``fill_uop``        in    256    four 64-bit micro-ops
+``fill_offset``     in    20     per micro-op, the end offset of its instruction (offset of the instruction's last byte)
+``fill_kind``       in    8      per micro-op: 0 none, 1 conditional direct, 2 unconditional direct, 3 indirect
+``fill_target``     in    192    per micro-op, the direct target computed at decode
+``fill_last``       in    1      this beat ends the window's stream
+``fill_id``         in    3      the ``miss_id`` of the window that the beat belongs to
+==================  ====  =====  ==================================================
+
+A beat is a cycle with ``fill_valid[0]`` high; ``fill_last`` and ``fill_id`` are
+read only in a beat. There is no back-pressure. An instruction has one to six
+micro-ops, which may span beats; only its last micro-op may carry a branch
+kind. Streams arrive in ``miss_id`` order, one at a time, and each ends with
+``fill_last``. A beat whose ``fill_id`` is not the oldest outstanding miss is
+dropped.
+
+Misses (``miss_``)
+~~~~~~~~~~~~~~~~~~
+
+==================  ====  =====  ==================================================
+Port                Dir   Width  Meaning
+==================  ====  =====  ==================================================
+``miss_valid``      out   1      a window (or its rest) is sent to legacy decode
+``miss_ready``      in    1      legacy decode takes it
+``miss_addr``       out   48     fetch address; ``[4:0]`` equals ``miss_start``
+``miss_start``      out   5      first offset to decode
+``miss_end``        out   5      the window's ``pw_end``
+``miss_taken``      out   1      the window's ``pw_taken``
+``miss_target``     out   48     the window's ``pw_target``
+``miss_id``         out   3      id that fills of this window return
+==================  ====  =====  ==================================================
+
+``miss_valid`` and the fields hold until ``miss_valid`` and ``miss_ready`` are
+high together. Legacy decode delivers the window's micro-ops from
+``miss_start`` to the micro-op queue itself, and returns the same micro-ops as
+fills.
+
+Micro-op queue (``uq_``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ====  =====  ==================================================
+Port                Dir   Width  Meaning
+==================  ====  =====  ==================================================
+``uq_valid``        out   6      micro-op slot ``i`` is valid; contiguous from bit 0; a beat is a cycle with ``uq_valid[0]``
+``uq_uop``          out   384    six 64-bit micro-ops
+``uq_addr``         out   48     fetch address of the beat's first instruction
+``uq_br_valid``     out   2      branch ``j`` of the beat is delivered
+``uq_br_slot``      out   6      per branch, the slot of its micro-op (3 bits)
+``uq_br_taken``     out   2      per branch, the front end follows it (predicted taken, or redirected by cause 1 or 2)
+``uq_br_target``    out   96     per branch, the stored direct target, or ``pw_target`` for a predicted-taken indirect branch
+``uq_credit``       in    1      one beat's credit returned
+==================  ====  =====  ==================================================
+
+Each beat is one line (or the delivered part of one) and costs one credit. The
+credit counter resets to ``UQ_DEPTH`` with ``rst_n``, and the micro-op queue
+returns one ``uq_credit`` pulse for each beat that it frees, also when it is
+flushed.
+
+Configuration ring (``ring_``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ====  =====  ==================================================
+Port                Dir   Width  Meaning
+==================  ====  =====  ==================================================
+``ring_data_in``    in    1      shift input
+``ring_shift``      in    1      shift the ring register one bit toward bit 0
+``ring_update``     in    1      apply the ring register and capture the status
+``ring_data_out``   out   1      bit 0 of the ring register
+==================  ====  =====  ==================================================
+
+All ``ring_`` ports are on ``clk_ring``. The ring register has 12 bits:
+
+=====  =====================  ======  ============================================
+Bits   Field                  Reset   Meaning
+=====  =====================  ======  ============================================
+5:0    ``way_disable``        0       way ``w`` never hits and is never filled; bits at and above ``WAYS`` are ignored
+7:6    ``parity_action``      2       0 ignore, 1 report, 2 and 3 invalidate
+8      ``redirect_disable``   0       no redirect is raised
+9      ``status_clear``       0       applying a configuration with this bit set clears both sticky flags
+10     ``parity_seen``        0       read only: a parity error was found (captured at update)
+11     ``line_dropped``       0       read only: a built line was dropped (captured at update)
+=====  =====================  ======  ============================================
+
+With ``ring_shift`` high the register shifts (``ring_data_in`` into bit 11).
+With ``ring_update`` high and ``ring_shift`` low, bits 9 to 0 go to the
+configuration shadow, bits 11 and 10 load the synchronized sticky flags, and
+the shadow is sent to the core. The core applies a sent configuration within 4
+``clk`` cycles of the ``clk_ring`` edge that sends it.
+
+Storage
+-------
+
+Tag way entry, 54 bits:
+
+=====  ===============  ==================================================
+Bits   Field            Meaning
+=====  ===============  ==================================================
+0      valid
+37:1   tag              address bits ``[47:11]``
+42:38  start            start offset of the line
+47:43  end              end offset of the line's last instruction
+50:48  count            micro-ops in the line, 1 to 6
+52:51  slot_valid       branch slot ``j`` holds a branch
+53     parity           XOR of bits 52:0
+=====  ===============  ==================================================
+
+A tag row holds way ``w`` at ``[54*w +: 54]`` and ``WAYS-1`` bits of tree
+pseudo-LRU state at ``[54*WAYS +: WAYS-1]``; with ``WAYS`` of 5 or 6 it spans
+two tag SRAMs read and written as one 512-bit row.
+
+Branch slot, 58 bits: end offset ``[4:0]``, kind ``[6:5]`` (as ``fill_kind``),
+micro-op index ``[9:7]``, target ``[57:10]``.
+
+Data SRAM A of a way: micro-op ``i`` at ``[64*i +: 64]`` for ``i`` 0 to 3.
+Data SRAM B of a way: micro-op 4 at ``[63:0]``, micro-op 5 at ``[127:64]``,
+slot 0 at ``[185:128]``, slot 1 at ``[243:186]``, parity of micro-op ``i`` at
+bit ``244+i``, of slot 0 at 250 and slot 1 at 251, and zero at ``[255:252]``.
+Every parity bit is the XOR of its field.
+
+Behavior
+--------
+
+Lines
+~~~~~
+
+A line holds the micro-ops of whole instructions of one window, in order, from
+its start offset. The line builder ends a line after six micro-ops, before a
+third branch, before an instruction whose micro-ops do not fit in the six
+slots, and at the end of the window's stream. The next line of the same window
+starts one byte past the previous line's end offset. At most three lines are
+built from one stream; the rest of the stream is not stored. A line is found by
+its set, tag and start offset, so its micro-ops always begin in slot 0.
+
+Lookup of a window
+~~~~~~~~~~~~~~~~~~
+
+Line 1 of a window is the way whose valid entry matches the window's tag and
+``pw_start``; line ``k+1`` is the way whose entry matches the tag and starts at
+line ``k``'s end plus one. A way that is disabled, or whose entry fails parity
+(parity action other than ignore), does not match. The window needs another
+line while its last delivered line ends before offset 31, no redirect was
+raised and, when ``pw_taken``, ``pw_end`` lies past that line's end.
+
+For each line, in this order of precedence (with ``redirect_disable`` low):
+
+1. An unconditional direct branch before the predicted end, or anywhere in the
+   line when the window is not predicted taken, when ``pw_end`` lies past the
+   line, or when no branch slot ends at ``pw_end``: the line is delivered
+   through the first such branch and the window stops. Redirect cause 1 to its
+   stored target.
+2. A branch slot ends at ``pw_end`` (predicted taken): the line is delivered
+   through that branch and the window stops. When the branch is direct and its
+   stored target differs from ``pw_target``, redirect cause 2 to the stored
+   target; an indirect branch is not checked.
+3. ``pw_end`` lies within the line (``start <= pw_end <= end``) and no slot ends
+   there: the whole line is delivered and the window stops. Redirect cause 0 to
+   the line's end plus one in the same window, or the next window's offset 0
+   when the line ends at 31.
+4. Otherwise the whole line is delivered and the window continues.
+
+With ``redirect_disable`` high no redirect is raised, rule 1 does not apply,
+and the other rules deliver as written. Conditional directions and indirect
+targets are never checked. A slot that fails parity (parity action report or
+invalidate) is treated as holding no branch for rules 1 to 3 but is still
+delivered.
+
+A window whose line 1 does not match is a miss and is sent whole on the
+``miss_`` port. A window whose line ``k+1`` (``k`` of 1 or 2) does not match,
+or that needs a fourth line, is a partial hit: lines 1 to ``k`` are delivered
+and the rest is sent as a miss from line ``k``'s end plus one.
+
+Under parity action invalidate, a line with any micro-op or slot parity error
+delivers nothing, its way entry is cleared (when the tag row is current), and
+the window from that line's start offset is sent as a miss, with no redirect.
+Under report, the line is delivered and ``parity_seen`` is set. Any parity error
+seen under report or invalidate sets ``parity_seen``.
+
+Order and latency
+~~~~~~~~~~~~~~~~~
+
+Windows leave the unit in acceptance order. A window's beats are sent only
+after every older window sent on the ``miss_`` port has received its
+``fill_last`` (or has been retired by a flush), and after its own older beats.
+A partial hit's miss is sent after its last beat.
+
+A window accepted in cycle 0 while no older window is in the unit, no miss is
+outstanding and credits are available has its redirect at the pins in cycle 4
+and its line ``k`` at the pins in cycle ``3+k``. ``redir_valid`` comes in the same
+cycle as the window's first beat, whichever line holds the redirecting branch. The first window accepted after a
+redirect whose set equals the redirect's set can use the redirect pre-read and
+then reaches the pins one cycle sooner.
+
+Fills and replacement
+~~~~~~~~~~~~~~~~~~~~~
+
+Each miss takes the next ``miss_id`` in sequence (modulo 8); at most 8 are
+outstanding, and the unit waits to send another miss while 8 are. A miss is
+outstanding from its transfer until the beat with ``fill_last`` of its id. A
+beat is used only when its id equals the oldest outstanding id; other beats are
+dropped. A flush retires every outstanding id; legacy decode must send no beat
+of a flushed window later than 8 cycles after ``pw_flush``.
+
+A built line is written into the set of its window: the tag row, rewritten
+whole, and the way's data SRAMs A and B in one cycle. The victim is the first
+invalid enabled way, else the lowest enabled way that holds the same tag and
+start offset, else the pseudo-LRU way among the enabled ones. Way enables are
+sampled once per line. The same write clears every other way of the set that
+holds the same tag and start offset, enabled or not, and moves the
+pseudo-LRU state away from the victim. With every way disabled no line is
+written. Two line buffers hold built lines that wait for the SRAMs; a line that
+finds both full is dropped and sets ``line_dropped``.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+=========================================  ==========================================================
+Requests                                   Outcome
+=========================================  ==========================================================
+fill write and lookup, one set, one cycle  the write goes first; the lookup is issued in a later cycle
+lookup read before a write to its set      the lookup uses the row and data as they were at its read
+redirect pre-read and fill write           the write goes; the pre-read is not made
+pre-read held, then any write or read      the pre-read is cancelled
+flush and window acceptance                no window is accepted in a flush cycle
+flush and miss transfer                    a transfer in the flush cycle completes, and its id is retired
+flush and redirect                         a redirect not yet at the pins is voided
+flush and fills                            beats of retired ids are dropped; a partly built line is dropped
+configuration change and lookups           windows in stage C after the change use the new configuration
+configuration change and fills             a line being built keeps the way enables sampled at its start
+=========================================  ==========================================================
+
+Resets
+~~~~~~
+
+A core reset alone (``rst_n``) clears the window queue, the pipeline, the
+outstanding misses, the line builder and the sticky flags, sets the credit
+count to ``UQ_DEPTH``, writes all 64 tag rows invalid (one a cycle) and
+requests the configuration from the ring. ``pw_ready``, ``redir_valid``,
+``miss_valid`` and ``uq_valid`` are low, and fill beats are ignored, from the
+assertion of ``rst_n`` until the sweep has ended and the configuration has
+arrived. The ring keeps its register and shadow.
+
+A ring reset alone (``rst_ring_n``) returns the ring register and shadow to
+their reset values, ignores ``ring_shift`` and ``ring_update`` while it lasts,
+and when it ends sends the defaults to the core, which applies them within 4
+``clk`` cycles while traffic goes on.
