@@ -60,8 +60,10 @@ Port                Dir   Width  Meaning
 
 A window is accepted in a cycle where ``pw_valid`` and ``pw_ready`` are high and
 ``pw_flush`` is low. ``pw_ready`` is low in every cycle where ``redir_valid`` is
-high, during either reset, and until the reset sweep and the first
-configuration have both completed. Windows are numbered in acceptance order.
+high, in the cycle after a flush, and from the first ``clk`` edge of a core
+reset until the reset sweep and the first configuration have both completed.
+A ring reset alone does not stop traffic. When ``pw_taken`` is high,
+``pw_end`` must not be below ``pw_start``. Windows are numbered in acceptance order.
 
 Redirects (``redir_``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -98,8 +100,12 @@ A beat is a cycle with ``fill_valid[0]`` high; ``fill_last`` and ``fill_id`` are
 read only in a beat. There is no back-pressure. An instruction has one to six
 micro-ops, which may span beats; only its last micro-op may carry a branch
 kind. Streams arrive in ``miss_id`` order, one at a time, and each ends with
-``fill_last``. A beat whose ``fill_id`` is not the oldest outstanding miss is
-dropped.
+``fill_last``. Every stream therefore holds at least one micro-op. A stream
+holds the instructions that end in the window, from the miss's start offset;
+an instruction that crosses the window's end belongs to the next window's
+stream. Legacy decode must have written a window's micro-ops into the
+micro-op queue no later than the cycle of that window's ``fill_last`` beat. A beat
+whose ``fill_id`` is not the oldest outstanding miss is dropped.
 
 Misses (``miss_``)
 ~~~~~~~~~~~~~~~~~~
@@ -118,7 +124,8 @@ Port                Dir   Width  Meaning
 ==================  ====  =====  ==================================================
 
 ``miss_valid`` and the fields hold until ``miss_valid`` and ``miss_ready`` are
-high together. Legacy decode delivers the window's micro-ops from
+high together, or until a flush withdraws the miss. The first ``miss_id``
+after a core reset is 0. Legacy decode delivers the window's micro-ops from
 ``miss_start`` to the micro-op queue itself, and returns the same micro-ops as
 fills.
 
@@ -141,7 +148,11 @@ Port                Dir   Width  Meaning
 Each beat is one line (or the delivered part of one) and costs one credit. The
 credit counter resets to ``UQ_DEPTH`` with ``rst_n``, and the micro-op queue
 returns one ``uq_credit`` pulse for each beat that it frees, also when it is
-flushed.
+flushed. The micro-op queue is reset by ``rst_n`` as well, so it returns no
+credit for a beat sent before the reset. The credits count only the unit's own
+beats; legacy decode writes the micro-op queue under its own flow control. A
+credit returned in cycle ``t`` can be spent on a beat at the pins in cycle
+``t+2``.
 
 Configuration ring (``ring_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,10 +257,20 @@ For each line, in this order of precedence (with ``redirect_disable`` low):
 4. Otherwise the whole line is delivered and the window continues.
 
 With ``redirect_disable`` high no redirect is raised, rule 1 does not apply,
-and the other rules deliver as written. Conditional directions and indirect
+and the other rules deliver as written. Where no slot ends at ``pw_end`` the
+line holds no record of the instruction boundary there, so the whole line is
+delivered. Conditional directions and indirect
 targets are never checked. A slot that fails parity (parity action report or
 invalidate) is treated as holding no branch for rules 1 to 3 but is still
-delivered.
+delivered, with ``uq_br_valid`` set. Slot 0 always holds the earlier of a
+line's two branches. A window uses the configuration in force when it enters
+stage C for all its lines.
+
+Parity is checked, when the parity action is not ignore, on the valid tag
+entries of every way in each lookup and, in the line that a way delivers, on
+its micro-ops below the count and on its slots whose ``slot_valid`` is set. A
+failing tag entry does not match and sets ``parity_seen``; the victim choice
+of a fill reads entries as stored, without a parity check.
 
 A window whose line 1 does not match is a miss and is sent whole on the
 ``miss_`` port. A window whose line ``k+1`` (``k`` of 1 or 2) does not match,
@@ -257,9 +278,12 @@ or that needs a fourth line, is a partial hit: lines 1 to ``k`` are delivered
 and the rest is sent as a miss from line ``k``'s end plus one.
 
 Under parity action invalidate, a line with any micro-op or slot parity error
-delivers nothing, its way entry is cleared (when the tag row is current), and
+delivers nothing, its way entry is cleared, and
 the window from that line's start offset is sent as a miss, with no redirect.
-Under report, the line is delivered and ``parity_seen`` is set. Any parity error
+The clear rewrites the tag row from the row that the lookup read, and is
+dropped when any write has reached that set since the read, so a stale row is
+never written back. Under report, the line is delivered and ``parity_seen`` is
+set. Any parity error
 seen under report or invalidate sets ``parity_seen``.
 
 Order and latency
@@ -271,7 +295,8 @@ after every older window sent on the ``miss_`` port has received its
 A partial hit's miss is sent after its last beat.
 
 A window accepted in cycle 0 while no older window is in the unit, no miss is
-outstanding and credits are available has its redirect at the pins in cycle 4
+outstanding, no built line waits to be written and at least three credits are
+held has its redirect at the pins in cycle 4
 and its line ``k`` at the pins in cycle ``3+k``. ``redir_valid`` comes in the same
 cycle as the window's first beat, whichever line holds the redirecting branch. The first window accepted after a
 redirect whose set equals the redirect's set can use the redirect pre-read and
@@ -285,13 +310,20 @@ outstanding, and the unit waits to send another miss while 8 are. A miss is
 outstanding from its transfer until the beat with ``fill_last`` of its id. A
 beat is used only when its id equals the oldest outstanding id; other beats are
 dropped. A flush retires every outstanding id; legacy decode must send no beat
-of a flushed window later than 8 cycles after ``pw_flush``.
+of a flushed window later than 8 cycles after ``pw_flush``, and the unit sends
+no miss in those 8 cycles, so a retired id is never taken for a new miss's
+beats. After a core reset no id is outstanding, and legacy decode sends no
+beat of a miss from before the reset.
 
 A built line is written into the set of its window: the tag row, rewritten
 whole, and the way's data SRAMs A and B in one cycle. The victim is the first
 invalid enabled way, else the lowest enabled way that holds the same tag and
-start offset, else the pseudo-LRU way among the enabled ones. Way enables are
-sampled once per line. The same write clears every other way of the set that
+start offset, else the pseudo-LRU way among the enabled ones. First and
+lowest both count from way 0, and the pseudo-LRU tree is given in the
+*Micro-op cache specification*, section "Replacement". Way enables are
+sampled once per line, so a way disabled while a line bound for it is being
+built or waits in a line buffer still receives that line; no line that starts
+after the change takes effect is written to it. The same write clears every other way of the set that
 holds the same tag and start offset, enabled or not, and moves the
 pseudo-LRU state away from the victim. With every way disabled no line is
 written. Two line buffers hold built lines that wait for the SRAMs; a line that
@@ -304,16 +336,29 @@ Requests that meet
 Requests                                   Outcome
 =========================================  ==========================================================
 fill write and lookup, one set, one cycle  the write goes first; the lookup is issued in a later cycle
+fill write and lookup of another set       the write goes first, and the lookup is issued in a later cycle
 lookup read before a write to its set      the lookup uses the row and data as they were at its read
 redirect pre-read and fill write           the write goes; the pre-read is not made
 pre-read held, then any write or read      the pre-read is cancelled
 flush and window acceptance                no window is accepted in a flush cycle
-flush and miss transfer                    a transfer in the flush cycle completes, and its id is retired
+flush and miss transfer                    a transfer in the flush cycle completes, and its id is retired; an untaken miss is withdrawn
 flush and redirect                         a redirect not yet at the pins is voided
-flush and fills                            beats of retired ids are dropped; a partly built line is dropped
-configuration change and lookups           windows in stage C after the change use the new configuration
+``redir_valid`` in a flush cycle           the redirect stands, since it is already at the pins
+flush and fills                            beats of retired ids are dropped, a beat in the flush cycle too; a partly built line is dropped
+flush and lines in the line buffers        the built lines are still written
+configuration change and lookups           a window uses the configuration in force when it enters stage C
 configuration change and fills             a line being built keeps the way enables sampled at its start
+beat and ``uq_credit`` in one cycle        both count, and the credit count is unchanged
+ring update while ``rst_n`` is asserted    the ring takes it, and the core applies the shadow once its reset has ended
+parity error and ``status_clear`` at once   the error wins and the flag stays set
+parity clear and fill write, one set       the fill goes and the clear is dropped
 =========================================  ==========================================================
+
+A flush (``pw_flush`` high in cycle ``f``) acts on the unit's state at the end
+of cycle ``f``. From cycle ``f+1`` on no beat, redirect or miss of a window
+accepted before the flush appears at the pins, and ``pw_ready`` is low in
+cycle ``f+1``. A sticky flag reaches the ring register at the first update
+that comes at least 3 ``clk_ring`` cycles after the flag is set.
 
 Resets
 ~~~~~~

@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan of the micro-op cache, which has since become the *Micro-op cache
+specification*, was reviewed before any design work. The reviewers had no part
+in writing it and saw only the requirements and the plan. They worked in three
+separate passes, on ordinary operation, on limits, errors and mode changes,
+and on the budgets.
+
+Each finding was shown on a concrete failing case, and a finding reached in
+two passes is listed once. The fixes are part of the *Micro-op cache
+specification* and the *Micro-op cache interface*. Directed cases of the
+testbench carry the id of the finding that they cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - A window that needs two lines is in stage C while the read of the next
+       window lands in the read registers. Line 2 is then taken from the next
+       window's set, where a line with the same tag and start offset hits, or
+       the window ends as a false partial hit.
+     - The read registers are held through their clock gates while stage C
+       works through the lines of a window. Younger windows are issued again
+       from the window queue, which keeps a window until it leaves stage C.
+     - Directed case DR-1: back-to-back two-line windows in consecutive sets
+       with equal tags and matching start offsets, checked against the
+       reference model, with no partial hit expected.
+   * - DR-2
+     - serious
+     - A three-line window with an unpredicted jump in line 3 has its redirect
+       at the pins in cycle 6 and line 3 in cycle 7, past the limits of 5 and
+       6 cycles.
+     - Stage C resolves the redirect of all three lines in its first cycle from
+       per-way checks, and loads the output registers itself, so the lines
+       leave in cycles 4, 5 and 6. The limits apply to a window that finds no
+       older window in the unit and credits available.
+     - Directed case DR-2, and the workload run with
+       ``bench_redirect_latency_max`` at most 5 and ``bench_hit_latency_max``
+       at most 6.
+   * - DR-3
+     - serious
+     - A window is predicted taken at an offset where no branch ends, and the
+       line holds a direct jump after that offset. The whole line is delivered
+       past the jump and the redirect goes to the line end plus one.
+     - When no branch ends at the predicted end, the first unconditional
+       direct branch of the line raises cause 1 to its stored target. Cause 0
+       applies only to a line without one.
+     - Directed case DR-3: cause 1, the stored target, and delivery through
+       the jump.
+   * - DR-4
+     - serious
+     - Miss A, hit B, miss C. B waits for the end of A's fill while C is sent
+       to legacy decode, so the micro-op queue receives A, C, B.
+     - Windows leave stage C in order and misses are sent from stage C. A hit
+       waits in stage C for the ``fill_last`` of every older miss.
+     - Directed case DR-4: miss, hit, miss streams with a legacy decode model
+       that writes the micro-op queue model after a delay, and with credits
+       withheld. Program order is checked across both writers.
+   * - DR-5
+     - serious
+     - A redirect raised by a window held in stage C (an older miss
+       outstanding, or no credit) pre-reads the target set into the read
+       registers that the held window still needs.
+     - No pre-read is made while stage C holds.
+     - Directed case DR-5: a miss, then hits, then an unpredicted jump, with a
+       legacy decode latency of 10 cycles or more and credits withheld. The
+       delivered micro-ops are checked.
+   * - DR-6
+     - serious
+     - A fill write to another set takes the pre-read cycle. The pre-read
+       stays marked valid and the next window hits on the rows of a different
+       set.
+     - The pre-read counts only when every SRAM read its set in that cycle.
+       Any write or other read, a configuration change or a flush cancels it.
+     - Directed case DR-6 at the exact timing, random runs with fills
+       overlapping redirects, and an assertion on the state of the pre-read.
+   * - DR-7
+     - serious
+     - A parity error is refetched by a redirect. With redirects disabled the
+       window is lost, in a two-line window line 1 is delivered twice, and a
+       flipped target bit sends the predictor to a corrupt address.
+     - Under invalidate a failing line delivers nothing and is invalidated,
+       and the window from the start of that line is sent as a miss with no
+       redirect. A slot that fails its parity takes no part in the redirect.
+     - Directed case DR-7: errors injected through the SRAM model into line
+       1, line 2 and a stored target, under each parity action, with
+       redirects enabled and disabled.
+   * - DR-8
+     - serious
+     - The configuration crosses by a toggle alone. A ring reset after an even
+       number of updates, or a core reset with the toggle at 0, leaves the
+       core on a configuration other than the ring's.
+     - The ring sends its defaults as an update after its reset. The core
+       requests the configuration after its reset and keeps ``pw_ready`` low
+       until it arrives. The core takes a configuration only on a change of
+       the toggle.
+     - Directed case DR-8: a ring reset alone after an odd and after an even
+       number of updates in mid-traffic, and a core reset alone with a ring
+       update during it. The crossings check of sign-off.
+   * - DR-9
+     - serious
+     - After a flush, fills of flushed misses still arrive and are built into
+       the next miss's line under its tag. Every later stream stays one window
+       out of step.
+     - Each miss carries an id that its fills return, and beats whose id is
+       not outstanding are dropped. A flush retires every outstanding id and
+       voids a redirect not yet at the pins.
+     - Directed case DR-9: a flush with zero, one and two misses outstanding,
+       and in the cycle in which a miss transfer completes. Stored lines are
+       checked by later hits against the reference model.
+   * - DR-10
+     - serious
+     - At 5 or 6 ways a fill rewrites only the tag SRAM that holds its way. A
+       duplicate in the other SRAM survives, two ways hit after a way is
+       enabled again, and the replacement state is never updated.
+     - The two tag SRAMs form one 512-bit row, read and written together by
+       every fill.
+     - Directed case DR-10 at a way count above 4: disable a way, fill the
+       same line into another, enable it again and look up (one way hits),
+       and fill more lines than ways into one set (distinct victims). It does
+       not apply at 4 ways, where one SRAM holds the row.
+   * - DR-11
+     - serious
+     - At 6 ways the 14 SRAMs in two rows need about 300 um of width. At 1.6:1
+       the utilization falls well below 56%, and at 56% the aspect grows to
+       about 1.75:1.
+     - The way count is 4 or 5, with way 4 facing the tag column. Six ways
+       are taken only with a new outline and a new review.
+     - The floorplan run at the chosen way count, and the floorplan check in
+       CI of utilization and aspect.
+   * - DR-12
+     - moderate
+     - Under sustained fills of one-line windows, a tag read and a tag write
+       for each line allow only 0.5 lines a cycle. Half the lines are dropped
+       and lookups starve.
+     - The tag row read when the window missed is kept with the miss and
+       merged into the write. It is read again only after another write to
+       that set, so a line costs one SRAM cycle.
+     - Directed case DR-12: back-to-back one-beat misses, counting dropped
+       lines and lookup cycles.
+   * - DR-13
+     - moderate
+     - A core reset leaves the credit count at 0. The micro-op queue, which is
+       reset too, never returns a credit and the first hit waits for ever.
+     - The credit count resets to the depth of the micro-op queue
+       (``UQ_DEPTH``).
+     - Directed case DR-13: a core reset alone in mid-traffic, then a hit in
+       the first cycle after ``pw_ready`` rises.
+   * - DR-14
+     - moderate
+     - The victim rule picks a disabled way that holds the same line, and has
+       no candidate when every way is disabled.
+     - Victims are chosen among enabled ways only, and with none enabled no
+       line is written.
+     - Directed case DR-14, and an assertion that no SRAM write goes to a way
+       disabled in the enables sampled for its line.
+   * - DR-15
+     - moderate
+     - Hold delay for about 2,400 SRAM inputs, placed in the 15 um pin
+       channels, fills them to 70 to 85% beside 2,084 M4 pins.
+     - Hold delay for write data sits on the trunk before it branches to the
+       four ways, and hold delay for the address on the queue-side inputs of
+       the address multiplexer. The channels hold only read registers and
+       select gates.
+     - The placement run, with the density of each channel, the global-route
+       overflow at the channel mouths and the count of hold cells recorded.
+
+The budgets were also recomputed and showed no fault. The redirect loop runs
+over about 190 um of wire, not 100 um, and its budget must include the SRAM
+clock skew. Its estimate of about 800 ps stands against the bound derived in
+the *Micro-op cache specification*, section "Redirect loop". The hit vector
+runs over about 115 um. The pin move of the ECO revision touches about 545 to
+1,090 cells against a limit near 1,500. The port budgets, the bit counts at 4
+ways and the 4-way outline hold.

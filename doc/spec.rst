@@ -1,0 +1,626 @@
+Micro-op cache specification
+============================
+
+The micro-op cache ``uoc`` sits in the front end of each core, between the
+branch predictor, the decoders and the micro-op queue. It stores decoded
+micro-ops together with the direct branch targets that the decoders computed
+for them. It looks up one prediction window a cycle and delivers up to six
+micro-ops a cycle on a hit. While it delivers a line it checks the prediction
+against the branches stored in that line, and it redirects the predictor when
+the line shows the prediction to be wrong. A window that misses is sent to
+legacy decode, which writes its micro-ops into the micro-op queue and returns
+them to the cache as fills.
+
+The block is one hardened level in ASAP7, closed at 850 MHz at the slow corner
+(SS, 0.63 V, 100 C). At the planned 4 ways it contains nine
+``fakeram7_64x256`` SRAMs and about 50,000 placed cells. The ports, the
+observable behaviour and the storage fields are fixed in the *Micro-op cache
+interface*. This specification describes the structure that implements them
+and derives its sizes, budgets and floorplan.
+
+Units
+-----
+
+===========================  ==========================  ====================================================
+Unit                         Module                      Main registers
+===========================  ==========================  ====================================================
+window queue                 ``uoc_window_queue``        8 windows, discard on flush and redirect
+array control                ``uoc_array_ctrl``          SRAM address and enables, write arbitration, pre-read
+tag compare and way select   ``uoc_tag_compare``         tag read registers, continuation table, hit vectors
+target check and redirect    ``uoc_target_check``        per-way slot checks, redirect register
+output aligner               ``uoc_aligner``             slot valids and sideband, output registers, credits
+line builder, fill control   ``uoc_line_builder``        fill input registers, two line buffers, row merge
+miss queue                   ``uoc_miss_queue``          outstanding misses with id and tag row, miss register
+configuration ring           ``uoc_config_ring``         ring and shadow registers, crossing into the core
+wrappers                     ``uoc_sram``                SRAM macro
+\                            ``uoc_clock_gate``          ICG cell
+\                            ``uoc_sync``                two-stage synchronizer
+\                            ``uoc_reset_sync``          reset synchronizer
+===========================  ==========================  ====================================================
+
+Parameters
+----------
+
+The parameters and their values are listed in the *Micro-op cache interface*,
+section "Parameters". The way count sets the number of SRAMs, the width of the
+tag row and the capacity, as below.
+
+======  ==========  =========  ==========  ===============  ================
+Ways    Data SRAMs  Tag SRAMs  All SRAMs   Tag row bits     Micro-ops held
+======  ==========  =========  ==========  ===============  ================
+4       8           1          9           219 of 256       1,536
+5       10          2          12          274 of 512       1,920
+6       12          2          14          329 of 512       2,304
+======  ==========  =========  ==========  ===============  ================
+
+Four ways are planned. The count that is built is chosen from the trial
+synthesis (section "Trial synthesis and way count").
+
+Storage
+-------
+
+Every way of a set holds one line in two data SRAMs, A and B, which share the
+set index as their address. One tag SRAM, or two at 5 and 6 ways, holds the
+tag row of each set. The field positions are those of the *Micro-op cache
+interface*, section "Storage". The macro has no write mask, so every write
+replaces a whole 256-bit word. This is why a fill rewrites the tag row whole
+and writes A and B of its way together.
+
+SRAM A holds micro-ops 0 to 3 and is full.
+
+SRAM B holds the rest of the line:
+
+====================  =====  ==========  ======
+Field                 Count  Bits each   Bits
+====================  =====  ==========  ======
+micro-ops 4 and 5     2      64          128
+branch slots          2      58          116
+micro-op parity       6      1           6
+slot parity           2      1           2
+total                                    252
+====================  =====  ==========  ======
+
+A branch slot holds the end offset (5 bits), the kind (2), the index of the
+branch's micro-op (3) and the stored target (48), 58 bits. The 4 spare bits of
+B are written 0. The parity bits of micro-ops 0 to 3 are kept in B, so the
+parity check of a line reads both SRAMs of its way.
+
+A tag way entry takes 54 bits:
+
+================  ======  ===============================================
+Field             Bits    Reason for the width
+================  ======  ===============================================
+valid             1
+tag               37      address bits 47 to 11, above the set index
+start offset      5       32-byte window
+end offset        5       32-byte window
+micro-op count    3       1 to 6
+slot valid        2       one per branch slot
+parity            1
+total             54
+================  ======  ===============================================
+
+A row holds ``WAYS`` entries and ``WAYS-1`` bits of replacement state. At 4
+ways this is 4 x 54 + 3 = 219 bits, which fits one SRAM with 37 bits to spare.
+At 5 ways it is 5 x 54 + 4 = 274 bits, and at 6 ways 6 x 54 + 5 = 329 bits, so
+two tag SRAMs are needed. They share address, chip enable and write enable and
+behave as one 512-bit row. Row bits 255 to 0 lie in the first tag SRAM and bits
+511 to 256 in the second, so the entry of way 4 (bits 269 to 216) spans both.
+Unused row bits are written 0 and ignored on a read.
+
+Replacement
+~~~~~~~~~~~
+
+The replacement state is a tree pseudo-LRU of ``WAYS-1`` node bits. Each node
+splits a group of ways into a left and a right part. A node bit of 0 sends the
+victim search to the left part, and 1 to the right part.
+
+======  =====================  =====================  =====================
+Node    4 ways                 5 ways                 6 ways
+======  =====================  =====================  =====================
+0       0, 1 | 2, 3            0, 1, 2 | 3, 4         0, 1, 2 | 3, 4, 5
+1       0 | 1                  0, 1 | 2               0, 1 | 2
+2       2 | 3                  0 | 1                  0 | 1
+3                              3 | 4                  3, 4 | 5
+4                                                     3 | 4
+======  =====================  =====================  =====================
+
+The search starts at node 0 and follows the node bits down to one way. Only
+enabled ways are candidates. Where the part that a node bit selects holds no
+enabled way, the search takes the other part, so it always ends on an enabled
+way if there is one. The state is changed only by the write of a built line.
+That write sets every node on the path to its victim to point at the other
+part, and leaves the other nodes as they were. Lookups, hits, parity clears
+and the clearing of duplicate entries do not change it. The reset sweep writes
+the state as 0. Because a fill prefers an invalid enabled way, the tree
+decides only once every enabled way of the set is valid.
+
+Lines and fills
+---------------
+
+The rules by which a stream of fills is cut into lines are those of the
+*Micro-op cache interface*, section "Lines". The line builder takes each fill
+beat into the fill input registers and collects micro-ops into the line being
+built. Micro-ops of one instruction carry the same ``fill_offset``, so an
+instruction ends where the offset changes or where ``fill_last`` arrives. A
+line that holds fewer than six micro-ops is therefore closed only when the
+first micro-op of the next instruction, or the end of the stream, has been
+seen.
+
+A closed line waits in one of two line buffers for its SRAM cycle. Each buffer
+holds the A and B words with their parity, the new way entry, the set and the
+way enables sampled when the line was started. The fill control forms the new
+tag row from the row that was read when the window missed, which the miss
+queue keeps with the miss. It places the entry in the victim way, clears any
+other way that holds the same tag and start offset, and updates the
+replacement state. The row, A and B are then written in one cycle. When
+another write has reached the same set since that row was read, the row is
+read again first, and the line costs two SRAM cycles instead of one.
+
+The kept rows make the miss queue large. Eight misses of 219 bits each hold
+1,752 bits of tag rows at 4 ways, and 2,192 bits at 5 ways.
+
+Writes take the SRAMs ahead of the redirect pre-read and of lookups. A lookup
+that loses a cycle to a write is issued in the next free cycle. The SRAM
+requests are served in this order:
+
+1. reset sweep
+2. write of a built line
+3. parity clear of a way entry
+4. tag row read before a write
+5. redirect pre-read
+6. lookup
+
+Misses, ids and the rules for dropped beats and lines are given in the
+*Micro-op cache interface*, section "Fills and replacement".
+
+Pipeline
+--------
+
+A window passes five stages. Cycle 0 is the cycle in which it is accepted
+(``pw_valid`` and ``pw_ready`` high, ``pw_flush`` low).
+
+=====  =====  ==============================================================
+Cycle  Stage  Work
+=====  =====  ==============================================================
+0      P      window written into the window queue
+1      Q      queue head issued, set index and enables driven to every SRAM
+2      R      SRAMs read, all read data registered at the end of the cycle
+3      C      tag compare, continuation, way select, slot checks, parity,
+              redirect register loaded, redirected set index at the SRAMs,
+              output registers loaded with line 1
+4      out    redirect and line 1 at the pins, redirect pre-read in the SRAMs,
+              line 2 selected from the held read registers
+5      out    line 2 at the pins, line 3 selected
+6      out    line 3 at the pins
+=====  =====  ==============================================================
+
+Single-line hits overlap, one window a cycle:
+
+======  ====  ====  ====  ====  ====  ====  ====  ====
+Window  0     1     2     3     4     5     6     7
+======  ====  ====  ====  ====  ====  ====  ====  ====
+W0      P     Q     R     C     out
+W1            P     Q     R     C     out
+W2                  P     Q     R     C     out
+W3                        P     Q     R     C     out
+======  ====  ====  ====  ====  ====  ====  ====  ====
+
+There is one register per SRAM output bit, up to 2,304 at 4 ways. Stage C
+resolves the redirect for all lines of a window in its first cycle, because
+every slot check is made per way and is only selected by the hit vector of
+the line. The read registers are then held through their clock gates while
+stage C selects lines 2 and 3 from them. The hold is known about 300 ps into
+the first C cycle, which leaves the gate enables most of the cycle.
+
+Stage C also holds, together with the read registers, in these cases:
+
+* the output has no credit for the next beat
+* the window hits and an older window sent to legacy decode has not yet
+  received its ``fill_last``
+* the window misses and ``miss_valid`` is still waiting for ``miss_ready``
+
+The reads of younger windows that were in flight while stage C held are
+discarded, and those windows are issued again from the window queue, which
+keeps a window until it leaves stage C. The cycle in which the first of them
+is issued again is not yet fixed (section "Open points").
+
+A redirect discards every younger window in the queue and in the pipeline. The
+redirect target's set is read in cycle 4 as a pre-read. The first window
+accepted after the redirect whose set equals the pre-read set takes its rows
+from the held read registers and goes from Q straight to C, which saves one
+cycle. The pre-read counts only when every SRAM read that set in that cycle,
+and it is not made while stage C holds. A configuration change or a flush
+cancels it, as does any other SRAM access before the window uses it.
+
+Redirect loop
+-------------
+
+Stage C contains the only single-cycle loop of the design. It starts at the
+read registers and ends at the address pins of every SRAM, and it is built as
+follows.
+
+1. Each way computes, from its own read registers and the window, its tag
+   match (tag, start offset, valid, way enabled, tag parity) and its slot
+   checks. These are which slot ends at ``pw_end``, whether that slot's stored
+   target equals ``pw_target``, whether an unconditional direct branch lies
+   before ``pw_end`` or anywhere in the line, and the slot parity.
+2. The continuation table marks, for each pair of ways, whether one starts one
+   byte past the other's end under the same tag. It depends on the tag row
+   alone and is computed beside the tag compare.
+3. The hit vectors of lines 1 to 3 (4 bits each at 4 ways) select only these
+   precomputed bits, the redirect cause and the 48-bit redirect address.
+4. The set index of the redirect address enters the address multiplexer next
+   to the SRAMs as its last input, with the redirect select.
+
+The path runs from the read registers in the pin channels through the stage C
+logic in the tag column to the farthest address pin, about 190 um of wire in
+all. The time available at SS is derived below.
+
+====================================================  ==========
+Item                                                  ps
+====================================================  ==========
+clock period at 850 MHz                               1,176
+setup uncertainty                                     -35
+SRAM address setup                                    -50
+SRAM clock skew, bounded by the tree target           -80
+left after skew                                       1,011
+clock derate on the branches not shared, at most      -35
+left for the path                                     976
+path allowed with the 5% late derate (976 / 1.05)     930
+====================================================  ==========
+
+The SRAM clock pins are hung on the register tree after it is built, so their
+skew against the read registers is bounded by the 80 ps tree target. The clock
+derate line assumes 5% of the 350 ps insertion delay on both the launch and
+the capture branch with no common path, which overstates it. The path through
+the tag registers, the compare, the hit vector, the select of the precomputed
+bits, the address multiplexer and 190 um of buffered wire is estimated at
+about 800 ps. This leaves about 130 ps of margin. It is an estimate, to be replaced by the figure
+from the first placement.
+
+The macro's setup value comes from its typical-only timing view. If sign-off
+applies its 10% derate for such views to the setup check as well, the setup
+grows by 5 ps and the margin shrinks by the same amount.
+
+The hit vector also drives the way select of the line, about 2,000 AND-OR
+select bits over eight SRAMs' read data. It goes through a buffer tree of three
+levels to the read registers in the pin channels (about 115 um) and on to the
+output registers in the south band (up to 80 um). It has the same cycle but is
+not on the loop.
+
+Lookup outcomes
+---------------
+
+The rules for a hit, a miss, a partial hit and a redirect, and their order of
+precedence, are those of the *Micro-op cache interface*, section "Lookup of a
+window". They are evaluated in stage C as follows. The checks of a way depend
+only on its own entry and the window, not on which line it serves, so one set
+of checks per way serves all three lines. The three hit vectors select one
+result for each line. The hit vector of line 1 comes from the tag match on
+``pw_start``. The hit vectors of lines 2 and 3 come from the
+continuation table, applied to the vector of the line before. A window misses
+when the hit vector of line 1 is empty. It is a partial hit when a later line
+that it needs has an empty vector.
+
+The redirect cause and address are taken from the first line, in order, whose
+result stops the window.
+
+Order and latency
+-----------------
+
+The order rules and the latency condition are given in the *Micro-op cache
+interface*, section "Order and latency". Order follows from the pipeline.
+Windows pass stage C in acceptance order, and misses are sent from stage C, so
+a miss cannot overtake an older hit. Every outstanding miss belongs to a window
+older than the one in stage C. A hit therefore waits in stage C until no miss
+is outstanding.
+
+A window that meets the latency condition reaches stage C in cycle 3 and has
+its redirect and line 1 at the pins in cycle 4, within the limit of 5 cycles
+for a redirect. Lines 2 and 3 follow in cycles 5 and 6, within the limit of 6
+cycles for micro-ops. A window queued behind older work waits for it, because
+six output slots allow only one line a cycle.
+
+Parity
+------
+
+The line builder writes each parity bit as the XOR of its field. Stage C
+checks, for every way, the tag entry, the six micro-ops and the two slots,
+and the hit vectors select the results as they select the slot checks. The
+action on a line with a micro-op or
+slot parity error (ignore, report or invalidate) is given in the *Micro-op
+cache interface*, section "Lookup of a window". Under invalidate the way entry
+is cleared by a tag row write, which goes through the SRAM requests at the
+third priority (section "Lines and fills"). The clear is skipped when another
+write has reached the set since the window's read, because the row held in the
+read registers is then out of date.
+
+A parity error found under report or invalidate sets the sticky flag
+``parity_seen``. A line dropped because both line buffers were full sets
+``line_dropped``. Both flags are read through the ring.
+
+Configuration ring and crossings
+--------------------------------
+
+The ring register, its fields and its shift and update rules are given in the
+*Micro-op cache interface*, section "Configuration ring (ring\_)". The ring
+runs on ``clk_ring`` at 100 MHz, asynchronous to ``clk``.
+
+An update copies the ring register into the shadow and toggles the update
+bit. The shadow is held until the next update and is read by the core as held
+data, qualified by the synchronized toggle. The core loads its configuration
+register only on a change of the toggle. After a core reset, a request toggle
+from the core makes the ring toggle again with the shadow unchanged. After a
+ring reset, the ring sends its default shadow as an update.
+
+=========================  ==========  ==========  ===========================================
+Signal                     From        To          Crossing
+=========================  ==========  ==========  ===========================================
+update toggle              clk_ring    clk         two-stage synchronizer, change detected
+configuration shadow       clk_ring    clk         held data, qualified by the update toggle
+request toggle             clk         clk_ring    two-stage synchronizer, change detected
+``parity_seen``            clk         clk_ring    two-stage synchronizer
+``line_dropped``           clk         clk_ring    two-stage synchronizer
+``rst_n``                  pin         clk         reset synchronizer
+``rst_ring_n``             pin         clk_ring    reset synchronizer
+=========================  ==========  ==========  ===========================================
+
+The core applies a sent configuration within 4 ``clk`` cycles. The toggle is
+taken by the first synchronizer stage at the next ``clk`` edge, or at the one
+after when it arrives inside the capture window. The second stage follows one
+cycle later, and the configuration register loads on the next edge. That is 3
+cycles, or 4 when the first capture is missed. The shadow is stable for at
+least one ``clk_ring`` period (10 ns, 8.5 ``clk`` cycles) after each toggle, so
+it cannot change while the core samples it. The sticky flags are levels and
+cross without a handshake.
+
+Resets and modes
+----------------
+
+What a reset of each domain alone does at the ports is given in the
+*Micro-op cache interface*, section "Resets". Each reset is asserted
+asynchronously at its pin and released through ``uoc_reset_sync`` in its own
+domain. The synchronizer's two flops are the kit's flop with asynchronous set
+and reset (``DFFASRHQNx1``), because ASAP7's scan flop has none. Every other
+register that needs a reset takes it synchronously from the synchronizer's
+output. The clock must
+therefore run while a reset is asserted and after it is released.
+
+A core reset writes the 64 tag rows as 0, one a cycle, which takes 64 cycles
+after the reset is released. It also requests the configuration from the ring.
+``pw_ready`` rises when both have completed.
+
+===========  ==============================  ==========================================
+Mode         Clocks                          Settings
+===========  ==============================  ==========================================
+``func``     ``clk`` 1.176 ns,               ``scan_en`` and ``scan_mode`` low
+             ``clk_ring`` 10 ns
+``shift``    ``clk`` 10 ns,                  ``scan_en`` and ``scan_mode`` high, ICGs
+             ``clk_ring`` 10 ns              forced on, reset synchronizers bypassed,
+                                             SRAM chip enables held low
+===========  ==============================  ==========================================
+
+Scan
+----
+
+Every register is a scan flop (``SDFH``) except the four flops of the two
+reset synchronizers. The chains are stitched after placement. There are 17
+chains, chains 0 to 15 on ``clk`` and chain 16 on ``clk_ring``, and no chain
+crosses a domain. The chain ports are on the east edge. In shift both clocks run at
+100 MHz, ``scan_mode`` and ``scan_en`` are high, the clock gates are forced on
+through their test enable, the reset synchronizers are bypassed, and the SRAM
+chip enables are held low so that shifting cannot write the arrays. Clock
+gates are inferred in synthesis onto the kit's ICG cells behind
+``uoc_clock_gate``. The 16 ``clk`` chains are balanced in length.
+
+Floorplan
+---------
+
+The outline follows from the utilization target. At 56%, all instances
+including the SRAMs take 56% of the core area after routing, and the aspect is
+1.6:1, wide east-west. At 4 ways the SRAMs take 9 x 33.25 um x 46.8 um, which
+is 14,005 um2. With about 6,000 um2 of cells this gives 20,005 um2 of
+instances and a core area of 35,720 um2, so the core is about 239 um by
+149 um. The cell area is an estimate until the trial synthesis, and the
+outline is fixed from that result.
+
+All pins of the SRAM are on one 46.8 um edge, on M4, with the read data at one
+end of the edge and the address and control pins at the other. The SRAMs stand
+in two rows on the horizontal centre line and form facing column pairs around
+vertical pin channels. The north row is unflipped and the south row is
+mirrored about x. Every group of read-data pins therefore faces the centre
+line, and the address pins face the north and south bands.
+
+==============  ============  ==========================================  ==========
+Column          Width (um)    Contents                                    Pins face
+==============  ============  ==========================================  ==========
+west band       see below     window queue, array control, redirect
+                              register, ``pw_`` and ``redir_`` registers
+way 0           33.25         A north, B south                            east
+channel 0/1     15            read registers and select gates
+way 1           33.25         A north, B south                            west
+tag channel     15            tag read registers
+tag             33.25         tag SRAM north, stage C logic south         west
+way 2           33.25         A north, B south                            east
+channel 2/3     15            read registers and select gates
+way 3           33.25         A north, B south                            west
+east band       see below     configuration ring, scan ports
+==============  ============  ==========================================  ==========
+
+The columns and channels take 211 um, which leaves about 28 um for the two end
+bands together. Their split is set by the first placement. Each pair channel
+holds about 475 um2 of read registers and select gates at the centre line.
+The channels start at 15 um and are sized from the first global route.
+
+=================  ======  ======
+Column             North   South
+=================  ======  ======
+pins east          MY      R180
+pins west          R0      MX
+=================  ======  ======
+
+The north band (about 28 um) holds the fill input registers, the line builder
+with its line buffers and the miss queue. The south band (about 28 um) holds
+the aligner, with its output registers centred on the south edge so that both
+positions of the micro-op bus are within reach.
+
+At 5 ways there are 12 SRAMs. Way 4 stands west of the tag channel with its
+pins east, facing the tag column, and the second tag SRAM takes the south half
+of the tag column. With about 6,500 um2 of cells the core is about 268 um by
+168 um. The place of the stage C logic at 5 ways is set when that floorplan is
+derived. At 6 ways the 14 SRAMs need seven columns and four channels, about
+300 um of width, and 56% utilization would give an aspect of about 1.75:1. Six
+ways are therefore taken only with a new outline and a new review of it.
+
+Pins
+~~~~
+
+==================  ===============================  ======  ======
+Edge                Interfaces                       Pins    Layer
+==================  ===============================  ======  ======
+north               ``fill_``, ``miss_``, ``clk``    598     M5
+                    and ``rst_n`` at the middle
+south, west half    ``uq_``                          545     M5
+south, east half    none                             0
+west                ``pw_``, ``redir_``              161     M4, M6
+east                ``ring_``, ``scan_``,            42      M4, M6
+                    ``clk_ring``, ``rst_ring_n``
+==================  ===============================  ======  ======
+
+The east half of the south edge carries no pin in the base revision, because
+the ECO revision moves the micro-op bus there. The south-east band keeps free
+rows and M5 tracks for the buffers that the move needs. Port registers stand
+beside their pins, except the ``uq_`` output registers, which are centred on
+the south edge.
+
+Signals are routed on M2 to M7, and M1 is left to the cells. Pins are on M4 to
+M6 only.
+
+Power grid
+~~~~~~~~~~
+
+The cell rows are fed by M1 and M2 rails. Straps on M5 and M6 run over the
+core and over the SRAMs, whose supply pins are on M4. Straps on M7 are the
+block's supply pins and take power from the core's M8 grid where the two
+cross. Static IR drop is held to 2% of the supply on each rail, with 1.8 mW per
+SRAM (16.2 mW for nine). The 2% is measured from the block's M7 pins. The drop
+in the core's grid down to those pins adds to it and is budgeted at the core
+level.
+
+Clocking
+--------
+
+The core clock enters at the middle of the north edge, and ``clk_ring`` at the
+east edge. The clock tree targets are 80 ps of skew and 350 ps of insertion
+delay. The SRAM clock pins are hung on the register tree after it is built,
+next to the read registers that take their data. The tree wire is set to M5's
+resistance. Flops and clock buffers are LVT, and SLVT cells are kept under 35%
+of all cells.
+
+The SRAM inputs need 50 ps of hold at every corner, plus 10 ps of uncertainty.
+Write data reaches the four ways' SRAMs from one register per bit (up to 768
+bits for A, B and the tag row). Its hold delay is placed on that trunk in the
+north band before it branches, not in the channels. Address and enable hold
+delay is placed on the queue-side inputs of the address multiplexer, never
+after it, so the redirect leg carries none. That leg starts at the read
+registers and passes through the stage C logic, so its shortest path is
+expected to lie well above 60 ps. Hold sign-off at FF confirms it.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Port budgets are counted from the mean clock arrival at the port registers.
+The time left inside the block is the period less the setup uncertainty and
+the budget.
+
+==========================  ================  ===============  ==============
+Path                        Budget (ps)       Inside (ps)      Placement
+==========================  ================  ===============  ==============
+``pw_`` in and out          470 [590]         671 [551]        west band
+``redir_`` out              470 [620]         671 [521]        west band
+``fill_`` in                420               721              north band
+``miss_`` in and out        530               611              north band
+``uq_`` in and out          530               611              south band
+``ring_`` in and out        4,000 on 10 ns    5,965            east band
+``scan_`` in and out        470 in ``func``   671              east band
+SRAM read to read register                    1,141            channels
+hit vector to output                          1,141            tag column
+==========================  ================  ===============  ==============
+
+Figures in brackets are the ECO revision's. The SRAM's clock-to-output time is
+218 ps in its typical view and 240 ps with the 10% derate, which leaves ample
+time to the read registers a few micrometres away. The output registers are up
+to 120 um from either half of the south edge, within the 611 ps of ``uq_``.
+
+Sign-off
+--------
+
+There is one level, ``uoc``. It is signed off by ``signoff/uoc.toml``, which
+includes the locked limits in ``signoff/uoc.limits.toml``. The ECO revision has
+a configuration of its own with the same limits, a frozen table and the
+bracketed budgets. The modes are ``func`` and ``shift``, the clocks ``clk`` and
+``clk_ring``. Setup is closed at SS, and hold at SS and FF, with 5% derate and
+10% on the SRAMs, which have only a typical view.
+
+The testbench prints three figures in its workload run:
+
+===============================  ==========  =============================================
+Figure                           Limit       Meaning
+===============================  ==========  =============================================
+``bench_hit_uops_per_kcycle``    5,800 min   micro-ops delivered per 1,000 cycles on a
+                                             sustained stream of single-line hits of six
+                                             micro-ops, with credits available
+``bench_redirect_latency_max``   5 max       most cycles from acceptance to the redirect
+                                             at the pins
+``bench_hit_latency_max``        6 max       most cycles from acceptance to the window's
+                                             last micro-op at the pins
+===============================  ==========  =============================================
+
+The latency figures are taken over every window that meets the latency
+condition of the *Micro-op cache interface*, section "Order and latency". The
+bench prints them as ``FIGURE hit_uops_per_kcycle``,
+``FIGURE redirect_latency_max`` and ``FIGURE hit_latency_max``.
+
+The project's own scripts measure what the ``signoff`` command does not:
+utilization, clock skew and insertion delay, the SLVT share, the scan chains
+by a shift simulation through each of them, the absence of unknown control
+outputs after reset in a short four-state simulation, and the count of
+instances touched by the ECO against its 3% limit.
+
+Trial synthesis and way count
+-----------------------------
+
+The way count is set after a trial synthesis at 4 ways, and at 5 ways when 4
+fall well short. The count whose placed cells come nearest 50,000 is built. Six
+ways are taken only if 5 ways also fall far below 50,000 cells, and then with
+a new outline and its review (section "Floorplan"). The outline, the column
+plan and the pin channels are then fixed from the measured cell area.
+
++-------------------------------------------+-------------------------------+
+| Quantity                                  | Result                        |
++===========================================+===============================+
+| ways synthesized                          | to be filled from the trial   |
++-------------------------------------------+ synthesis run                 |
+| cells after synthesis                     |                               |
++-------------------------------------------+                               |
+| cell area (um2)                           |                               |
++-------------------------------------------+                               |
+| placed cells, estimated                   |                               |
++-------------------------------------------+                               |
+| core outline (um) at 56% and 1.6:1        |                               |
++-------------------------------------------+                               |
+| worst slack of the redirect loop (ps)     |                               |
++-------------------------------------------+                               |
+| way count chosen                          |                               |
++-------------------------------------------+-------------------------------+
+
+Open points
+-----------
+
+These choices are made in the RTL and are not yet fixed here:
+
+* the cycle in which younger windows are issued again after stage C holds
+* the number of cycles from a ``uq_credit`` pulse to a beat that uses it
+* the exact cycle in which stage C takes a changed configuration
+* the order of parity clears and tag row re-reads among the SRAM requests
