@@ -1,0 +1,31 @@
+module uoc_reset_sync (
+  input  logic clk,
+  input  logic rst_async_n,
+  input  logic scan_mode,
+  output logic rst_n
+);
+
+  logic first_n;
+  logic second_n;
+
+  // the kit flop has only an inverted output, so the first stage is cleared
+  // and the second is set, which gives a low output in reset without an inverter
+  DFFASRHQNx1_ASAP7_75t_L u_first (
+    .CLK(clk),
+    .D(1'b1),
+    .RESETN(rst_async_n),
+    .SETN(1'b1),
+    .QN(first_n)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_L u_second (
+    .CLK(clk),
+    .D(first_n),
+    .RESETN(1'b1),
+    .SETN(rst_async_n),
+    .QN(second_n)
+  );
+
+  assign rst_n = scan_mode ? rst_async_n : second_n;
+
+endmodule
