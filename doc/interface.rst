@@ -60,7 +60,7 @@ Port                Dir   Width  Meaning
 
 A window is accepted in a cycle where ``pw_valid`` and ``pw_ready`` are high and
 ``pw_flush`` is low. ``pw_ready`` is low in every cycle where ``redir_valid`` is
-high, in the cycle after a flush, and from the first ``clk`` edge of a core
+high, and from the first ``clk`` edge of a core
 reset until the reset sweep and the first configuration have both completed.
 A ring reset alone does not stop traffic. When ``pw_taken`` is high,
 ``pw_end`` must not be below ``pw_start``. Windows are numbered in acceptance order.
@@ -263,8 +263,8 @@ delivered. Conditional directions and indirect
 targets are never checked. A slot that fails parity (parity action report or
 invalidate) is treated as holding no branch for rules 1 to 3 but is still
 delivered, with ``uq_br_valid`` set. Slot 0 always holds the earlier of a
-line's two branches. A window uses the configuration in force when it enters
-stage C for all its lines.
+line's two branches. A window uses the configuration in force in the cycle
+of its first beat, miss or line clear, and keeps it for all its lines.
 
 Parity is checked, when the parity action is not ignore, on the valid tag
 entries of every way in each lookup and, in the line that a way delivers, on
@@ -346,7 +346,7 @@ flush and redirect                         a redirect not yet at the pins is voi
 ``redir_valid`` in a flush cycle           the redirect stands, since it is already at the pins
 flush and fills                            beats of retired ids are dropped, a beat in the flush cycle too; a partly built line is dropped
 flush and lines in the line buffers        the built lines are still written
-configuration change and lookups           a window uses the configuration in force when it enters stage C
+configuration change and lookups           a window takes the configuration at its first beat, miss or clear
 configuration change and fills             a line being built keeps the way enables sampled at its start
 beat and ``uq_credit`` in one cycle        both count, and the credit count is unchanged
 ring update while ``rst_n`` is asserted    the ring takes it, and the core applies the shadow once its reset has ended
@@ -356,8 +356,8 @@ parity clear and fill write, one set       the fill goes and the clear is droppe
 
 A flush (``pw_flush`` high in cycle ``f``) acts on the unit's state at the end
 of cycle ``f``. From cycle ``f+1`` on no beat, redirect or miss of a window
-accepted before the flush appears at the pins, and ``pw_ready`` is low in
-cycle ``f+1``. A sticky flag reaches the ring register at the first update
+accepted before the flush appears at the pins, and a window accepted in cycle
+``f+1`` is kept. A sticky flag reaches the ring register at the first update
 that comes at least 3 ``clk_ring`` cycles after the flag is set.
 
 Resets
@@ -372,6 +372,12 @@ assertion of ``rst_n`` until the sweep has ended and the configuration has
 arrived. The ring keeps its register and shadow.
 
 A ring reset alone (``rst_ring_n``) returns the ring register and shadow to
-their reset values, ignores ``ring_shift`` and ``ring_update`` while it lasts,
-and when it ends sends the defaults to the core, which applies them within 4
+their reset values and ignores ``ring_shift`` and ``ring_update`` while it
+lasts. The core keeps its configuration meanwhile. The reset ends at the
+second ``clk_ring`` rising edge after ``rst_ring_n`` rises, and the first edge
+after that takes a shift or an update. The defaults are sent to the core at
+the third edge after ``rst_ring_n`` rises, and the core applies them within 4
 ``clk`` cycles while traffic goes on.
+
+Each reset is released through a two-stage synchronizer, so the logic behind
+``rst_n`` leaves reset at the second ``clk`` rising edge after ``rst_n`` rises.
