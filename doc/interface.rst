@@ -62,8 +62,14 @@ A window is accepted in a cycle where ``pw_valid`` and ``pw_ready`` are high and
 ``pw_flush`` is low. ``pw_ready`` is low in every cycle where ``redir_valid`` is
 high, and from the first ``clk`` edge of a core
 reset until the reset sweep and the first configuration have both completed.
-A ring reset alone does not stop traffic. When ``pw_taken`` is high,
+A ring reset alone does not stop traffic, and a flush does not lower
+``pw_ready``. When ``pw_taken`` is high,
 ``pw_end`` must not be below ``pw_start``. Windows are numbered in acceptance order.
+
+``pw_ready`` is registered. It is low in cycle ``t+1`` when the window queue
+is full at the end of cycle ``t``, counting a window accepted in ``t`` and
+still counting a window that leaves stage C in ``t``, unless ``pw_flush`` is
+high in ``t``. A window that leaves therefore frees its place one cycle late.
 
 Redirects (``redir_``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -124,10 +130,11 @@ Port                Dir   Width  Meaning
 ==================  ====  =====  ==================================================
 
 ``miss_valid`` and the fields hold until ``miss_valid`` and ``miss_ready`` are
-high together, or until a flush withdraws the miss. The first ``miss_id``
-after a core reset is 0. Legacy decode delivers the window's micro-ops from
-``miss_start`` to the micro-op queue itself, and returns the same micro-ops as
-fills.
+high together, or until a flush withdraws the miss. ``miss_valid`` is low for
+at least one cycle after each transfer, so at most one miss is sent every two
+cycles. The first ``miss_id`` after a core reset is 0. Legacy decode delivers
+the window's micro-ops from ``miss_start`` to the micro-op queue itself, and
+returns the same micro-ops as fills.
 
 Micro-op queue (``uq_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,7 +159,7 @@ flushed. The micro-op queue is reset by ``rst_n`` as well, so it returns no
 credit for a beat sent before the reset. The credits count only the unit's own
 beats; legacy decode writes the micro-op queue under its own flow control. A
 credit returned in cycle ``t`` can be spent on a beat at the pins in cycle
-``t+2``.
+``t+3``. A beat that a flush keeps from the pins uses no credit.
 
 Configuration ring (``ring_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,7 +173,8 @@ Port                Dir   Width  Meaning
 ``ring_data_out``   out   1      bit 0 of the ring register
 ==================  ====  =====  ==================================================
 
-All ``ring_`` ports are on ``clk_ring``. The ring register has 12 bits:
+All ``ring_`` ports are on ``clk_ring``, and the ring register shifts and
+updates on its rising edge. The ring register has 12 bits:
 
 =====  =====================  ======  ============================================
 Bits   Field                  Reset   Meaning
@@ -183,7 +191,9 @@ With ``ring_shift`` high the register shifts (``ring_data_in`` into bit 11).
 With ``ring_update`` high and ``ring_shift`` low, bits 9 to 0 go to the
 configuration shadow, bits 11 and 10 load the synchronized sticky flags, and
 the shadow is sent to the core. The core applies a sent configuration within 4
-``clk`` cycles of the ``clk_ring`` edge that sends it.
+``clk`` cycles of the ``clk_ring`` edge that sends it. The flags are cleared
+once for each update with ``status_clear`` set. The sends that answer the core's
+request after a core reset carry ``status_clear`` low and clear no flag.
 
 Storage
 -------
@@ -226,8 +236,11 @@ its start offset. The line builder ends a line after six micro-ops, before a
 third branch, before an instruction whose micro-ops do not fit in the six
 slots, and at the end of the window's stream. The next line of the same window
 starts one byte past the previous line's end offset. At most three lines are
-built from one stream; the rest of the stream is not stored. A line is found by
-its set, tag and start offset, so its micro-ops always begin in slot 0.
+built from one stream. The rest of the stream is not stored, and this does not
+set ``line_dropped``. An instruction of more than six micro-ops, which legacy
+decode must not send, stops storage of its stream at that instruction. A line
+is found by its set, tag and start offset, so its micro-ops always begin in
+slot 0.
 
 Lookup of a window
 ~~~~~~~~~~~~~~~~~~
@@ -266,11 +279,13 @@ delivered, with ``uq_br_valid`` set. Slot 0 always holds the earlier of a
 line's two branches. A window uses the configuration in force in the cycle
 of its first beat, miss or line clear, and keeps it for all its lines.
 
-Parity is checked, when the parity action is not ignore, on the valid tag
-entries of every way in each lookup and, in the line that a way delivers, on
-its micro-ops below the count and on its slots whose ``slot_valid`` is set. A
-failing tag entry does not match and sets ``parity_seen``; the victim choice
-of a fill reads entries as stored, without a parity check.
+Parity is checked, when the parity action is not ignore, on the tag entry of
+every enabled way in each lookup, valid or not, and, in each line that the
+window reaches, on its micro-ops below the count and on its slots whose
+``slot_valid`` is set. A failing tag entry does not match. The victim choice
+of a fill reads entries as stored, without a parity check. ``parity_seen`` is
+set when the window finishes with its last beat or its miss, so a window
+removed by a flush before then sets nothing.
 
 A window whose line 1 does not match is a miss and is sent whole on the
 ``miss_`` port. A window whose line ``k+1`` (``k`` of 1 or 2) does not match,
@@ -290,17 +305,23 @@ Order and latency
 ~~~~~~~~~~~~~~~~~
 
 Windows leave the unit in acceptance order. A window's beats are sent only
-after every older window sent on the ``miss_`` port has received its
+after the miss of every older window has been transferred and has received its
 ``fill_last`` (or has been retired by a flush), and after its own older beats.
-A partial hit's miss is sent after its last beat.
+A partial hit raises ``miss_valid`` in the cycle after its last beat at the
+pins, or later while the wait after a flush (section "Fills and replacement")
+lasts.
 
 A window accepted in cycle 0 while no older window is in the unit, no miss is
 outstanding, no built line waits to be written and at least three credits are
 held has its redirect at the pins in cycle 4
 and its line ``k`` at the pins in cycle ``3+k``. ``redir_valid`` comes in the same
-cycle as the window's first beat, whichever line holds the redirecting branch. The first window accepted after a
-redirect whose set equals the redirect's set can use the redirect pre-read and
-then reaches the pins one cycle sooner.
+cycle as the window's first beat, whichever line holds the redirecting branch.
+
+A redirect raised by line 1 reads the set of ``redir_addr`` in the cycle in
+which ``redir_valid`` is at the pins (the pre-read). The first window accepted
+after the redirect uses it when its set equals that set and no SRAM access,
+configuration change or flush has come between, and it then reaches the pins
+one cycle sooner. A redirect raised by line 2 or 3 makes no pre-read.
 
 Fills and replacement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -309,25 +330,36 @@ Each miss takes the next ``miss_id`` in sequence (modulo 8); at most 8 are
 outstanding, and the unit waits to send another miss while 8 are. A miss is
 outstanding from its transfer until the beat with ``fill_last`` of its id. A
 beat is used only when its id equals the oldest outstanding id; other beats are
-dropped. A flush retires every outstanding id; legacy decode must send no beat
-of a flushed window later than 8 cycles after ``pw_flush``, and the unit sends
-no miss in those 8 cycles, so a retired id is never taken for a new miss's
-beats. After a core reset no id is outstanding, and legacy decode sends no
-beat of a miss from before the reset.
+dropped. A flush retires every outstanding id. Legacy decode must send no
+beat of a flushed window later than 8 cycles after ``pw_flush``. After a flush
+in cycle ``f`` the unit raises ``miss_valid`` no earlier than cycle ``f+10``,
+so a retired id is never taken for a new miss's beats. A miss withdrawn by a
+flush does not use its id, which goes to the next miss. After a core reset no
+id is outstanding, and legacy decode sends no beat of a miss from before the
+reset.
 
 A built line is written into the set of its window: the tag row, rewritten
 whole, and the way's data SRAMs A and B in one cycle. The victim is the first
 invalid enabled way, else the lowest enabled way that holds the same tag and
 start offset, else the pseudo-LRU way among the enabled ones. First and
 lowest both count from way 0, and the pseudo-LRU tree is given in the
-*Micro-op cache specification*, section "Replacement". Way enables are
-sampled once per line, so a way disabled while a line bound for it is being
-built or waits in a line buffer still receives that line; no line that starts
-after the change takes effect is written to it. The same write clears every other way of the set that
-holds the same tag and start offset, enabled or not, and moves the
-pseudo-LRU state away from the victim. With every way disabled no line is
-written. Two line buffers hold built lines that wait for the SRAMs; a line that
-finds both full is dropped and sets ``line_dropped``.
+*Micro-op cache specification*, section "Replacement". The same write clears
+every other way of the set that holds the same tag and start offset, enabled
+or not, and moves the pseudo-LRU state away from the victim. With every way
+disabled no line is written.
+
+Way enables are sampled once per line, from the configuration in force in the
+cycle after the beat that carries the line's first micro-op. A way disabled
+while a line bound for it is being built or waits in a line buffer still
+receives that line, and no line that starts after the change takes effect is
+written to it.
+
+A line completed by a beat at the pins in cycle ``t`` is written at the end of
+cycle ``t+2`` at the earliest. Two line buffers hold built lines that wait for
+the SRAMs, and a buffer whose line is written in the same cycle counts as
+free. A line that finds both full is dropped and sets ``line_dropped``. One
+beat can complete up to three lines, and the third line completed by one beat
+is always dropped and sets ``line_dropped``.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -341,14 +373,14 @@ lookup read before a write to its set      the lookup uses the row and data as t
 redirect pre-read and fill write           the write goes; the pre-read is not made
 pre-read held, then any write or read      the pre-read is cancelled
 flush and window acceptance                no window is accepted in a flush cycle
-flush and miss transfer                    a transfer in the flush cycle completes, and its id is retired; an untaken miss is withdrawn
+flush and miss transfer                    a transfer in the flush cycle completes and its id is retired, and an untaken miss is withdrawn
 flush and redirect                         a redirect not yet at the pins is voided
 ``redir_valid`` in a flush cycle           the redirect stands, since it is already at the pins
 flush and fills                            beats of retired ids are dropped, a beat in the flush cycle too; a partly built line is dropped
 flush and lines in the line buffers        the built lines are still written
 configuration change and lookups           a window takes the configuration at its first beat, miss or clear
 configuration change and fills             a line being built keeps the way enables sampled at its start
-beat and ``uq_credit`` in one cycle        both count, and the credit count is unchanged
+beat and ``uq_credit`` in one cycle        both count, the credit from the next cycle on
 ring update while ``rst_n`` is asserted    the ring takes it, and the core applies the shadow once its reset has ended
 parity error and ``status_clear`` at once   the error wins and the flag stays set
 parity clear and fill write, one set       the fill goes and the clear is dropped
@@ -369,15 +401,21 @@ count to ``UQ_DEPTH``, writes all 64 tag rows invalid (one a cycle) and
 requests the configuration from the ring. ``pw_ready``, ``redir_valid``,
 ``miss_valid`` and ``uq_valid`` are low, and fill beats are ignored, from the
 assertion of ``rst_n`` until the sweep has ended and the configuration has
-arrived. The ring keeps its register and shadow.
+arrived. Counting from the first cycle after the reset ends as cycle 0, the
+sweep writes row ``r`` in cycle ``r``, and ``pw_ready`` is high from cycle 66
+when the configuration has arrived by cycle 64. It normally has, because the
+ring answers the core's request well within the sweep while ``clk_ring`` runs.
+The ring keeps its register and shadow.
 
-A ring reset alone (``rst_ring_n``) returns the ring register and shadow to
-their reset values and ignores ``ring_shift`` and ``ring_update`` while it
-lasts. The core keeps its configuration meanwhile. The reset ends at the
-second ``clk_ring`` rising edge after ``rst_ring_n`` rises, and the first edge
-after that takes a shift or an update. The defaults are sent to the core at
-the third edge after ``rst_ring_n`` rises, and the core applies them within 4
-``clk`` cycles while traffic goes on.
+A ring reset alone (``rst_ring_n``) returns the ring register to its reset
+values and ignores ``ring_shift`` and ``ring_update`` while it lasts. The
+shadow keeps its setting, with ``status_clear`` cleared, until the defaults
+are sent. The core keeps its configuration meanwhile, although it may take the
+reset of the update toggle as a send of the setting that it already holds.
+The reset ends at the second ``clk_ring`` rising edge after ``rst_ring_n``
+rises, and the first edge after that takes a shift or an update. The defaults
+are sent to the core at the third edge after ``rst_ring_n`` rises, and the
+core applies them within 4 ``clk`` cycles while traffic goes on.
 
 Each reset is released through a two-stage synchronizer, so the logic behind
 ``rst_n`` leaves reset at the second ``clk`` rising edge after ``rst_n`` rises.

@@ -111,29 +111,30 @@ Unused row bits are written 0 and ignored on a read.
 Replacement
 ~~~~~~~~~~~
 
-The replacement state is a tree pseudo-LRU of ``WAYS-1`` node bits. Each node
-splits a group of ways into a left and a right part. A node bit of 0 sends the
-victim search to the left part, and 1 to the right part.
+The replacement state is a tree pseudo-LRU of ``WAYS-1`` node bits. Node
+``n`` is row bit ``54*WAYS+n``. Each node splits a group of ways into a left
+and a right part. A node bit of 0 sends the victim search to the left part,
+and 1 to the right part.
 
-======  =====================  =====================  =====================
-Node    4 ways                 5 ways                 6 ways
-======  =====================  =====================  =====================
-0       0, 1 | 2, 3            0, 1, 2 | 3, 4         0, 1, 2 | 3, 4, 5
-1       0 | 1                  0, 1 | 2               0, 1 | 2
-2       2 | 3                  0 | 1                  0 | 1
-3                              3 | 4                  3, 4 | 5
-4                                                     3 | 4
-======  =====================  =====================  =====================
+======  ==============  =====================  =====================  =====================
+Node    Row bit         4 ways                 5 ways                 6 ways
+======  ==============  =====================  =====================  =====================
+0       ``54*WAYS``     0, 1 | 2, 3            0, 1, 2 | 3, 4         0, 1, 2 | 3, 4, 5
+1       ``54*WAYS+1``   0 | 1                  0, 1 | 2               0, 1 | 2
+2       ``54*WAYS+2``   2 | 3                  0 | 1                  0 | 1
+3       ``54*WAYS+3``                          3 | 4                  3, 4 | 5
+4       ``54*WAYS+4``                                                 3 | 4
+======  ==============  =====================  =====================  =====================
 
 The search starts at node 0 and follows the node bits down to one way. Only
 enabled ways are candidates. Where the part that a node bit selects holds no
 enabled way, the search takes the other part, so it always ends on an enabled
 way if there is one. The state is changed only by the write of a built line.
-That write sets every node on the path to its victim to point at the other
-part, and leaves the other nodes as they were. Lookups, hits, parity clears
-and the clearing of duplicate entries do not change it. The reset sweep writes
-the state as 0. Because a fill prefers an invalid enabled way, the tree
-decides only once every enabled way of the set is valid.
+That write sets every node above its victim to point at the other part, and
+leaves the other nodes as they were. Lookups, hits, parity clears and the
+clearing of duplicate entries do not change it. The reset sweep writes the
+state as 0. Because a fill prefers an invalid enabled way, the tree decides
+only once every enabled way of the set is valid.
 
 Lines and fills
 ---------------
@@ -141,24 +142,66 @@ Lines and fills
 The rules by which a stream of fills is cut into lines are those of the
 *Micro-op cache interface*, section "Lines". The line builder takes each fill
 beat into the fill input registers and collects micro-ops into the line being
-built. Micro-ops of one instruction carry the same ``fill_offset``, so an
-instruction ends where the offset changes or where ``fill_last`` arrives. A
+built. An instruction is complete when the next micro-op carries a different
+end offset, when the micro-op carries a branch kind, or at ``fill_last``. A
 line that holds fewer than six micro-ops is therefore closed only when the
 first micro-op of the next instruction, or the end of the stream, has been
 seen.
 
+The line is cut before a micro-op when it already holds six micro-ops, or when
+the micro-op is a branch and the line already holds two. The cut is made at
+the last complete instruction, and the instruction in progress starts the next
+line. An instruction of more than six micro-ops cannot be placed, and the rest
+of its stream is not stored. After the third line of a stream the rest of the
+stream is not stored either, which is not counted as a drop.
+
+A beat that arrives at the fill port in cycle ``t`` is cut in cycle ``t+1``,
+and a line that it completes is written at the end of cycle ``t+2`` when the
+SRAMs are granted to it then. The way enables of a line are taken in the cycle
+in which its first micro-op leaves the fill input registers, one cycle after
+that micro-op was at the port.
+
+Line buffers
+~~~~~~~~~~~~
+
 A closed line waits in one of two line buffers for its SRAM cycle. Each buffer
 holds the A and B words with their parity, the new way entry, the set and the
-way enables sampled when the line was started. The fill control forms the new
-tag row from the row that was read when the window missed, which the miss
-queue keeps with the miss. It places the entry in the victim way, clears any
-other way that holds the same tag and start offset, and updates the
-replacement state. The row, A and B are then written in one cycle. When
-another write has reached the same set since that row was read, the row is
-read again first, and the line costs two SRAM cycles instead of one.
+way enables sampled for the line. Branch slots that the line does not use are
+written as zero. Micro-op positions at and above the count keep whatever the
+builder held there, with correct parity, because only positions below the
+count are checked.
+
+One beat can end up to three lines, for example with four branches of one
+micro-op each. The lines are offered to the buffers in order, and a buffer
+whose line is written in that cycle counts as free. There are only two
+buffers, which is why a third line ended in one cycle is lost.
+
+A flush drops the open line and the beat in the fill input registers, which is
+the beat that was at the port in the ``pw_flush`` cycle. Complete lines in the
+two buffers are still written.
+
+Row merge and re-read
+~~~~~~~~~~~~~~~~~~~~~
+
+The fill control forms the new tag row from the row that was read when the
+window missed, which the miss queue keeps with the miss. It places the entry
+in the victim way, writes every other way that holds the same tag and start
+offset as all zeros, and updates the replacement state. The row, A and B are
+then written in one cycle.
+
+The oldest buffered line keeps its own copy of the row, which becomes stale on
+any write to its set. The fill control also keeps the last row that a fill
+wrote, and uses it instead while no other write touches that set. With
+neither copy current, the line reads the row again. The re-read is granted in
+cycle ``t``, its data is registered in ``t+1`` and the line is written in
+``t+2``, so the line costs two SRAM cycles instead of one. A write to the same
+set during ``t+1`` makes the row stale again and forces another re-read.
 
 The kept rows make the miss queue large. Eight misses of 219 bits each hold
 1,752 bits of tag rows at 4 ways, and 2,192 bits at 5 ways.
+
+SRAM requests
+~~~~~~~~~~~~~
 
 Writes take the SRAMs ahead of the redirect pre-read and of lookups. A lookup
 that loses a cycle to a write is issued in the next free cycle. The SRAM
@@ -166,8 +209,8 @@ requests are served in this order:
 
 1. reset sweep
 2. write of a built line
-3. parity clear of a way entry
-4. tag row read before a write
+3. line clear under parity action invalidate
+4. tag row re-read
 5. redirect pre-read
 6. lookup
 
@@ -210,28 +253,92 @@ There is one register per SRAM output bit, up to 2,304 at 4 ways. Stage C
 resolves the redirect for all lines of a window in its first cycle, because
 every slot check is made per way and is only selected by the hit vector of
 the line. The read registers are then held through their clock gates while
-stage C selects lines 2 and 3 from them. The hold is known about 300 ps into
-the first C cycle, which leaves the gate enables most of the cycle.
+stage C selects lines 2 and 3 from them.
 
-Stage C also holds, together with the read registers, in these cases:
+Window queue and acceptance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The window queue keeps a window from acceptance until it leaves stage C.
+``pw_ready`` is a register. It is loaded high when all of these hold in the
+current cycle:
+
+* the reset sweep is done and the first configuration has arrived (a
+  registered signal, which also enables the fill port)
+* the queue is not full, counting a window accepted in this cycle but not a
+  window that leaves stage C in this cycle, or ``pw_flush`` is high
+* no redirect is decided in this cycle, unless ``pw_flush`` is high
+
+A window that leaves stage C frees its entry for ``pw_ready`` one cycle late,
+which keeps the late leave decision off the ``pw_ready`` register. A flush
+does not lower ``pw_ready``, and neither does a ring reset.
+
+Holds and replay
+~~~~~~~~~~~~~~~~
+
+Stage C holds, together with the read registers, in these cases:
+
+* the window needs another line
 * the output has no credit for the next beat
-* the window hits and an older window sent to legacy decode has not yet
-  received its ``fill_last``
-* the window misses and ``miss_valid`` is still waiting for ``miss_ready``
+* the window hits and a miss is waiting in the miss register or is
+  outstanding
+* the window misses and the miss register cannot take the miss, because it
+  is full, 8 misses are outstanding or a flush was less than 9 cycles ago
+* a line clear is waiting for its SRAM cycle
 
-The reads of younger windows that were in flight while stage C held are
-discarded, and those windows are issued again from the window queue, which
-keeps a window until it leaves stage C. The cycle in which the first of them
-is issued again is not yet fixed (section "Open points").
+When stage C holds, the windows in Q and R are discarded and issued again
+from the window queue. Each hold therefore costs one empty stage C cycle
+after it ends. While stage C holds, the queue still issues a lookup each
+cycle at the lowest SRAM priority. Its result is discarded and it only costs
+power.
 
-A redirect discards every younger window in the queue and in the pipeline. The
-redirect target's set is read in cycle 4 as a pre-read. The first window
-accepted after the redirect whose set equals the pre-read set takes its rows
-from the held read registers and goes from Q straight to C, which saves one
-cycle. The pre-read counts only when every SRAM read that set in that cycle,
-and it is not made while stage C holds. A configuration change or a flush
-cancels it, as does any other SRAM access before the window uses it.
+The hold decision is taken after the full evaluation of lines 1 to 3. It
+drives the enables of the read-register clock gates (9 at 4 ways) and of the
+stage C window register, so these enables arrive late in the cycle (section
+"Known limitations").
+
+Credits and beats
+~~~~~~~~~~~~~~~~~
+
+The credit count falls when a beat is loaded into the output registers and
+rises one cycle after a ``uq_credit`` pulse, because the pulse is registered
+first. A beat is loaded only when the count is not zero and no miss is
+waiting in the miss register or is outstanding. A flush in the cycle in which
+a beat is loaded voids the load, so the count does not fall.
+
+Stage C follows the live configuration until the window's first beat, miss or
+line clear. It then holds a copy of the configuration until the window
+leaves.
+
+Misses
+~~~~~~
+
+The miss register loads only when it is empty, and a partial hit loads its
+miss in the cycle after its last beat. Under parity action invalidate, the
+line clear is requested from registers one cycle after the bad line is
+decided, and stage C holds until it is granted. The clear is dropped if any write has reached that set since the
+lookup read it. The miss follows, about 3 cycles after the last good beat.
+
+After ``pw_flush`` a counter blocks the loading of a miss for 8 cycles,
+because legacy decode may still send beats of flushed windows in that time.
+The id counter advances only on a transfer, so a miss dropped by a flush
+leaves its id to the next one.
+
+Redirect pre-read
+~~~~~~~~~~~~~~~~~
+
+A redirect discards every younger window in the queue and in the pipeline.
+The redirect target's set is read in the next cycle as a pre-read. The
+pre-read is made only when the redirecting window delivers line 1 in that
+cycle, which means that the redirect lies in line 1, a credit is available
+and no older miss is pending. It is not made in a cycle with a sweep write,
+fill write, line clear or tag re-read. A redirect found in line 2 or 3 still
+goes out with the first beat, but makes no pre-read.
+
+Any later SRAM read or write, lookups included, a configuration change or a
+flush cancels the pre-read. It is used by the first window that reaches issue
+with the same set index, while stages R and C are empty and no SRAM access is
+granted in that cycle. That window goes from Q straight to C, which saves one
+cycle, and its tag is compared in stage C as usual.
 
 Redirect loop
 -------------
@@ -304,7 +411,8 @@ when the hit vector of line 1 is empty. It is a partial hit when a later line
 that it needs has an empty vector.
 
 The redirect cause and address are taken from the first line, in order, whose
-result stops the window.
+result stops the window. For a cause 0 redirect to the next window, stage C
+increments address bits ``[47:5]`` and sets the offset to 0.
 
 Order and latency
 -----------------
@@ -328,17 +436,17 @@ Parity
 The line builder writes each parity bit as the XOR of its field. Stage C
 checks, for every way, the tag entry, the six micro-ops and the two slots,
 and the hit vectors select the results as they select the slot checks. The
-action on a line with a micro-op or
-slot parity error (ignore, report or invalidate) is given in the *Micro-op
-cache interface*, section "Lookup of a window". Under invalidate the way entry
-is cleared by a tag row write, which goes through the SRAM requests at the
-third priority (section "Lines and fills"). The clear is skipped when another
-write has reached the set since the window's read, because the row held in the
-read registers is then out of date.
+action on a line with a micro-op or slot parity error (ignore, report or
+invalidate) is given in the *Micro-op cache interface*, section "Lookup of a
+window". Under invalidate the way entry is cleared by a tag row write, which
+takes the third SRAM priority (section "SRAM requests") and is timed as in
+section "Misses".
 
-A parity error found under report or invalidate sets the sticky flag
-``parity_seen``. A line dropped because both line buffers were full sets
-``line_dropped``. Both flags are read through the ring.
+Stage C pulses an internal parity error when a window leaves it with a tag
+entry parity error on an enabled way of its set, or with a data error in a
+line that it reached. The pulse sets the sticky flag ``parity_seen``. A line
+dropped by the line builder sets ``line_dropped``. Both flags are read
+through the ring.
 
 Configuration ring and crossings
 --------------------------------
@@ -347,33 +455,50 @@ The ring register, its fields and its shift and update rules are given in the
 *Micro-op cache interface*, section "Configuration ring (ring\_)". The ring
 runs on ``clk_ring`` at 100 MHz, asynchronous to ``clk``.
 
-An update copies the ring register into the shadow and toggles the update
-bit. The shadow is held until the next update and is read by the core as held
-data, qualified by the synchronized toggle. The core loads its configuration
-register only on a change of the toggle. After a core reset, a request toggle
-from the core makes the ring toggle again with the shadow unchanged. After a
-ring reset, the ring sends its default shadow as an update.
+The ring register shifts and updates on the rising edge of ``clk_ring``. An
+update copies bits 9 to 0 into the shadow and toggles the update bit. The
+shadow is held until the next send and is read by the core as held data,
+qualified by the synchronized toggle. The core loads its configuration
+register only on a change of the toggle. A configuration with
+``status_clear`` set clears the sticky flags in the cycle in which the core
+takes it, and a new error in that same cycle wins over the clear.
+
+At an update, bits 11 and 10 capture the flags through their two-flop
+synchronizers, so a flag reaches the ring 2 to 3 ``clk_ring`` cycles after it
+is set.
 
 =========================  ==========  ==========  ===========================================
 Signal                     From        To          Crossing
 =========================  ==========  ==========  ===========================================
 update toggle              clk_ring    clk         two-stage synchronizer, change detected
 configuration shadow       clk_ring    clk         held data, qualified by the update toggle
-request toggle             clk         clk_ring    two-stage synchronizer, change detected
+configuration request      clk         clk_ring    two-stage synchronizer, level
 ``parity_seen``            clk         clk_ring    two-stage synchronizer
 ``line_dropped``           clk         clk_ring    two-stage synchronizer
 ``rst_n``                  pin         clk         reset synchronizer
 ``rst_ring_n``             pin         clk_ring    reset synchronizer
 =========================  ==========  ==========  ===========================================
 
-The core applies a sent configuration within 4 ``clk`` cycles. The toggle is
-taken by the first synchronizer stage at the next ``clk`` edge, or at the one
-after when it arrives inside the capture window. The second stage follows one
-cycle later, and the configuration register loads on the next edge. That is 3
-cycles, or 4 when the first capture is missed. The shadow is stable for at
-least one ``clk_ring`` period (10 ns, 8.5 ``clk`` cycles) after each toggle, so
-it cannot change while the core samples it. The sticky flags are levels and
-cross without a handshake.
+The core applies a sent configuration 3 ``clk`` edges after the ``clk_ring``
+edge that sends it, and 4 at worst. The toggle is taken by the first
+synchronizer stage at the next ``clk`` edge, or at the one after when it
+arrives inside the capture window. The second stage follows one cycle later,
+and the configuration register loads on the next edge. The shadow is stable
+for at least one ``clk_ring`` period (10 ns, 8.5 ``clk`` cycles) after each
+toggle, so it cannot change while the core samples it. The sticky flags are
+levels and cross without a handshake.
+
+After a core reset the core raises its configuration request. While the ring
+sees the request it sends the shadow again on every ``clk_ring`` cycle, and the
+request falls when the core takes a send. The setting arrives about 35 ns
+after the reset ends, well inside the 64 cycles of the reset sweep. Each
+resend clears the ``status_clear`` bit of the shadow.
+
+A ring reset returns the ring register to its defaults, clears the update
+toggle and the ``status_clear`` bit of the shadow, and marks a send as
+pending. The rest of the shadow is kept. The pending send loads the defaults
+into the shadow and toggles at the first edge after the reset synchronizer
+releases, which is the third ``clk_ring`` edge after ``rst_ring_n`` rises.
 
 Resets and modes
 ----------------
@@ -381,15 +506,13 @@ Resets and modes
 What a reset of each domain alone does at the ports is given in the
 *Micro-op cache interface*, section "Resets". Each reset is asserted
 asynchronously at its pin and released through ``uoc_reset_sync`` in its own
-domain. The synchronizer's two flops are the kit's flop with asynchronous set
-and reset (``DFFASRHQNx1``), because ASAP7's scan flop has none. Every other
-register that needs a reset takes it synchronously from the synchronizer's
-output. The clock must
-therefore run while a reset is asserted and after it is released.
+domain. Every other register that needs a reset takes it synchronously from
+the synchronizer's output, so the clock must run while a reset is asserted and
+after it is released.
 
-A core reset writes the 64 tag rows as 0, one a cycle, which takes 64 cycles
-after the reset is released. It also requests the configuration from the ring.
-``pw_ready`` rises when both have completed.
+A core reset writes the 64 tag rows as 0, pseudo-LRU bits included, one a
+cycle from the first cycle after the reset ends. It also requests the
+configuration from the ring. ``pw_ready`` rises when both have completed.
 
 ===========  ==============================  ==========================================
 Mode         Clocks                          Settings
@@ -401,18 +524,40 @@ Mode         Clocks                          Settings
                                              SRAM chip enables held low
 ===========  ==============================  ==========================================
 
+Wrappers
+~~~~~~~~
+
+=====================  =================================  ==================================================
+Wrapper                Cell                               Behaviour
+=====================  =================================  ==================================================
+``uoc_reset_sync``     two ``DFFASRHQNx1_ASAP7_75t_L``    released at the second edge, raw port in
+                                                          ``scan_mode``
+``uoc_clock_gate``     ``ICGx1_ASAP7_75t_L``              ``CLK``, ``ENA``, ``SE`` and ``GCLK``, with ``SE``
+                                                          driven by ``scan_en``
+``uoc_sram``           ``fakeram7_64x256``                chip enable held low in ``scan_mode``
+``uoc_sync``           two registers                      two-stage synchronizer, scan flops
+=====================  =================================  ==================================================
+
+The reset synchronizer uses the kit's flop with asynchronous set and reset,
+because ASAP7's scan flop has neither. The cell has only an inverted output,
+so the first stage is cleared and the second is set, which gives a low output
+in reset without an inverter.
+
 Scan
 ----
 
 Every register is a scan flop (``SDFH``) except the four flops of the two
-reset synchronizers. The chains are stitched after placement. There are 17
-chains, chains 0 to 15 on ``clk`` and chain 16 on ``clk_ring``, and no chain
-crosses a domain. The chain ports are on the east edge. In shift both clocks run at
-100 MHz, ``scan_mode`` and ``scan_en`` are high, the clock gates are forced on
-through their test enable, the reset synchronizers are bypassed, and the SRAM
-chip enables are held low so that shifting cannot write the arrays. Clock
-gates are inferred in synthesis onto the kit's ICG cells behind
-``uoc_clock_gate``. The 16 ``clk`` chains are balanced in length.
+reset synchronizers. These are left out of the chains on purpose. They are
+asynchronous-reset cells with no scan twin, and in ``scan_mode`` the raw reset
+port drives the reset net past them, so their state never reaches a scan
+flop. The chains are stitched after placement. There are 17 chains, chains 0
+to 15 on ``clk`` and chain 16 on ``clk_ring``, and no chain crosses a domain.
+The chain ports are on the east edge. In shift both clocks run at 100 MHz,
+``scan_mode`` and ``scan_en`` are high, the clock gates are forced on through
+their test enable, the reset synchronizers are bypassed, and the SRAM chip
+enables are held low so that shifting cannot write the arrays. Clock gates
+are inferred in synthesis onto the kit's ICG cells behind ``uoc_clock_gate``.
+The 16 ``clk`` chains are balanced in length.
 
 Floorplan
 ---------
@@ -588,6 +733,75 @@ by a shift simulation through each of them, the absence of unknown control
 outputs after reset in a short four-state simulation, and the count of
 instances touched by the ECO against its 3% limit.
 
+Verification
+------------
+
+The self-checking testbench drives the unit with models of the predictor,
+legacy decode and the micro-op queue, and checks every beat, redirect and
+miss. Before a run it checks its own expected outcomes against a table
+written by the reference model. It has 11 runs, selected by name (``+test=``), and the random run also takes a seed
+(``+seed=``). Directed cases carry the id of the review finding that they
+cover (``DR-n``). The workload run prints the three figures of section
+"Sign-off", and ``activity_from_ns`` and ``activity_to_ns`` around its mixed
+stream, which bound the window used for power.
+
+==================  ============================================================  ==================
+Run                 Coverage                                                      Findings
+==================  ============================================================  ==================
+``workload``        1,000 measured cycles of single-line hits of six micro-ops,   DR-2
+                    latency probes, redirect restart with pre-read, then a
+                    1,500-cycle mixed stream
+``reset_core``      three core resets in traffic with stray fill beats and a      DR-8, DR-13
+                    window taken in the first ready cycle, a reset during the
+                    sweep, a ring update during a core reset, flags cleared by
+                    the core reset
+``reset_ring``      ring reset after an odd and an even number of updates,        DR-8
+                    shift and update ignored during the reset, a read at the
+                    first accepted edge, a ring reset in traffic with windows
+                    accepted during it
+``flush``           hits flushed 0 to 8 cycles after acceptance, misses flushed   DR-9
+                    1 to 14 cycles after, two misses outstanding, a flush in a
+                    miss transfer cycle, stale beats, random flushes
+``config``          ring changes in traffic, every way disabled, disable bits     DR-10 (4 ways),
+                    above ``WAYS``                                                DR-14
+``parity``          errors in line 1, line 2, a stored target and a tag entry     DR-7
+                    under all three parity actions, redirects on and off,
+                    ``parity_seen`` cleared by ``status_clear`` and by core
+                    reset
+``lines``           every hit rule with redirects on and off, the cut before a    DR-1, DR-3
+                    third branch, tags that differ in one bit
+``order``           miss and hit order across both writers of the micro-op        DR-4, DR-5, DR-6
+                    queue, a redirect while stage C holds, fills against the
+                    pre-read in 12 timing variants
+``fills``           back-to-back one-beat misses with ``line_dropped`` required   DR-12
+                    clear, eight outstanding misses with wrong-id beats, fast
+                    fills in mixed traffic
+``random`` seed 1   random windows, fills, credits, flushes and ring changes      none
+``random`` seed 2   as seed 1                                                     none
+==================  ============================================================  ==================
+
+The RTL carries assertions as well. They check that no two ways hit one line
+(lines 1 to 3), the credit bounds, the window queue pointers, that a miss is
+loaded only when the miss queue accepts it, and that a pre-read is requested
+only when the window leaves stage C. The line builder asserts that no line is
+written to a way disabled in the enables sampled for it.
+
+Some behaviour is checked weakly or not at all:
+
+* The configuration apply time of 4 cycles is checked only to about 10
+  cycles.
+* The valid state of the pre-read inside the unit is not checked directly,
+  only through the behaviour at the ports.
+* The 5-way and 6-way part of DR-10 is not run at ``WAYS`` of 4.
+* In random traffic a missing stored line is tolerated only when
+  ``line_dropped`` is set.
+* A held pre-read that a later write fails to cancel is not detected, because
+  no run writes the pre-read set while the pre-read is held. This mutant was
+  found by inspection.
+* Because ``line_dropped`` is set in ordinary branch-dense traffic (section
+  "Known limitations"), the bench requires the flag clear only in the
+  ``fills`` run.
+
 Trial synthesis and way count
 -----------------------------
 
@@ -615,12 +829,19 @@ plan and the pin channels are then fixed from the measured cell area.
 | way count chosen                          |                               |
 +-------------------------------------------+-------------------------------+
 
-Open points
------------
+Known limitations
+-----------------
 
-These choices are made in the RTL and are not yet fixed here:
-
-* the cycle in which younger windows are issued again after stage C holds
-* the number of cycles from a ``uq_credit`` pulse to a beat that uses it
-* the exact cycle in which stage C takes a changed configuration
-* the order of parity clears and tag row re-reads among the SRAM requests
+* The hold decision is taken only after lines 1 to 3 are fully evaluated,
+  late in the stage C cycle, and it drives the enables of the read-register
+  clock gates and of the stage C window register. The earlier estimate of
+  300 ps into the cycle does not hold, and the margin of these enables is
+  known only from the first placement.
+* A third line ended by one beat is always dropped and sets
+  ``line_dropped``. Branch-dense code delivered in beats of four micro-ops
+  sets the flag in ordinary traffic.
+* Only one last-written row is kept. When fills to two sets are interleaved,
+  a line whose own row copy is stale must read its row again, which costs one
+  more SRAM cycle.
+* Dropped lines are not counted. ``line_dropped`` only shows that at least
+  one line was dropped since the flag was last cleared.
