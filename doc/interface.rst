@@ -355,11 +355,12 @@ receives that line, and no line that starts after the change takes effect is
 written to it.
 
 A line completed by a beat at the pins in cycle ``t`` is written at the end of
-cycle ``t+2`` at the earliest. Two line buffers hold built lines that wait for
-the SRAMs, and a buffer whose line is written in the same cycle counts as
-free. A line that finds both full is dropped and sets ``line_dropped``. One
-beat can complete up to three lines, and the third line completed by one beat
-is always dropped and sets ``line_dropped``.
+cycle ``t+3`` at the earliest. Two line buffers hold built lines that wait for
+the SRAMs. A line leaves its buffer in the cycle before its write, and a
+buffer that a line leaves in the same cycle counts as free. A line that finds
+both full is dropped and sets ``line_dropped``. One beat can complete up to
+three lines, and the third line completed by one beat is always dropped and
+sets ``line_dropped``.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

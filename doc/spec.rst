@@ -29,7 +29,7 @@ array control                ``uoc_array_ctrl``          SRAM address and enable
 tag compare and way select   ``uoc_tag_compare``         tag read registers, continuation table, hit vectors
 target check and redirect    ``uoc_target_check``        per-way slot checks, redirect register
 output aligner               ``uoc_aligner``             slot valids and sideband, output registers, credits
-line builder, fill control   ``uoc_line_builder``        fill input registers, two line buffers, row merge
+line builder, fill control   ``uoc_line_builder``        fill input registers, two line buffers, write register
 miss queue                   ``uoc_miss_queue``          outstanding misses with id and tag row, miss register
 configuration ring           ``uoc_config_ring``         ring and shadow registers, crossing into the core
 wrappers                     ``uoc_sram``                SRAM macro
@@ -155,11 +155,21 @@ line. An instruction of more than six micro-ops cannot be placed, and the rest
 of its stream is not stored. After the third line of a stream the rest of the
 stream is not stored either, which is not counted as a drop.
 
-A beat that arrives at the fill port in cycle ``t`` is cut in cycle ``t+1``,
-and a line that it completes is written at the end of cycle ``t+2`` when the
-SRAMs are granted to it then. The way enables of a line are taken in the cycle
-in which its first micro-op leaves the fill input registers, one cycle after
-that micro-op was at the port.
+A beat that arrives at the fill port in cycle ``t`` is cut in cycle ``t+1``.
+A line that it completes has its tag row merged in cycle ``t+2`` and is
+written at the end of cycle ``t+3``. The way enables of a line are taken in the
+cycle in which its first micro-op leaves the fill input registers, one cycle
+after that micro-op was at the port.
+
+The fill input registers also take, for each micro-op, whether it is a branch
+and whether its end offset differs from that of the micro-op before. The cut
+decision for each micro-op is formed in parallel for every place in the beat
+where the current line may have started, and the serial part over the four
+micro-ops only picks among these flags. The micro-ops of a line that starts in
+the beat are a window of the open line followed by the beat. Its start in that
+sequence is the micro-op's position less the size of the instruction in
+progress, which is known before the cut, so the windows are formed while the
+cut is decided.
 
 Line buffers
 ~~~~~~~~~~~~
@@ -173,12 +183,22 @@ count are checked.
 
 One beat can end up to three lines, for example with four branches of one
 micro-op each. The lines are offered to the buffers in order, and a buffer
-whose line is written in that cycle counts as free. There are only two
-buffers, which is why a third line ended in one cycle is lost.
+whose line moves to the write register in that cycle counts as free. There are
+only two buffers, which is why a third line ended in one cycle is lost.
+
+The oldest line leaves its buffer for the write register in the cycle in which
+its row is merged, and is written from there in the next cycle. The write
+register holds the A and B words, the merged row, the set and the victim way,
+so every fill request at the SRAM pins comes from a register through the write
+arbitration and the address multiplexer. The re-read request and its set are
+registers as well. A line enters the write register only when it is empty or
+written in that cycle. A fill write loses the SRAMs only to the reset sweep,
+which runs while the line builder is empty, so a merged line is always written
+in the next cycle. The line builder asserts this.
 
 A flush drops the open line and the beat in the fill input registers, which is
 the beat that was at the port in the ``pw_flush`` cycle. Complete lines in the
-two buffers are still written.
+two buffers and in the write register are still written.
 
 Row merge and re-read
 ~~~~~~~~~~~~~~~~~~~~~
@@ -190,15 +210,48 @@ offset as all zeros, and updates the replacement state. The row, A and B are
 then written in one cycle.
 
 The oldest buffered line keeps its own copy of the row, which becomes stale on
-any write to its set. The fill control also keeps the last row that a fill
-wrote, and uses it instead while no other write touches that set. With
-neither copy current, the line reads the row again. The re-read is granted in
-cycle ``t``, its data is registered in ``t+1`` and the line is written in
-``t+2``, so the line costs two SRAM cycles instead of one. A write to the same
-set during ``t+1`` makes the row stale again and forces another re-read.
+any write to its set. The fill control also keeps the last row that it merged,
+and uses it instead while no other write touches that set. That row reaches
+the SRAM in the cycle after its merge, so a line of the same set merged in
+that cycle starts from the row as it is being written. A line clear or the
+reset sweep that writes the set of the line in its merge cycle stops the
+merge, because the merged row would be stale, and the line reads its row again.
+
+With neither copy current, the line reads the row again. The request is
+registered in the cycle ``t`` that finds the row stale and is granted at the
+earliest in ``t+1``. Its data is registered in ``t+2``, the row is merged in
+``t+3`` and the line is written at the end of ``t+4``. The line still costs two
+SRAM cycles, one read and one write. A line clear of the same set during
+``t+2`` or ``t+3`` makes the row stale again and forces another re-read.
 
 The kept rows make the miss queue large. Eight misses of 219 bits each hold
 1,752 bits of tag rows at 4 ways, and 2,192 bits at 5 ways.
+
+Fill timing
+~~~~~~~~~~~
+
+The merge has its own cycle because the victim choice and the merged row do
+not fit in front of the SRAM pins. Placement and wires add 200 to 300 ps to a
+path in a block of about 240 um by 150 um, so every fill path is given at least
+250 ps of slack in synthesis, where no wires are counted.
+
+========================================  ==========  ==========
+Item                                      SRAM input  register
+========================================  ==========  ==========
+clock period at 850 MHz                   1,176       1,176
+setup uncertainty                         -35         -35
+setup of the SRAM or flop                 -50         about -15
+left for the path at SS                   1,091       about 1,125
+kept for placement and wires              -250        -250
+left for logic in synthesis               841         about 875
+========================================  ==========  ==========
+
+A fill request reaches the SRAM pins from registers through the write
+arbitration and the address multiplexer, a few gates. In the cut cycle the
+deepest logic runs from the fill input registers through the selection of the
+cut flags to the enables and data selects of the open line and the line
+buffers. In the merge cycle it runs from the oldest line and the kept row
+through the tag compare and the victim choice to the write register.
 
 SRAM requests
 ~~~~~~~~~~~~~
@@ -749,8 +802,9 @@ stream, which bound the window used for power.
 Run                 Coverage                                                      Findings
 ==================  ============================================================  ==================
 ``workload``        1,000 measured cycles of single-line hits of six micro-ops,   DR-2
-                    latency probes, redirect restart with pre-read, then a
-                    1,500-cycle mixed stream
+                    latency probes, redirect restart with pre-read (line 1
+                    required 3 cycles after acceptance), then a 1,500-cycle
+                    mixed stream
 ``reset_core``      three core resets in traffic with stray fill beats and a      DR-8, DR-13
                     window taken in the first ready cycle, a reset during the
                     sweep, a ring update during a core reset, flags cleared by
@@ -767,15 +821,25 @@ Run                 Coverage                                                    
 ``parity``          errors in line 1, line 2, a stored target and a tag entry     DR-7
                     under all three parity actions, redirects on and off,
                     ``parity_seen`` cleared by ``status_clear`` and by core
-                    reset
-``lines``           every hit rule with redirects on and off, the cut before a    DR-1, DR-3
-                    third branch, tags that differ in one bit
+                    reset, a flush in the cycle that decides a line clear
+                    (the clear is not made, so the next lookup sets
+                    ``parity_seen``)
+``lines``           every hit rule with redirects on and off, a wrong-target      DR-1, DR-3
+                    redirect from way 2, the cut before a third branch, single
+                    beats that close lines 1 and 2 and open line 3 (at
+                    micro-op 2 of a beat of three, and at micro-op 3 of a beat
+                    of four), an instruction of seven micro-ops that ends
+                    storage, tags that differ in one bit
 ``order``           miss and hit order across both writers of the micro-op        DR-4, DR-5, DR-6
                     queue, a redirect while stage C holds, fills against the
-                    pre-read in 12 timing variants
+                    pre-read in 12 timing variants, lines of the redirect set
+                    written after its pre-read behind two tag row re-reads
+                    (4 fill latencies)
 ``fills``           back-to-back one-beat misses with ``line_dropped`` required   DR-12
-                    clear, eight outstanding misses with wrong-id beats, fast
-                    fills in mixed traffic
+                    clear, a fill to the set of a miss in 12 timings around
+                    its read followed by a fill to another set, eight
+                    outstanding misses with wrong-id beats, fast fills in
+                    mixed traffic
 ``random`` seed 1   random windows, fills, credits, flushes and ring changes      none
 ``random`` seed 2   as seed 1                                                     none
 ==================  ============================================================  ==================
@@ -784,7 +848,8 @@ The RTL carries assertions as well. They check that no two ways hit one line
 (lines 1 to 3), the credit bounds, the window queue pointers, that a miss is
 loaded only when the miss queue accepts it, and that a pre-read is requested
 only when the window leaves stage C. The line builder asserts that no line is
-written to a way disabled in the enables sampled for it.
+written to a way disabled in the enables sampled for it, and that a merged
+line is written in the next cycle.
 
 Some behaviour is checked weakly or not at all:
 
@@ -795,9 +860,13 @@ Some behaviour is checked weakly or not at all:
 * The 5-way and 6-way part of DR-10 is not run at ``WAYS`` of 4.
 * In random traffic a missing stored line is tolerated only when
   ``line_dropped`` is set.
-* A held pre-read that a later write fails to cancel is not detected, because
-  no run writes the pre-read set while the pre-read is held. This mutant was
-  found by inspection.
+* A held pre-read that a later write fails to cancel is not detected. The
+  ``order`` run aims a built line behind two re-reads at the held pre-read,
+  but with the merge a cycle ahead of the write, that write no longer falls
+  while the pre-read is held.
+* Needless tag row re-reads are not detected. A line that reads its row
+  again while the kept last-merged row is current is still written
+  correctly, only later, and no run measures that delay.
 * Because ``line_dropped`` is set in ordinary branch-dense traffic (section
   "Known limitations"), the bench requires the flag clear only in the
   ``fills`` run.
@@ -840,8 +909,8 @@ Known limitations
 * A third line ended by one beat is always dropped and sets
   ``line_dropped``. Branch-dense code delivered in beats of four micro-ops
   sets the flag in ordinary traffic.
-* Only one last-written row is kept. When fills to two sets are interleaved,
+* Only one last-merged row is kept. When fills to two sets are interleaved,
   a line whose own row copy is stale must read its row again, which costs one
-  more SRAM cycle.
+  more SRAM cycle and three more cycles of latency.
 * Dropped lines are not counted. ``line_dropped`` only shows that at least
   one line was dropped since the flag was last cleared.

@@ -118,6 +118,8 @@ def cut_lines(window, start, stream_end):
             if full or third_branch:
                 lines.append(current)
                 current = None
+        if instruction.uops > LINE_UOPS:
+            break
         if current is None:
             current = Line(window.address, offset, offset, [], [])
         for index in range(instruction.uops):

@@ -90,7 +90,12 @@ module uoc
   logic r_valid;
   logic c_valid;
   logic c_load;
+  window_t c_next;
+  // the units that compare the window keep their own copies, so the start
+  // offset of this register is left unread
+  /* verilator lint_off UNUSEDSIGNAL */
   window_t c_window;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic lookup_grant;
   logic preread_use;
   logic read_arriving;
@@ -140,7 +145,7 @@ module uoc
   logic c_leave;
   logic c_hold;
   logic beat_fire;
-  logic [WAYS-1:0] beat_vector;
+  logic [2:0] line_phase;
   way_result_t [WAYS-1:0] way_result;
   logic miss_fire;
   logic [OFFSET_BITS-1:0] miss_from;
@@ -223,6 +228,7 @@ module uoc
     .r_valid(r_valid),
     .c_valid(c_valid),
     .c_load(c_load),
+    .c_next(c_next),
     .c_window(c_window)
   );
 
@@ -313,8 +319,8 @@ module uoc
     .c_hold(c_hold),
     .tag_row(tag_row),
     .entry(entry),
-    .c_window(c_window.window),
-    .c_start(c_window.start),
+    .c_next_window(c_next.window),
+    .c_next_start(c_next.start),
     .way_enable(way_enable),
     .parity_check(parity_check),
     .hit_line1(hit_line1),
@@ -342,7 +348,8 @@ module uoc
     .way_enable(way_enable),
     .parity_check(parity_check),
     .c_valid(c_valid),
-    .c_window(c_window),
+    .c_load(c_load),
+    .c_next(c_next),
     .entry(entry),
     .slot(slot),
     .uop_error(uop_error),
@@ -359,7 +366,7 @@ module uoc
     .c_leave(c_leave),
     .c_hold(c_hold),
     .beat_fire(beat_fire),
-    .beat_vector(beat_vector),
+    .line_phase(line_phase),
     .way_result(way_result),
     .miss_fire(miss_fire),
     .miss_start(miss_from),
@@ -387,7 +394,10 @@ module uoc
     .uop_error(uop_error),
     .slot_error(slot_error),
     .beat_fire(beat_fire),
-    .beat_vector(beat_vector),
+    .line_phase(line_phase),
+    .hit_line1(hit_line1),
+    .hit_line2(hit_line2),
+    .hit_line3(hit_line3),
     .way_result(way_result),
     .entry(entry),
     .c_window(c_window.window),

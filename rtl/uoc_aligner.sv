@@ -19,7 +19,10 @@ module uoc_aligner
 
   // beat
   input  logic beat_fire,
-  input  logic [WAYS-1:0] beat_vector,
+  input  logic [2:0] line_phase,
+  input  logic [WAYS-1:0] hit_line1,
+  input  logic [WAYS-1:0] hit_line2,
+  input  logic [WAYS-1:0] hit_line3,
   input  way_result_t [WAYS-1:0] way_result,
   input  entry_t [WAYS-1:0] entry,
   input  logic [WINDOW_BITS-1:0] c_window,
@@ -41,22 +44,25 @@ module uoc_aligner
   logic [WAYS-1:0][LINE_UOPS-1:0][UOP_BITS-1:0] uop;
   logic [WAYS-1:0] clock_a;
   logic [WAYS-1:0] clock_b;
+  logic [WAYS-1:0] held_line2;
+  logic [WAYS-1:0] held_line3;
+  logic [WAYS-1:0] beat_vector;
+  logic [WAYS-1:0][LINE_UOPS-1:0] way_valid;
 
   logic [WAYS-1:0][LINE_UOPS*UOP_BITS-1:0] way_uop;
   logic [WAYS-1:0][OFFSET_BITS-1:0] way_start;
-  logic [WAYS-1:0][2:0] way_count;
+  logic [WAYS-1:0][LINE_UOPS-1:0] way_line_valid;
   logic [WAYS-1:0][SLOTS-1:0] way_branch_valid;
   logic [WAYS-1:0][SLOTS-1:0] way_branch_taken;
   logic [WAYS-1:0][SLOTS*3-1:0] way_branch_slot;
   logic [WAYS-1:0][SLOTS*ADDR_BITS-1:0] way_branch_target;
   logic [LINE_UOPS*UOP_BITS-1:0] line_uop;
   logic [OFFSET_BITS-1:0] line_start;
-  logic [2:0] line_count;
   logic [SLOTS-1:0] line_branch_valid;
   logic [SLOTS-1:0] line_branch_taken;
   logic [SLOTS*3-1:0] line_branch_slot;
   logic [SLOTS*ADDR_BITS-1:0] line_branch_target;
-  logic [LINE_UOPS-1:0] valid_mask;
+  logic [LINE_UOPS-1:0] line_valid;
 
   logic credit_returned;
   logic [$clog2(UQ_DEPTH):0] credit_count;
@@ -93,6 +99,17 @@ module uoc_aligner
     assign data_b_q[w] = read_b;
   end
 
+  // way select
+  // lines 2 and 3 are delivered while the read registers and the window are
+  // held, so their hit vectors are taken from the cycle before, which leaves
+  // only the line 1 compare ahead of the select
+  always_ff @(posedge clk) begin
+    held_line2 <= hit_line2;
+    held_line3 <= hit_line3;
+  end
+
+  assign beat_vector = (line_phase[0] ? hit_line1 : '0) | (line_phase[1] ? held_line2 : '0) | (line_phase[2] ? held_line3 : '0);
+
   // fields and parity per way
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     for (genvar i = 0; i < 4; i++) begin : g_uop_a
@@ -112,10 +129,14 @@ module uoc_aligner
       assign way_branch_slot[w][3*j +: 3] = beat_vector[w] ? slot[w][j].index : 3'd0;
     end
 
+    for (genvar i = 0; i < LINE_UOPS; i++) begin : g_valid
+      assign way_valid[w][i] = 3'(i) < way_result[w].count;
+    end
+
     // way select of the line
     assign way_uop[w] = beat_vector[w] ? uop[w] : '0;
     assign way_start[w] = beat_vector[w] ? entry[w].start : '0;
-    assign way_count[w] = beat_vector[w] ? way_result[w].count : '0;
+    assign way_line_valid[w] = beat_vector[w] ? way_valid[w] : '0;
     assign way_branch_valid[w] = beat_vector[w] ? way_result[w].branch_valid : '0;
     assign way_branch_taken[w] = beat_vector[w] ? way_result[w].branch_taken : '0;
     assign way_branch_target[w] = beat_vector[w] ? way_result[w].branch_target : '0;
@@ -124,7 +145,7 @@ module uoc_aligner
   always_comb begin
     line_uop = '0;
     line_start = '0;
-    line_count = '0;
+    line_valid = '0;
     line_branch_valid = '0;
     line_branch_taken = '0;
     line_branch_slot = '0;
@@ -132,17 +153,11 @@ module uoc_aligner
     for (int w = 0; w < WAYS; w++) begin
       line_uop = line_uop | way_uop[w];
       line_start = line_start | way_start[w];
-      line_count = line_count | way_count[w];
+      line_valid = line_valid | way_line_valid[w];
       line_branch_valid = line_branch_valid | way_branch_valid[w];
       line_branch_taken = line_branch_taken | way_branch_taken[w];
       line_branch_slot = line_branch_slot | way_branch_slot[w];
       line_branch_target = line_branch_target | way_branch_target[w];
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < LINE_UOPS; i++) begin
-      valid_mask[i] = 3'(i) < line_count;
     end
   end
 
@@ -155,7 +170,7 @@ module uoc_aligner
       uq_br_valid <= '0;
       uq_br_taken <= '0;
     end else if (beat_taken) begin
-      uq_valid <= valid_mask;
+      uq_valid <= line_valid;
       uq_br_valid <= line_branch_valid;
       uq_br_taken <= line_branch_taken;
     end else begin
@@ -191,6 +206,9 @@ module uoc_aligner
     if (rst_n) begin
       assert (credit_count <= ($clog2(UQ_DEPTH) + 1)'(UQ_DEPTH));
       assert (!beat_fire || credit_available);
+      assert (!beat_fire || beat_vector != '0);
+      assert (!beat_fire || !line_phase[1] || held_line2 == hit_line2);
+      assert (!beat_fire || !line_phase[2] || held_line3 == hit_line3);
     end
   end
 

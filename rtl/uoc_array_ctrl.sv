@@ -61,6 +61,7 @@ module uoc_array_ctrl
   logic sweep;
   logic busy;
   logic preread_made;
+  logic [SET_BITS-1:0] write_set;
   logic [SET_BITS-1:0] base_addr;
   logic preread_valid;
   logic [SET_BITS-1:0] preread_held_set;
@@ -100,6 +101,16 @@ module uoc_array_ctrl
   assign preread_use = preread_valid && issue_valid && !pipe_busy && !busy && issue_set == preread_held_set;
   assign lookup_grant = issue_valid && !busy && !preread_use;
   assign preread_made = preread_request && !busy;
+
+  always_comb begin
+    if (sweep) begin
+      write_set = sweep_row[SET_BITS-1:0];
+    end else if (wr_req) begin
+      write_set = wr_set;
+    end else begin
+      write_set = inval_set;
+    end
+  end
 
   always_comb begin
     if (sweep) begin
@@ -144,8 +155,9 @@ module uoc_array_ctrl
   assign tag_wdata = (TAG_SRAMS * SRAM_BITS)'(row_wdata);
 
   // write broadcast
+  // the set bypasses the read selects, since every listener qualifies it with sram_write
   assign sram_write = tag_we;
-  assign sram_write_set = base_addr;
+  assign sram_write_set = write_set;
   assign sram_write_source_fill = wr_grant;
 
   always_ff @(posedge clk) begin

@@ -128,6 +128,8 @@ module uoc_line_builder
   logic [3:0][47:0] beat_target;
   logic beat_last;
   logic [2:0] beat_id;
+  logic [3:0] beat_branch;
+  logic [3:1] beat_new;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,6 +148,12 @@ module uoc_line_builder
       beat_target <= fill_target;
       beat_last <= fill_last;
       beat_id <= fill_id;
+      for (int i = 0; i < 4; i++) begin
+        beat_branch[i] <= fill_kind[2*i +: 2] != KIND_NONE;
+      end
+      for (int i = 1; i < 4; i++) begin
+        beat_new[i] <= fill_offset[5*i +: 5] != fill_offset[5*(i-1) +: 5];
+      end
     end
   end
 
@@ -168,7 +176,7 @@ module uoc_line_builder
   logic [LINE_UOPS-1:0][UOP_WIDTH-1:0] line_uops;
   logic [SLOTS-1:0][SLOT_WIDTH-1:0] line_slots;
 
-  // line cutting, one micro-op at a time over the beat
+  // line cutting
   logic [2:0] cut;
   logic [1:0][2:0] cut_count;
   logic [1:0][4:0] cut_end;
@@ -185,8 +193,72 @@ module uoc_line_builder
   logic [4:0] open_partial;
   logic [1:0] open_lines;
   logic open_stop;
+  logic [3:0] first_cut_at;
+  logic [2:0] line_from;
+
+  // size and end of the instruction in progress before each micro-op,
+  // which do not depend on where the beat is cut
+  logic first_boundary;
+  logic [3:0][3:0] pending;
+  logic [3:0][4:0] ends;
 
   always_comb begin
+    first_boundary = (line_committed != line_count) & (beat_offset[0] != partial_offset);
+    pending[0] = first_boundary ? 4'd0 : 4'(line_count - line_committed);
+    ends[0] = first_boundary ? partial_offset : line_end;
+    for (int i = 1; i < 4; i++) begin
+      if (beat_branch[i-1] || beat_new[i]) begin
+        pending[i] = 4'd0;
+        ends[i] = beat_offset[i-1];
+      end else begin
+        pending[i] = pending[i-1] + 4'd1;
+        ends[i] = ends[i-1];
+      end
+    end
+  end
+
+  // every cut decision for each place where the current line may have started,
+  // so the serial part over the beat only picks precomputed flags
+  logic [3:0][3:0] count_none;
+  logic [3:0][2:0] branches_none;
+  logic [3:0][3:0][3:0] count_from;
+  logic [3:0][3:0][2:0] branches_from;
+  logic [3:0] full_none;
+  logic [3:0] empty_none;
+  logic [3:0][3:0] full_from;
+  logic [3:0][3:0] empty_from;
+
+  always_comb begin
+    count_from = '0;
+    branches_from = '0;
+    full_from = '0;
+    empty_from = '0;
+    for (int i = 0; i < 4; i++) begin
+      count_none[i] = 4'(line_count) + 4'(i);
+      branches_none[i] = 3'(line_branches);
+      for (int k = 0; k < i; k++) begin
+        branches_none[i] = branches_none[i] + 3'(beat_branch[k]);
+      end
+      full_none[i] = count_none[i] == 4'd6 || (beat_branch[i] && branches_none[i] == 3'd2);
+      empty_none[i] = count_none[i] == pending[i];
+      for (int j = 0; j < i; j++) begin
+        count_from[j][i] = pending[j] + 4'(i - j);
+        for (int k = j; k < i; k++) begin
+          branches_from[j][i] = branches_from[j][i] + 3'(beat_branch[k]);
+        end
+        full_from[j][i] = count_from[j][i] == 4'd6 || (beat_branch[i] && branches_from[j][i] == 3'd2);
+        empty_from[j][i] = count_from[j][i] == pending[i];
+      end
+    end
+  end
+
+  always_comb begin
+    logic alive;
+    logic full;
+    logic empty;
+    logic [3:0] count;
+    logic [2:0] branches;
+
     cut = '0;
     cut_count = '0;
     cut_end = '0;
@@ -195,6 +267,8 @@ module uoc_line_builder
     place_line = '0;
     place_slot = '0;
     place_branch = '0;
+    first_cut_at = '0;
+    line_from = 3'd4;
     open_line = '0;
     open_count = line_count;
     open_committed = line_committed;
@@ -202,57 +276,67 @@ module uoc_line_builder
     open_end = line_end;
     open_partial = partial_offset;
     open_lines = stream_lines;
-    open_stop = stream_stop;
+    alive = !stream_stop;
 
     for (int i = 0; i < 4; i++) begin
-      if (uop_valid[i] && !open_stop) begin
-        // a new end offset closes the instruction in progress
-        if (open_committed != open_count && beat_offset[i] != open_partial) begin
-          open_committed = open_count;
-          open_end = open_partial;
-        end
+      if (line_from[2]) begin
+        full = full_none[i];
+        empty = empty_none[i];
+        count = count_none[i];
+        branches = branches_none[i];
+      end else begin
+        full = full_from[line_from[1:0]][i];
+        empty = empty_from[line_from[1:0]][i];
+        count = count_from[line_from[1:0]][i];
+        branches = branches_from[line_from[1:0]][i];
+      end
 
-        if (open_count == 3'd6 || (beat_kind[i] != KIND_NONE && open_branches == 2'd2)) begin
-          if (open_committed == 3'd0) begin
-            // an instruction of more than six micro-ops is not stored
-            open_stop = 1'b1;
-          end else begin
-            cut[open_line] = 1'b1;
-            if (open_line != 2'd2) begin
-              cut_count[open_line[0]] = open_committed;
-              cut_end[open_line[0]] = open_end;
-              cut_branches[open_line[0]] = open_branches;
-            end
-
-            // the instruction in progress moves to the next line
-            open_line = open_line + 2'd1;
-            open_count = open_count - open_committed;
-            open_committed = 3'd0;
-            open_branches = 2'd0;
-            open_lines = open_lines + 2'd1;
-            open_stop = (open_lines == 2'd3);
+      if (uop_valid[i] && alive) begin
+        if (full && empty) begin
+          // an instruction of more than six micro-ops is not stored
+          alive = 1'b0;
+        end else if (full) begin
+          cut[open_line] = 1'b1;
+          if (open_line != 2'd2) begin
+            cut_count[open_line[0]] = 3'(count - pending[i]);
+            cut_end[open_line[0]] = ends[i];
+            cut_branches[open_line[0]] = branches[1:0];
           end
+          if (open_line == 2'd0) begin
+            first_cut_at[i] = 1'b1;
+          end
+
+          // the instruction in progress moves to the next line
+          line_from = 3'(i);
+          count = pending[i];
+          branches = 3'd0;
+          open_line = open_line + 2'd1;
+          open_lines = open_lines + 2'd1;
+          alive = open_lines != 2'd3;
         end
 
-        if (!open_stop) begin
+        if (alive) begin
           placed[i] = 1'b1;
           place_line[i] = open_line;
-          place_slot[i] = open_count;
-          open_count = open_count + 3'd1;
-          if (beat_kind[i] != KIND_NONE) begin
-            place_branch[i] = open_branches[0];
-            open_branches = open_branches + 2'd1;
+          place_slot[i] = count[2:0];
+          place_branch[i] = branches[0];
+          open_count = 3'(count + 4'd1);
+          open_branches = 2'(branches + 3'(beat_branch[i]));
+          if (beat_branch[i]) begin
             open_committed = open_count;
             open_end = beat_offset[i];
           end else begin
+            open_committed = 3'(count - pending[i]);
+            open_end = ends[i];
             open_partial = beat_offset[i];
           end
         end
       end
     end
+    open_stop = !alive;
 
     // the end of the stream closes the last line
-    if (beat_last && !open_stop && open_count != 3'd0) begin
+    if (beat_last && alive && open_count != 3'd0) begin
       if (open_committed != open_count) begin
         open_end = open_partial;
       end
@@ -269,10 +353,12 @@ module uoc_line_builder
   logic [3:0] uop_parity;
   logic [3:0] field_parity;
   logic [9:0][UOP_WIDTH-1:0] line_and_beat;
-  logic [2:0] second_base;
-  logic [3:0] third_base;
+  logic [3:0][3:0] window_base;
+  logic [3:0][9:0] window_start;
+  logic [9:0] second_start;
+  logic [9:0] next_start;
   logic [LINE_UOPS-1:0][UOP_WIDTH-1:0] second_uops;
-  logic [LINE_UOPS-1:0][UOP_WIDTH-1:0] third_uops;
+  logic [LINE_UOPS-1:0][UOP_WIDTH-1:0] next_uops;
   logic [2:0][SLOTS-1:0][SLOT_WIDTH-1:0] built_slots;
 
   always_comb begin
@@ -297,26 +383,40 @@ module uoc_line_builder
     end
   end
 
-  assign second_base = cut_count[0];
-  assign third_base = {1'b0, cut_count[0]} + {1'b0, cut_count[1]};
-
-  // a third line in one cycle starts after at least one micro-op of this
-  // beat in the second, so it holds only micro-ops 1 to 3 of the beat
+  // a line that starts at micro-op i of the beat begins with the instruction
+  // in progress there, so its place in the window is known before the cut
   always_comb begin
-    second_uops = '0;
-    third_uops = '0;
-    for (int j = 0; j < LINE_UOPS; j++) begin
-      for (int b = 1; b < 7 && b + j < 10; b++) begin
-        if (second_base == 3'(b)) begin
-          second_uops[j] = line_and_beat[b + j];
-        end
+    for (int i = 0; i < 4; i++) begin
+      window_base[i] = 4'(line_count) + 4'(i) - pending[i];
+      for (int m = 0; m < 10; m++) begin
+        window_start[i][m] = window_base[i] == 4'(m);
       end
     end
-    for (int j = 0; j < 3; j++) begin
-      for (int r = 1; r + j < 4; r++) begin
-        if (third_base == 4'(line_count) + 4'(r)) begin
-          third_uops[j] = {uop_parity[r + j], beat_uop[r + j]};
-        end
+  end
+
+  always_comb begin
+    second_start = '0;
+    next_start = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (first_cut_at[i]) begin
+        second_start = second_start | window_start[i];
+      end
+      if (line_from == 3'(i)) begin
+        next_start = next_start | window_start[i];
+      end
+    end
+    if (line_from[2]) begin
+      next_start = 10'd1;
+    end
+  end
+
+  always_comb begin
+    second_uops = '0;
+    next_uops = '0;
+    for (int j = 0; j < LINE_UOPS; j++) begin
+      for (int m = 0; m + j < 10; m++) begin
+        second_uops[j] = second_uops[j] | ({UOP_WIDTH{second_start[m]}} & line_and_beat[m + j]);
+        next_uops[j] = next_uops[j] | ({UOP_WIDTH{next_start[m]}} & line_and_beat[m + j]);
       end
     end
   end
@@ -375,19 +475,11 @@ module uoc_line_builder
     if (used) begin
       line_end <= open_end;
       partial_offset <= open_partial;
+      line_uops <= next_uops;
       case (open_line)
-        2'd0: begin
-          line_uops <= line_and_beat[LINE_UOPS-1:0];
-          line_slots <= keep_slots(built_slots[0], open_branches);
-        end
-        2'd1: begin
-          line_uops <= second_uops;
-          line_slots <= keep_slots(built_slots[1], open_branches);
-        end
-        default: begin
-          line_uops <= third_uops;
-          line_slots <= keep_slots(built_slots[2], open_branches);
-        end
+        2'd0: line_slots <= keep_slots(built_slots[0], open_branches);
+        2'd1: line_slots <= keep_slots(built_slots[1], open_branches);
+        default: line_slots <= keep_slots(built_slots[2], open_branches);
       endcase
       if (open_line == 2'd0) begin
         line_start <= first_start;
@@ -432,7 +524,7 @@ module uoc_line_builder
     offer_second.stale = head_row_stale | write_to_head;
   end
 
-  // line buffers, entry 0 is the oldest and the only one written
+  // line buffers, entry 0 is the oldest and the only one merged
   line_t head_line;
   line_t next_line;
   logic [1:0] buffer_valid;
@@ -440,11 +532,12 @@ module uoc_line_builder
   logic take_first;
   logic take_second;
   logic pop;
-  logic reread_wait;
   logic write_to_head_line;
   logic write_to_next_line;
+  logic reread_request;
+  logic reread_wait;
 
-  // a line written in this cycle frees its entry for a line built in this cycle
+  // a line that moves to the write register in this cycle frees its entry for a line built in this cycle
   assign remaining = {1'b0, buffer_valid[0] & ~pop} + {1'b0, buffer_valid[1]};
   assign take_first = used & cut[0] & (remaining != 2'd2);
   assign take_second = used & cut[1] & (remaining == 2'd0);
@@ -470,12 +563,20 @@ module uoc_line_builder
     end
   end
 
+  // entry 0 takes entry 1 when that holds a line, else the first offered line,
+  // so the data select is a register and only the enable waits for the cut
+  logic head_load;
+
+  assign head_load = buffer_valid[1] ? pop : take_first & (~buffer_valid[0] | pop);
+
   always_ff @(posedge clk) begin
-    if (take_first && remaining == 2'd0) begin
-      head_line <= offer_first;
-    end else if (pop && buffer_valid[1]) begin
-      head_line <= next_line;
-      head_line.stale <= next_line.stale | write_to_next_line;
+    if (head_load) begin
+      if (buffer_valid[1]) begin
+        head_line <= next_line;
+        head_line.stale <= next_line.stale | write_to_next_line;
+      end else begin
+        head_line <= offer_first;
+      end
     end else if (reread_wait) begin
       head_line.row <= tag_read_data;
       head_line.stale <= write_to_head_line;
@@ -494,7 +595,7 @@ module uoc_line_builder
     end
   end
 
-  // last row written by a fill, current until any other write to its set
+  // last row merged by a fill, current until any other write to its set
   logic last_valid;
   logic [5:0] last_set;
   logic [ROW_BITS-1:0] last_row;
@@ -505,6 +606,23 @@ module uoc_line_builder
   assign bypass = last_valid & (last_set == head_line.set);
   assign base_row = bypass ? last_row : head_line.row;
   assign row_current = bypass | ~head_line.stale;
+
+  // a line clear reaching the set in the merge cycle leaves the merged row stale
+  logic other_write;
+  logic merge_conflict;
+  logic no_ways;
+  logic head_ready;
+  logic write_valid;
+  logic write_free;
+  logic merge_take;
+
+  assign other_write = sram_write & ~sram_write_source_fill;
+  assign merge_conflict = other_write & write_to_head_line;
+  assign no_ways = head_line.enables == '0;
+  assign head_ready = buffer_valid[0] & ~reread_request & ~reread_wait;
+  assign write_free = ~write_valid | wr_grant;
+  assign merge_take = head_ready & ~no_ways & row_current & ~merge_conflict & write_free;
+  assign pop = merge_take | (head_ready & no_ways);
 
   // victim and merge
   logic [WAYS-1:0] way_valid;
@@ -595,65 +713,94 @@ module uoc_line_builder
     end
   end
 
-  // write or re-read of the oldest line
-  logic head_ready;
+  // write register, loaded by the merge and written in the next cycle
+  logic [2:0] write_way;
+  logic [5:0] write_set;
+  logic [ROW_BITS-1:0] write_row;
+  logic [LINE_UOPS-1:0][UOP_WIDTH-1:0] write_uops;
+  logic [SLOTS-1:0][SLOT_WIDTH-1:0] write_slots;
 
-  assign head_ready = buffer_valid[0] & ~reread_wait;
-  assign wr_req = head_ready & row_current & (head_line.enables != '0);
-  assign rd_req = head_ready & ~row_current & (head_line.enables != '0);
-  assign pop = head_ready & ((head_line.enables == '0) | (row_current & wr_grant));
-
-  assign wr_set = head_line.set;
-  assign wr_way = victim_index;
-  assign wr_row = merged_row;
-  assign rd_set = head_line.set;
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      wr_data_a[64*j +: 64] = head_line.uops[j][UOP_BITS-1:0];
-    end
-    wr_data_b = '0;
-    wr_data_b[B_UOP4 +: 64] = head_line.uops[4][UOP_BITS-1:0];
-    wr_data_b[B_UOP5 +: 64] = head_line.uops[5][UOP_BITS-1:0];
-    wr_data_b[B_SLOT0 +: SLOT_BITS] = head_line.slots[0][SLOT_BITS-1:0];
-    wr_data_b[B_SLOT1 +: SLOT_BITS] = head_line.slots[1][SLOT_BITS-1:0];
-    for (int j = 0; j < LINE_UOPS; j++) begin
-      wr_data_b[B_UOP_PARITY + j] = head_line.uops[j][UOP_BITS];
-    end
-    for (int b = 0; b < SLOTS; b++) begin
-      wr_data_b[B_SLOT_PARITY + b] = head_line.slots[b][SLOT_BITS];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else if (write_free) begin
+      write_valid <= merge_take;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (merge_take) begin
+      write_way <= victim_index;
+      write_set <= head_line.set;
+      write_row <= merged_row;
+      write_uops <= head_line.uops;
+      write_slots <= head_line.slots;
+    end
+  end
+
+  // re-read of a stale row, requested from a register
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
+      reread_request <= 1'b0;
       reread_wait <= 1'b0;
     end else begin
-      reread_wait <= rd_req & rd_grant;
+      reread_request <= (reread_request & ~rd_grant) | (head_ready & ~no_ways & ~row_current);
+      reread_wait <= reread_request & rd_grant;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_valid <= 1'b0;
-    end else if (wr_req && wr_grant) begin
+    end else if (merge_take) begin
       last_valid <= 1'b1;
-    end else if (sram_write && !sram_write_source_fill && sram_write_set == last_set) begin
+    end else if (other_write && sram_write_set == last_set) begin
       last_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (wr_req && wr_grant) begin
+    if (merge_take) begin
       last_set <= head_line.set;
       last_row <= merged_row;
     end
   end
 
+  assign wr_req = write_valid;
+  assign wr_set = write_set;
+  assign wr_way = write_way;
+  assign wr_row = write_row;
+  assign rd_req = reread_request;
+  assign rd_set = head_line.set;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      wr_data_a[64*j +: 64] = write_uops[j][UOP_BITS-1:0];
+    end
+    wr_data_b = '0;
+    wr_data_b[B_UOP4 +: 64] = write_uops[4][UOP_BITS-1:0];
+    wr_data_b[B_UOP5 +: 64] = write_uops[5][UOP_BITS-1:0];
+    wr_data_b[B_SLOT0 +: SLOT_BITS] = write_slots[0][SLOT_BITS-1:0];
+    wr_data_b[B_SLOT1 +: SLOT_BITS] = write_slots[1][SLOT_BITS-1:0];
+    for (int j = 0; j < LINE_UOPS; j++) begin
+      wr_data_b[B_UOP_PARITY + j] = write_uops[j][UOP_BITS];
+    end
+    for (int b = 0; b < SLOTS; b++) begin
+      wr_data_b[B_SLOT_PARITY + b] = write_slots[b][SLOT_BITS];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && wr_req) begin
+    if (rst_n && merge_take) begin
       assert ((victim & ~head_line.enables) == '0);
       assert (victim != '0 && (victim & (victim - 1'b1)) == '0);
+    end
+  end
+
+  // the sweep runs only while the builder is empty, so a merged row always reaches its set next
+  always_ff @(posedge clk) begin
+    if (rst_n && write_valid) begin
+      assert (wr_grant);
     end
   end
 

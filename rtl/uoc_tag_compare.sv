@@ -16,8 +16,9 @@ module uoc_tag_compare
   output entry_t [WAYS-1:0] entry,
 
   // compare
-  input  logic [WINDOW_BITS-1:0] c_window,
-  input  logic [OFFSET_BITS-1:0] c_start,
+  input  logic c_load,
+  input  logic [WINDOW_BITS-1:0] c_next_window,
+  input  logic [OFFSET_BITS-1:0] c_next_start,
   input  logic [WAYS-1:0] way_enable,
   input  logic parity_check,
   output logic [WAYS-1:0] hit_line1,
@@ -26,7 +27,6 @@ module uoc_tag_compare
   output logic entry_error,
 
   // row state for misses and invalidation
-  input  logic c_load,
   input  logic preread_use,
   input  logic [SET_BITS-1:0] r_set,
   input  logic sram_write,
@@ -38,6 +38,11 @@ module uoc_tag_compare
 );
 
   logic read_clock;
+  logic [WINDOW_BITS-1:0] c_window;
+  logic [OFFSET_BITS-1:0] c_start;
+  logic [WAYS-1:0] tag_equal;
+  logic [WAYS-1:0] start_equal;
+  logic [WAYS-1:0] entry_ok;
   logic [WAYS-1:0] tag_match;
   logic [WAYS-1:0] entry_bad;
   logic [WAYS-1:0][WAYS-1:0] follows;
@@ -54,12 +59,25 @@ module uoc_tag_compare
     tag_row <= tag_read_data;
   end
 
+  // window copy
+  // this copy of the stage c window sits beside the compare, which keeps the
+  // window register in the west band off the redirect loop
+  always_ff @(posedge clk) begin
+    if (c_load) begin
+      c_window <= c_next_window;
+      c_start <= c_next_start;
+    end
+  end
+
   // tag match per way
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     assign entry[w] = tag_row[ENTRY_BITS*w +: ENTRY_BITS];
     assign entry_bad[w] = parity_check && ^entry[w];
-    assign tag_match[w] = entry[w].valid && way_enable[w] && !entry_bad[w] && entry[w].tag == c_window[WINDOW_BITS-1:SET_BITS];
-    assign hit_line1[w] = tag_match[w] && entry[w].start == c_start;
+    assign entry_ok[w] = entry[w].valid && way_enable[w] && !entry_bad[w];
+    assign tag_equal[w] = &(entry[w].tag ~^ c_window[WINDOW_BITS-1:SET_BITS]);
+    assign start_equal[w] = &(entry[w].start ~^ c_start);
+    assign tag_match[w] = entry_ok[w] && tag_equal[w];
+    assign hit_line1[w] = tag_match[w] && start_equal[w];
   end
 
   assign entry_error = |(entry_bad & way_enable);

@@ -30,6 +30,7 @@ module uoc_window_queue
   output logic r_valid,
   output logic c_valid,
   output logic c_load,
+  output window_t c_next,
   output window_t c_window
 );
 
@@ -155,13 +156,18 @@ module uoc_window_queue
     end
   end
 
+  // the units of stage c keep their own copies of the fields they compare,
+  // loaded from c_next with c_load, so this register only serves the miss
+  // queue, the aligner and the line clear
+  assign c_next.window = entry_window[c_source];
+  assign c_next.start = entry_start[c_source];
+  assign c_next.end_offset = entry_end[c_source];
+  assign c_next.taken = entry_taken[c_source];
+  assign c_next.target = entry_target[c_source];
+
   always_ff @(posedge clk) begin
     if (c_load) begin
-      c_window.window <= entry_window[c_source];
-      c_window.start <= entry_start[c_source];
-      c_window.end_offset <= entry_end[c_source];
-      c_window.taken <= entry_taken[c_source];
-      c_window.target <= entry_target[c_source];
+      c_window <= c_next;
     end
   end
 

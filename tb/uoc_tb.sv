@@ -318,11 +318,12 @@ module uoc_tb;
     lines = 0;
     uops = 0;
     for (int k = 0; k < 3 && !word[63] && !result.stop; k++) begin
-      if (offset > built_end) begin
+      if (offset <= built_end)
+        line = cut_line(number, offset, built_end);
+      if (offset > built_end || line.count == 0) begin
         word[63] = 1'b1;
         word[62:58] = offset;
       end else begin
-        line = cut_line(number, offset, built_end);
         result = line_rule(line, fetch, redirect_disable, 2'b00);
         lines++;
         uops += result.delivered;
@@ -407,6 +408,8 @@ module uoc_tb;
   int ready_percent = 100;
   int latency_min = 4;
   int latency_max = 8;
+  int beat_first = 0;
+  int beat_min = 1;
   int beat_max = 4;
   int gap_percent = 0;
   int stale_beats = 0;
@@ -416,6 +419,7 @@ module uoc_tb;
   int flush_after_accept = -1;
   logic [47:0] flush_restart = '0;
   bit stray_fill = 1'b0;
+  bit preread_strict = 1'b0;
 
   logic [47:0] script_address [SCRIPT];
   int          script_expect  [SCRIPT];
@@ -744,6 +748,9 @@ module uoc_tb;
       if (result.stop && latency > hit_latency_max) hit_latency_max = latency;
       probes++;
     end
+    if (preread_strict && entry.preread && entry.lines == 1 && cycle - entry.accepted != 3)
+      fail($sformatf("window %h took %0d cycles to line 1 after a redirect to its set, expected 3 with the pre-read",
+                     entry.fetch.address, cycle - entry.accepted));
 
     uops_delivered += count;
     beat_count++;
@@ -958,13 +965,19 @@ module uoc_tb;
         legacy_lines[k] = -1;
         if (offset <= job_end[job_head % JOBS]) begin
           line = cut_line(number, offset, job_end[job_head % JOBS]);
-          legacy_lines[k] = line.last;
-          offset = line.last + 1;
+          if (line.count == 0) begin
+            offset = 32;
+          end else begin
+            legacy_lines[k] = line.last;
+            offset = line.last + 1;
+          end
         end
       end
     end
 
-    size = 1 + $urandom_range(beat_max - 1);
+    size = beat_min + $urandom_range(beat_max - beat_min);
+    if (legacy_index == 0 && legacy_offset == job_address[job_head % JOBS][4:0] && beat_first > 0)
+      size = beat_first;
     for (int i = 0; i < size && !last; i++) begin
       int instruction_end;
       logic [53:0] entry;
@@ -1331,6 +1344,9 @@ module uoc_tb;
     if (name == "preread_miss") index = 13;
     if (name == "work_entry") index = 14;
     if (name == "three_branches") index = 15;
+    if (name == "two_cuts") index = 106;
+    if (name == "long_instruction") index = 107;
+    if (name == "third_at_four") index = 108;
     if (index < 0) begin
       fail($sformatf("no case %s", name));
       return '0;
@@ -1369,6 +1385,7 @@ module uoc_tb;
     ready_percent = 85;
     latency_min = 2;
     latency_max = 12;
+    beat_min = 1;
     beat_max = 4;
     gap_percent = 10;
   endtask
@@ -1381,6 +1398,7 @@ module uoc_tb;
     ready_percent = 100;
     latency_min = 4;
     latency_max = 8;
+    beat_min = 1;
     beat_max = 4;
     gap_percent = 0;
   endtask
@@ -1421,8 +1439,10 @@ module uoc_tb;
       send(probe_cases[i], i == 3 ? 3 : -1);
       wait_idle();
     end
+    preread_strict = 1'b1;
     follow(case_address("wrong_target"), 12);
     wait_idle();
+    preread_strict = 1'b0;
     if (probes < 8)
       fail($sformatf("only %0d lines measured for latency", probes));
 
@@ -1831,6 +1851,32 @@ module uoc_tb;
       if (flags !== 2'b00)
         fail($sformatf("status flags %b after %s", flags, clear == 0 ? "status_clear" : "core reset"));
     end
+
+    // flush in the cycle that decides a line clear
+    fresh_unit();
+    ring_write(CONFIG_DEFAULT);
+    cycles(20);
+    sram_flip_care = fault_table[0][767:512];
+    sram_flip_match = fault_table[0][511:256];
+    sram_flip_mask = fault_table[0][255:0];
+    sram_flip_armed = 1'b1;
+    send(address, 0);
+    wait_idle();
+    sram_flip_armed = 1'b0;
+    corrupt_valid = 1'b1;
+    corrupt_key = window_number(address) * 32;
+    corrupt_kind = 0;
+    flush_after_accept = 3;
+    send(address);
+    wait_idle();
+    ring_status(CONFIG_DEFAULT, flags);
+    if (flags !== 2'b00)
+      fail($sformatf("status flags %b after a flushed lookup of a bad line", flags));
+    send(address, 0);
+    wait_idle();
+    ring_status(CONFIG_DEFAULT, flags);
+    if (flags !== 2'b01)
+      fail($sformatf("status flags %b: the flushed clear was made", flags));
   endtask
 
   task automatic line_runs();
@@ -1884,6 +1930,36 @@ module uoc_tb;
     ring_write(CONFIG_DEFAULT);
     cycles(60);
 
+    // two cuts and a third line opened by one beat
+    beat_min = 3;
+    beat_max = 3;
+    send(case_address("two_cuts"), 0);
+    wait_idle();
+    send(case_address("two_cuts"), 3);
+    wait_idle();
+    beat_first = 2;
+    beat_min = 4;
+    beat_max = 4;
+    send(case_address("third_at_four"), 0);
+    wait_idle();
+    send(case_address("third_at_four"), 3);
+    wait_idle();
+    beat_first = 0;
+    beat_min = 1;
+    beat_max = 4;
+
+    // an instruction of seven micro-ops ends storage
+    send(case_address("long_instruction"), 0);
+    wait_idle();
+    send(case_address("long_instruction"), 1);
+    wait_idle();
+    send(case_address("long_instruction"), 1);
+    send(case_address("long_instruction") + 48'd4, 0);
+    send(case_address("long_instruction") + 48'd11, 0);
+    wait_idle();
+    send(case_address("long_instruction") + 48'd11, 1);
+    wait_idle();
+
     // single-bit tag aliases
     for (int b = 0; b < 37; b++)
       send(alias_base(b));
@@ -1896,9 +1972,20 @@ module uoc_tb;
       send(alias_flip(b), 1);
     end
     wait_idle();
+
+    // wrong target from way 2
+    fresh_unit();
+    send(alias_base(14), 0);
+    send(alias_flip(14), 0);
+    wait_idle();
+    send(case_address("wrong_target"), 0);
+    wait_idle();
+    send(case_address("wrong_target"), 1);
+    wait_idle();
   endtask
 
   task automatic order_runs();
+    logic [1:0] flags;
     // DR-4 miss, hit, miss
     quiet_traffic();
     send(case_address("latency_three"));
@@ -1942,6 +2029,30 @@ module uoc_tb;
       send(case_address("preread_miss"), 3);
       wait_idle();
     end
+
+    // lines written after the pre-read of their set, behind two re-reads
+    for (int variant = 0; variant < 4; variant++) begin
+      fresh_unit();
+      quiet_traffic();
+      send(case_address("wrong_target"), 0);
+      wait_idle();
+      latency_min = 2 + variant;
+      latency_max = latency_min;
+      beat_min = 4;
+      beat_max = 4;
+      send(alias_base(9), 0);
+      send(alias_base(8), 0);
+      send(alias_flip(9), 0);
+      send(alias_flip(8), 0);
+      send(case_address("latency_one"), 0);
+      send(case_address("wrong_target"), 1);
+      wait_idle();
+      ring_status(CONFIG_DEFAULT, flags);
+      if (flags[1] !== 1'b0)
+        fail("line_dropped set by misses behind re-reads");
+      send(case_address("latency_one"), 1);
+      wait_idle();
+    end
   endtask
 
   // DR-12 back-to-back one-beat misses
@@ -1972,6 +2083,26 @@ module uoc_tb;
     ring_status(CONFIG_DEFAULT, flags);
     if (flags[1] !== 1'b0)
       fail("line_dropped set by misses between hits");
+
+    // a fill to the set of a miss between read and compare, then one to another set
+    beat_min = 2;
+    beat_max = 2;
+    latency_min = 2;
+    latency_max = 2;
+    for (int delay = 0; delay < 12; delay++) begin
+      fresh_unit();
+      send(alias_base(20), 0);
+      send(alias_base(21), 0);
+      cycles(delay);
+      send(alias_flip(20), 0);
+      wait_idle();
+      send(alias_base(20), 1);
+      send(alias_flip(20), 1);
+      send(alias_base(21), 1);
+      wait_idle();
+    end
+    beat_min = 1;
+    beat_max = 4;
 
     // eight misses outstanding
     fresh_unit();

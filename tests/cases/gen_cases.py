@@ -155,6 +155,23 @@ cases["three_branches"] = add(single(14), [Instruction(2, 1, KIND_CONDITIONAL, s
 for number, base in enumerate(random_bases):
     cases[f"random_block_{number}"] = base
 
+# in beats of three, the third beat closes lines 1 and 2 and opens line 3
+cases["two_cuts"] = add(single(15), one_uop_each([1, 3, 5, 7, 9, 11]) +
+                        [Instruction(14, 1, KIND_CONDITIONAL, single(0)),
+                         Instruction(17, 1, KIND_CONDITIONAL, single(1)),
+                         Instruction(20, 1, KIND_CONDITIONAL, single(2)), Instruction(31, 1)])
+
+# a beat of four after a beat of two opens line 3 at its last micro-op
+cases["third_at_four"] = add(single(17), [Instruction(1, 1, KIND_CONDITIONAL, single(0)),
+                                          Instruction(3, 1, KIND_CONDITIONAL, single(1)),
+                                          Instruction(5, 1, KIND_CONDITIONAL, single(2)), Instruction(7, 1),
+                                          Instruction(9, 1, KIND_CONDITIONAL, single(3)),
+                                          Instruction(11, 1, KIND_CONDITIONAL, single(4)), Instruction(31, 1)])
+
+# seven micro-ops, which legacy decode must not send, end storage of the stream
+cases["long_instruction"] = add(single(16), [Instruction(3, 2), Instruction(10, 7), Instruction(20, 2),
+                                             Instruction(31, 1)])
+
 
 # outputs
 def fetch_at(address, alternate=False):
@@ -239,6 +256,9 @@ slots.update({f"alias_base_{bit}": 16 + 2 * bit for bit in range(37)})
 slots.update({f"alias_flip_{bit}": 17 + 2 * bit for bit in range(37)})
 slots.update({f"same_set_{way}": 90 + way for way in range(6)})
 slots.update({f"random_block_{number}": 96 + number for number in range(len(random_bases))})
+slots["two_cuts"] = 106
+slots["long_instruction"] = 107
+slots["third_at_four"] = 108
 assert set(slots) == set(cases) and list(cases)[14] == "work_entry"
 
 with open(HERE / "cases.hex", "w") as out:
