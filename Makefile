@@ -3,7 +3,7 @@ WAYS ?= 4
 
 work := $(CURDIR)/build/flow
 results := $(work)/results/asap7/uoc/base
-placed := $(results)/3_3_place_gp.odb
+placed := $(results)/3_place.odb
 
 # The platform's own list is repeated here, because a value on the command line replaces it.
 # DFFHQx4 is added since it has no scan twin, and the RVT and SLVT flops so that repair keeps every flop LVT.
@@ -12,11 +12,37 @@ dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFF*_ASAP7_75t_R D
 orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(work) \
 	WAYS=$(WAYS) DONT_USE_CELLS='$(dont_use)'
 
-.PHONY: synth floorplan place ci ci-flow clean
+.PHONY: bench-assertions synth floorplan place cts route eco-timing final views clock-targets signoff ci ci-flow clean
 
-synth floorplan place:
+synth floorplan place cts route:
 	mkdir -p $(work)
 	$(orfs) $@
+
+eco-timing:
+	$(orfs) route
+	$(orfs) uoc-eco-timing
+
+final:
+	$(orfs) finish
+
+views:
+	$(orfs) finish
+	$(orfs) uoc-views
+
+clock-targets:
+	$(orfs) uoc-clock-targets
+
+# The whole flow from an empty work folder, then sign-off and the project's own checks.
+signoff:
+	rm -rf $(work)
+	$(MAKE) synth floorplan place cts route eco-timing final views
+	$(orfs) check-placement
+	$(MAKE) clock-targets
+	signoff run signoff/uoc.toml
+
+# the RTL's own assertions, which the sign-off bench build leaves out
+bench-assertions:
+	python3 tb/sim/run_assertions.py
 
 ci-flow:
 	mkdir -p $(work)
@@ -24,12 +50,11 @@ ci-flow:
 
 ci:
 	mkdir -p $(work)
-	signoff run signoff/uoc.toml --only lock,design,bench
+	signoff run signoff/uoc.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) bench-assertions
 	$(MAKE) ci-flow
 	signoff run signoff/uoc.toml --early $(placed)
-	$(orfs) vars
-	. $(work)/objects/asap7/uoc/base/vars.sh && \
-	openroad -exit -no_init -threads 4 -python flow/check/placement_targets.py $(placed)
+	$(orfs) check-placement check-placement-bad UOC_PLACED_ODB=$(placed)
 
 clean:
 	rm -rf $(work)

@@ -36,3 +36,4 @@ export CLOCK_GATE_MIN_FLOPS = 8
 export HOLD_SLACK_MARGIN = 20
 
 include $(root)/flow/place.mk
+include $(root)/flow/route.mk

@@ -1,0 +1,72 @@
+uoc_route := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# clock tree
+# The tree is built on LVT BUFx12 alone, with no default rule on its roots,
+# because repair after the tree can stop on ODB-0445 with them. cts_post.tcl
+# puts its own double width and spacing rule on the trunk instead.
+# Clusters of up to 30 sinks within 60 um take one level out of the trees
+# below the clock gates, about 35 ps of insertion delay on the trial
+# placement.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+	-buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+	-sink_clustering_size 30 -sink_clustering_max_diameter 60
+export PRE_CTS_TCL = $(uoc_route)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(uoc_route)/scripts/cts_post.tcl
+
+# The flow's own repair after the tree runs before the port budgets are
+# taken from the built tree, so it is skipped and cts_post.tcl repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ORFS has unset SDC_FILE by the time the hooks run
+export UOC_SDC = $(root)/flow/sdc/uoc.sdc
+
+export UOC_SKEW_PS = 80
+export UOC_INSERTION_PS = 350
+
+# routing
+# Signals use M2 to M7 and the clock M4 to M7. M2 and M3 carry the cells'
+# pin access, so global route leaves more of their tracks free, which keeps
+# detailed routing short.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(uoc_route)/scripts/global_route_pre.tcl
+export UOC_LAYER_ADJUSTMENT = M2 0.50 M3 0.35 M4 0.20 M5 0.20 M6 0.20 M7 0.20
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# final
+# The stock report reads the SPEF once for every corner, so the hook reads
+# it again per corner and reports each one.
+export PRE_FINAL_REPORT_TCL = $(uoc_route)/scripts/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(uoc_route)/scripts/final_post.tcl
+
+# timing eco
+# A round of repair on the routed parasitics, written back as the routed
+# database so that the final stage and the views take it.
+.PHONY: uoc-eco-timing
+uoc-eco-timing:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(OPENROAD_CMD) $(uoc_route)/scripts/eco_timing.tcl > $(LOG_DIR)/5_4_eco.log 2>&1
+	cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_route.odb
+	cp $(RESULTS_DIR)/5_4_eco.sdc $(RESULTS_DIR)/5_route.sdc
+
+# hand-off views
+UOC_VIEWS ?= $(WORK_HOME)/views
+.PHONY: uoc-views
+uoc-views:
+	mkdir -p $(UOC_VIEWS) $(LOG_DIR)
+	for corner in $(CORNERS); do \
+	  CORNERS=$$corner UOC_VIEWS=$(UOC_VIEWS) $(OPENROAD_CMD) $(uoc_route)/scripts/views.tcl \
+	    > $(LOG_DIR)/7_views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(GDS_FINAL_FILE) $(UOC_VIEWS)/uoc.gds
+
+# clock targets
+UOC_CHECK_ODB ?= $(RESULTS_DIR)/6_final.odb
+UOC_CHECK_SPEF ?= $(RESULTS_DIR)/6_final.spef
+.PHONY: uoc-clock-targets
+uoc-clock-targets:
+	UOC_CHECK_ODB=$(UOC_CHECK_ODB) UOC_CHECK_SPEF=$(UOC_CHECK_SPEF) \
+	  $(OPENROAD_CMD) $(uoc_route)/check/clock_targets.tcl

@@ -1,0 +1,44 @@
+# make runs this once a corner with CORNERS set to that corner alone,
+# because with several loaded every timing model gets the slow corner's
+# clock to output.
+set view_corner $::env(CORNERS)
+set views $::env(UOC_VIEWS)
+file mkdir $views
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# constraints without a driving cell on the clocks
+# write_timing_model would count that cell into every arc, so the top level
+# would see the clock port's drive twice.
+set file [open $::env(UOC_SDC)]
+set constraints [read $file]
+close $file
+regsub -all {(set_driving_cell[^\n]*)\[all_inputs\]} $constraints {\1[all_inputs -no_clocks]} constraints
+set view_sdc $views/uoc_views.sdc
+set file [open $view_sdc w]
+puts -nonewline $file $constraints
+close $file
+
+set ::clock_tree_built 1
+source $view_sdc
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+# parasitics
+# They are read back after the SDC because a load set later is timed wrongly
+# until the SPEF is read again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $views/uoc_$view_corner.spef
+read_spef $views/uoc_$view_corner.spef
+
+write_timing_model -scene $view_corner -library_name uoc_$view_corner -cell_name uoc $views/uoc_$view_corner.lib
+
+# corner-free views
+if {$view_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/uoc.lef
+  write_verilog -remove_cells [find_physical_only_masters] $views/uoc.v
+  write_sdc -no_timestamp $views/uoc.sdc
+}

@@ -1,0 +1,26 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at the slow corner
+in the ``func`` constraints of the flow; "placed" figures use placement
+parasitics and ideal clocks. Hold, overflow and DRC are given once a run
+reaches the tree, global route and detailed route.
+
+===  ==========  ==========================  =========  =========  =========  ========  ========  =====  =============================
+Run  Commit      Stage reached               WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC       Cells  Area (um2, cells and SRAMs)
+===  ==========  ==========================  =========  =========  =========  ========  ========  =====  =============================
+r01  7a4b106     synthesis, 4 ways           -39.6      -14.6      n/a        n/a       n/a       45227  19753
+r02  7a4b106     synthesis, 5 ways           n/a        n/a        n/a        n/a       n/a       52222  25267
+r03  7a4b106     global placement, 4 ways    -373.7     -530.9     n/a        n/a       n/a       50192  n/a
+r04  73a480e     detailed placement          -76.6      -2.93      n/a        n/a       n/a       45613  21538
+r05  73a480e     r04 after setup repair      +0.3       0.00       n/a        n/a       n/a       45613  21538
+r06  7a4b106     clock tree, trial           -539       n/a        -146.7     n/a       n/a       n/a    n/a
+r07  7a4b106     global route, trial         n/a        n/a        n/a        17 to 354 n/a       n/a    n/a
+===  ==========  ==========================  =========  =========  =========  ========  ========  =====  =============================
+
+Cells are standard cells of the synthesized netlist (r01, r02, r04) or of the
+placed design without taps (r03). Slack of r01 is the floorplan-stage
+estimate without wires, and r03 is before any repair.
+
+Records: :doc:`r01_trial_synthesis`, :doc:`restructure_for_timing`,
+:doc:`r04_placement`, :doc:`r06_clock_tree_trial`.
