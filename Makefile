@@ -55,6 +55,7 @@ ci:
 	$(MAKE) ci-flow
 	signoff run signoff/uoc.toml --early $(placed)
 	$(orfs) check-placement check-placement-bad UOC_PLACED_ODB=$(placed)
+	$(orfs) check-vt check-vt-bad UOC_VT_ODB=$(placed)
 
 clean:
 	rm -rf $(work)

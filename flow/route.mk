@@ -70,3 +70,15 @@ UOC_CHECK_SPEF ?= $(RESULTS_DIR)/6_final.spef
 uoc-clock-targets:
 	UOC_CHECK_ODB=$(UOC_CHECK_ODB) UOC_CHECK_SPEF=$(UOC_CHECK_SPEF) \
 	  $(OPENROAD_CMD) $(uoc_route)/check/clock_targets.tcl
+
+# threshold-voltage share
+UOC_VT_ODB ?= $(RESULTS_DIR)/3_place.odb
+.PHONY: check-vt check-vt-bad
+check-vt:
+	$(OPENROAD_EXE) -python -exit $(uoc_route)/check/vt_share.py $(UOC_VT_ODB)
+
+# the same check must fail on a copy with every cell that has an SLVT twin swapped to it
+check-vt-bad:
+	$(OPENROAD_EXE) -python -exit $(uoc_route)/check/make_slvt.py $(UOC_VT_ODB) $(OBJECTS_DIR)/all_slvt.odb
+	$(OPENROAD_EXE) -python -exit $(uoc_route)/check/vt_share.py $(OBJECTS_DIR)/all_slvt.odb > $(OBJECTS_DIR)/all_slvt.log; test $$? -eq 1
+	grep 'FAIL vt share' $(OBJECTS_DIR)/all_slvt.log
