@@ -96,7 +96,8 @@ set west [pins_with_prefix {pw_* redir_*}]
 place_pin_row $west west {M4 M6} [expr {$core_ly + 2}] [expr {$core_uy - 2}] 0.192
 
 # decoders on the north edge, core clock and reset in the middle
-set north [pins_with_prefix {miss_* fill_*}]
+# The misses take the west end, nearest the window queue that they come from.
+set north [concat [pins_with_prefix miss_*] [pins_with_prefix fill_*]]
 set half [expr {[llength $north] / 2}]
 place_pin_row [lrange $north 0 [expr {$half - 1}]] north M5 \
   [expr {$core_lx + 2}] [expr {$middle - 2}] 0.048
