@@ -52,10 +52,12 @@ ci:
 	mkdir -p $(work)
 	signoff run signoff/uoc.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) bench-assertions
+	$(MAKE) -f tests/four_state/four_state.mk four-state four-state-bad
 	$(MAKE) ci-flow
 	signoff run signoff/uoc.toml --early $(placed)
 	$(orfs) check-placement check-placement-bad UOC_PLACED_ODB=$(placed)
 	$(orfs) check-vt check-vt-bad UOC_VT_ODB=$(placed)
+	$(MAKE) -f tests/scan_shift/scan_shift.mk scan-shift scan-shift-bad SCAN_ODB=$(placed)
 
 clean:
 	rm -rf $(work)

@@ -221,12 +221,12 @@ module uoc_line_builder
   // so the serial part over the beat only picks precomputed flags
   logic [3:0][3:0] count_none;
   logic [3:0][2:0] branches_none;
-  logic [3:0][3:0][3:0] count_from;
-  logic [3:0][3:0][2:0] branches_from;
+  logic [15:0][3:0] count_from;
+  logic [15:0][2:0] branches_from;
   logic [3:0] full_none;
   logic [3:0] empty_none;
-  logic [3:0][3:0] full_from;
-  logic [3:0][3:0] empty_from;
+  logic [15:0] full_from;
+  logic [15:0] empty_from;
 
   always_comb begin
     count_from = '0;
@@ -242,12 +242,12 @@ module uoc_line_builder
       full_none[i] = count_none[i] == 4'd6 || (beat_branch[i] && branches_none[i] == 3'd2);
       empty_none[i] = count_none[i] == pending[i];
       for (int j = 0; j < i; j++) begin
-        count_from[j][i] = pending[j] + 4'(i - j);
+        count_from[4*j + i] = pending[j] + 4'(i - j);
         for (int k = j; k < i; k++) begin
-          branches_from[j][i] = branches_from[j][i] + 3'(beat_branch[k]);
+          branches_from[4*j + i] = branches_from[4*j + i] + 3'(beat_branch[k]);
         end
-        full_from[j][i] = count_from[j][i] == 4'd6 || (beat_branch[i] && branches_from[j][i] == 3'd2);
-        empty_from[j][i] = count_from[j][i] == pending[i];
+        full_from[4*j + i] = count_from[4*j + i] == 4'd6 || (beat_branch[i] && branches_from[4*j + i] == 3'd2);
+        empty_from[4*j + i] = count_from[4*j + i] == pending[i];
       end
     end
   end
@@ -285,10 +285,10 @@ module uoc_line_builder
         count = count_none[i];
         branches = branches_none[i];
       end else begin
-        full = full_from[line_from[1:0]][i];
-        empty = empty_from[line_from[1:0]][i];
-        count = count_from[line_from[1:0]][i];
-        branches = branches_from[line_from[1:0]][i];
+        full = full_from[{line_from[1:0], 2'(i)}];
+        empty = empty_from[{line_from[1:0], 2'(i)}];
+        count = count_from[{line_from[1:0], 2'(i)}];
+        branches = branches_from[{line_from[1:0], 2'(i)}];
       end
 
       if (uop_valid[i] && alive) begin
@@ -386,11 +386,13 @@ module uoc_line_builder
   // a line that starts at micro-op i of the beat begins with the instruction
   // in progress there, so its place in the window is known before the cut
   always_comb begin
+    logic [9:0] starts;
     for (int i = 0; i < 4; i++) begin
       window_base[i] = 4'(line_count) + 4'(i) - pending[i];
       for (int m = 0; m < 10; m++) begin
-        window_start[i][m] = window_base[i] == 4'(m);
+        starts[m] = window_base[i] == 4'(m);
       end
+      window_start[i] = starts;
     end
   end
 
@@ -422,6 +424,9 @@ module uoc_line_builder
   end
 
   always_comb begin
+    logic [SLOTS-1:0][SLOT_WIDTH-1:0] slots;
+
+    slots = '0;
     for (int b = 0; b < SLOTS; b++) begin
       built_slots[0][b] = line_slots[b];
       built_slots[1][b] = '0;
@@ -429,7 +434,9 @@ module uoc_line_builder
     end
     for (int i = 0; i < 4; i++) begin
       if (placed[i] && beat_kind[i] != KIND_NONE) begin
-        built_slots[place_line[i]][place_branch[i]] = {field_parity[i] ^ (^place_slot[i]), beat_target[i], place_slot[i], beat_kind[i], beat_offset[i]};
+        slots = built_slots[place_line[i]];
+        slots[place_branch[i]] = {field_parity[i] ^ (^place_slot[i]), beat_target[i], place_slot[i], beat_kind[i], beat_offset[i]};
+        built_slots[place_line[i]] = slots;
       end
     end
   end
@@ -651,17 +658,17 @@ module uoc_line_builder
     for (int n = 0; n < PLRU_BITS; n++) begin
       logic left_any;
       logic right_any;
-      left_any = |(head_line.enables & node_left(n)[WAYS-1:0]);
-      right_any = |(head_line.enables & node_right(n)[WAYS-1:0]);
+      left_any = |(head_line.enables & WAYS'(node_left(n)));
+      right_any = |(head_line.enables & WAYS'(node_right(n)));
       go_right[n] = right_any & (plru_state[n] | ~left_any);
     end
     for (int w = 0; w < WAYS; w++) begin
-      way_plru[w] = head_line.enables[w];
+      way_plru[w] = 1'(head_line.enables >> w);
       for (int n = 0; n < PLRU_BITS; n++) begin
-        if (node_left(n)[w] && go_right[n]) begin
+        if (1'(node_left(n) >> w) && go_right[n]) begin
           way_plru[w] = 1'b0;
         end
-        if (node_right(n)[w] && !go_right[n]) begin
+        if (1'(node_right(n) >> w) && !go_right[n]) begin
           way_plru[w] = 1'b0;
         end
       end
@@ -686,10 +693,10 @@ module uoc_line_builder
     // every node above the victim now points away from it
     plru_next = plru_state;
     for (int n = 0; n < PLRU_BITS; n++) begin
-      if (|(victim & node_left(n)[WAYS-1:0])) begin
+      if (|(victim & WAYS'(node_left(n)))) begin
         plru_next[n] = 1'b1;
       end
-      if (|(victim & node_right(n)[WAYS-1:0])) begin
+      if (|(victim & WAYS'(node_right(n)))) begin
         plru_next[n] = 1'b0;
       end
     end
@@ -775,7 +782,7 @@ module uoc_line_builder
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      wr_data_a[64*j +: 64] = write_uops[j][UOP_BITS-1:0];
+      wr_data_a[64*j +: 64] = UOP_BITS'(write_uops[j]);
     end
     wr_data_b = '0;
     wr_data_b[B_UOP4 +: 64] = write_uops[4][UOP_BITS-1:0];
@@ -783,10 +790,10 @@ module uoc_line_builder
     wr_data_b[B_SLOT0 +: SLOT_BITS] = write_slots[0][SLOT_BITS-1:0];
     wr_data_b[B_SLOT1 +: SLOT_BITS] = write_slots[1][SLOT_BITS-1:0];
     for (int j = 0; j < LINE_UOPS; j++) begin
-      wr_data_b[B_UOP_PARITY + j] = write_uops[j][UOP_BITS];
+      wr_data_b[B_UOP_PARITY + j] = 1'(write_uops[j] >> UOP_BITS);
     end
     for (int b = 0; b < SLOTS; b++) begin
-      wr_data_b[B_SLOT_PARITY + b] = write_slots[b][SLOT_BITS];
+      wr_data_b[B_SLOT_PARITY + b] = 1'(write_slots[b] >> SLOT_BITS);
     end
   end
 

@@ -16,6 +16,9 @@ r04  73a480e     detailed placement          -76.6      -2.93      n/a        n/
 r05  73a480e     r04 after setup repair      +0.3       0.00       n/a        n/a       n/a       45613  21538
 r06  7a4b106     clock tree, trial           -539       n/a        -146.7     n/a       n/a       n/a    n/a
 r07  7a4b106     global route, trial         n/a        n/a        n/a        17 to 354 n/a       n/a    n/a
+r08  16f9b28     detailed placement          -53.8      -3.79      n/a        n/a       n/a       45613  21477
+r09  16f9b28     clock tree and repair       see record see record  n/a        n/a       n/a       n/a    n/a
+r10  16f9b28     parity in stage R, trial    -98.8      -3.07      n/a        n/a       n/a       45980  n/a
 ===  ==========  ==========================  =========  =========  =========  ========  ========  =====  =============================
 
 Cells are standard cells of the synthesized netlist (r01, r02, r04) or of the
@@ -23,4 +26,5 @@ placed design without taps (r03). Slack of r01 is the floorplan-stage
 estimate without wires, and r03 is before any repair.
 
 Records: :doc:`r01_trial_synthesis`, :doc:`restructure_for_timing`,
-:doc:`r04_placement`, :doc:`r06_clock_tree_trial`.
+:doc:`r04_placement`, :doc:`r06_clock_tree_trial`, :doc:`r09_clock_tree`,
+:doc:`r10_parity_in_stage_r`.
