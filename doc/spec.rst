@@ -823,7 +823,10 @@ Run                 Coverage                                                    
                     ``parity_seen`` cleared by ``status_clear`` and by core
                     reset, a flush in the cycle that decides a line clear
                     (the clear is not made, so the next lookup sets
-                    ``parity_seen``)
+                    ``parity_seen``), slot 0 errors in a line held in each
+                    way (steered there by way disable) under a wrong and a
+                    right prediction of slot 1, slot 1 errors in each way, an
+                    error in micro-op 5
 ``lines``           every hit rule with redirects on and off, a wrong-target      DR-1, DR-3
                     redirect from way 2, the cut before a third branch, single
                     beats that close lines 1 and 2 and open line 3 (at
@@ -880,23 +883,22 @@ ways are taken only if 5 ways also fall far below 50,000 cells, and then with
 a new outline and its review (section "Floorplan"). The outline, the column
 plan and the pin channels are then fixed from the measured cell area.
 
-+-------------------------------------------+-------------------------------+
-| Quantity                                  | Result                        |
-+===========================================+===============================+
-| ways synthesized                          | to be filled from the trial   |
-+-------------------------------------------+ synthesis run                 |
-| cells after synthesis                     |                               |
-+-------------------------------------------+                               |
-| cell area (um2)                           |                               |
-+-------------------------------------------+                               |
-| placed cells, estimated                   |                               |
-+-------------------------------------------+                               |
-| core outline (um) at 56% and 1.6:1        |                               |
-+-------------------------------------------+                               |
-| worst slack of the redirect loop (ps)     |                               |
-+-------------------------------------------+                               |
-| way count chosen                          |                               |
-+-------------------------------------------+-------------------------------+
+The trial runs are kept in the project's run records (runs r01 to r04).
+
+===========================================  ================================
+Quantity                                     Result
+===========================================  ================================
+ways synthesized                             4 and 5
+cells after synthesis                        45,227 at 4 ways, 52,222 at 5
+cell area with SRAMs (um2)                   19,753 at 4 ways, 25,267 at 5
+placed cells                                 50,192 at 4 ways (r03), 57,000
+                                             to 58,000 estimated at 5
+core outline at 56% and 1.6:1 (um)           253.7 x 158.5 (r04)
+worst slack of the redirect loop (ps)        -160 to -240 before the
+                                             restructure, -76 after, both
+                                             at global placement before repair
+way count chosen                             4
+===========================================  ================================
 
 Known limitations
 -----------------
@@ -904,8 +906,10 @@ Known limitations
 * The hold decision is taken only after lines 1 to 3 are fully evaluated,
   late in the stage C cycle, and it drives the enables of the read-register
   clock gates and of the stage C window register. The earlier estimate of
-  300 ps into the cycle does not hold, and the margin of these enables is
-  known only from the first placement.
+  300 ps into the cycle does not hold. After the clock tree, whose gates sit
+  near the top about 200 ps ahead of their registers, these enables miss
+  setup by about 80 ps after repair (run r09). Checking parity in stage R
+  took only about 70 ps off the decision and was not taken (run r10).
 * A third line ended by one beat is always dropped and sets
   ``line_dropped``. Branch-dense code delivered in beats of four micro-ops
   sets the flag in ordinary traffic.

@@ -4,7 +4,7 @@ r04: restructure of the line builder and stage C
 Cause
 -----
 
-r03 showed two structural faults (see :doc:`r01_trial_synthesis`). The line
+r03 showed two structural faults (see the record of r01 and r02). The line
 builder merged the victim, the tag row and the pseudo-LRU state in the cycle
 of the SRAM write, and array control arbitrated its request in the same
 cycle. Stage C read the window from one register in the window queue, placed
