@@ -98,7 +98,7 @@ module uoc_tb;
   logic [49:0]  predict_table [KEYS];
   logic [191:0] outcome_table [KEYS];
   logic [47:0]  case_table    [128];
-  logic [767:0] fault_table   [4];
+  logic [767:0] fault_table   [8];
   int           set_windows   [64][16];
   int           set_count     [64];
   bit           alternate_on  [WINDOWS_MAX];
@@ -554,6 +554,8 @@ module uoc_tb;
       bad = 2'b00;
       if (corrupt_valid && key == corrupt_key && corrupt_kind == 1 && parity_action(config_now) == 1)
         bad[0] = 1'b1;
+      if (corrupt_valid && key == corrupt_key && corrupt_kind == 3 && parity_action(config_now) == 1)
+        bad[1] = 1'b1;
       if (corrupt_valid && key == corrupt_key && corrupt_kind == 1 && parity_action(config_now) == 0)
         line.first.target ^= corrupt_flip;
       result = line_rule(line, fetch, config_now[8], bad);
@@ -683,6 +685,8 @@ module uoc_tb;
       if (parity_action(setting) == 1) bad[0] = 1'b1;
       if (parity_action(setting) == 0) line.first.target ^= corrupt_flip;
     end
+    if (corrupt_valid && key == corrupt_key && corrupt_kind == 3 && parity_action(setting) == 1)
+      bad[1] = 1'b1;
     result = line_rule(line, entry.fetch, setting[8], bad);
     if (mixed) begin
       logic [9:0] earlier;
@@ -1347,6 +1351,8 @@ module uoc_tb;
     if (name == "two_cuts") index = 106;
     if (name == "long_instruction") index = 107;
     if (name == "third_at_four") index = 108;
+    if (name == "slot_wrong") index = 109;
+    if (name == "slot_right") index = 110;
     if (index < 0) begin
       fail($sformatf("no case %s", name));
       return '0;
@@ -1785,6 +1791,40 @@ module uoc_tb;
     ring_write(CONFIG_DEFAULT);
   endtask
 
+  task automatic slot_fault(input int action, input bit disable_redirect, input bit right, input int fault,
+                            input int way);
+    logic [1:0] flags;
+    logic [9:0] setting;
+    logic [47:0] address;
+    int count;
+    address = case_address(right ? "slot_right" : "slot_wrong");
+    setting = {1'b0, disable_redirect, 2'(action), 2'b00, 4'hf & ~(4'b1 << way)};
+    fresh_unit();
+    ring_write(setting);
+    cycles(20);
+    count = sram_flip_count;
+    sram_flip_care = fault_table[fault][767:512];
+    sram_flip_match = fault_table[fault][511:256];
+    sram_flip_mask = fault_table[fault][255:0];
+    sram_flip_armed = 1'b1;
+    send(address);
+    wait_idle();
+    if (sram_flip_count != count + 1)
+      fail($sformatf("the SRAM model made no injection for fault %0d in way %0d", fault, way));
+    sram_flip_armed = 1'b0;
+    corrupt_valid = 1'b1;
+    corrupt_key = window_number(address) * 32;
+    corrupt_kind = fault == 6 ? 3 : 1;
+    corrupt_flip = 48'h20;
+    send(address);
+    wait_idle();
+    send(address);
+    wait_idle();
+    ring_status(setting, flags);
+    if (flags !== 2'b01)
+      fail($sformatf("way %0d action %0d fault %0d: status flags %b", way, action, fault, flags));
+  endtask
+
   // DR-7 parity errors
   task automatic parity_runs();
     logic [1:0] flags;
@@ -1877,6 +1917,43 @@ module uoc_tb;
     ring_status(CONFIG_DEFAULT, flags);
     if (flags !== 2'b01)
       fail($sformatf("status flags %b: the flushed clear was made", flags));
+
+    // slot errors in each way
+    // way disable steers each fill into the one enabled way. variants 0 to 3 break slot 0 under both predictions
+    // and redirect settings, 4 and 5 break slot 1, and 6 breaks slot 0 with invalidation on
+    for (int way = 0; way < WAYS; way++)
+      for (int variant = 0; variant < 7; variant++)
+        slot_fault(variant == 6 ? 2 : 1, variant[0], variant < 4 && variant[1],
+                   variant < 4 ? 4 + variant[1] : variant < 6 ? 6 : 4, way);
+
+    // micro-op 5 of line 1
+    address = case_address("parity");
+    for (int action = 0; action < 3; action++) begin
+      setting = {2'b00, 2'(action), 6'd0};
+      fresh_unit();
+      ring_write(setting);
+      cycles(20);
+      count = sram_flip_count;
+      sram_flip_care = fault_table[7][767:512];
+      sram_flip_match = fault_table[7][511:256];
+      sram_flip_mask = fault_table[7][255:0];
+      sram_flip_armed = 1'b1;
+      send(address);
+      wait_idle();
+      if (sram_flip_count != count + 1)
+        fail("the SRAM model made no injection in micro-op 5");
+      sram_flip_armed = 1'b0;
+      corrupt_valid = 1'b1;
+      corrupt_key = window_number(address) * 32;
+      corrupt_kind = 0;
+      send(address);
+      wait_idle();
+      send(address);
+      wait_idle();
+      ring_status(setting, flags);
+      if (flags !== {1'b0, action != 0})
+        fail($sformatf("parity action %0d: status flags %b after a micro-op 5 error", action, flags));
+    end
   endtask
 
   task automatic line_runs();

@@ -172,6 +172,12 @@ cases["third_at_four"] = add(single(17), [Instruction(1, 1, KIND_CONDITIONAL, si
 cases["long_instruction"] = add(single(16), [Instruction(3, 2), Instruction(10, 7), Instruction(20, 2),
                                              Instruction(31, 1)])
 
+# two conditional slots, the second taken, with a wrong and a right prediction
+two_slots = [Instruction(3, 1, KIND_CONDITIONAL, single(0)), Instruction(8, 1, KIND_CONDITIONAL, single(1)),
+             Instruction(31, 1)]
+cases["slot_wrong"] = add(single(18), two_slots, {8: single(2)})
+cases["slot_right"] = add(single(19), two_slots, {8: single(1)})
+
 
 # outputs
 def fetch_at(address, alternate=False):
@@ -259,6 +265,8 @@ slots.update({f"random_block_{number}": 96 + number for number in range(len(rand
 slots["two_cuts"] = 106
 slots["long_instruction"] = 107
 slots["third_at_four"] = 108
+slots["slot_wrong"] = 109
+slots["slot_right"] = 110
 assert set(slots) == set(cases) and list(cases)[14] == "work_entry"
 
 with open(HERE / "cases.hex", "w") as out:
@@ -278,6 +286,17 @@ faults = [
     (slot_bits, second_b, 1 << (138 + 5)),
     (((1 << 53) - 1) << 54, tag_entry(second) << 54, 1 << 107),
 ]
+
+# the target of slot 0 in the lines of slot_wrong and slot_right
+for name in ("slot_wrong", "slot_right"):
+    line, = cut_lines(windows[cases[name]], 0, 8)
+    faults.append((slot_bits, data_rows(line)[1], 1 << (138 + 5)))
+
+# parity bits only, of slot 1 in slot_wrong and of micro-op 5 in line 1 of parity
+line, = cut_lines(windows[cases["slot_wrong"]], 0, 8)
+faults.append((slot_bits, data_rows(line)[1], 1 << 251))
+faults.append(((1 << 128) - 1, first_b, 1 << 249))
+
 with open(HERE / "faults.hex", "w") as out:
     out.write(BANNER)
     for care, match, flip in faults:
