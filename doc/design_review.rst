@@ -180,3 +180,155 @@ the *Micro-op cache specification*, section "Redirect loop". The hit vector
 runs over about 115 um. The pin move of the ECO revision touches about 545 to
 1,090 cells against a limit near 1,500. The port budgets, the bit counts at 4
 ways and the 4-way outline hold.
+
+Second review of the plan
+-------------------------
+
+A second review of the plan, again from the requirements and the plan alone,
+found six more cases. Each was then tried on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-16
+     - serious
+     - Legacy decode fills the micro-op queue through a run of misses while
+       rename is stalled. The counter still shows the full depth, so a waiting
+       hit is delivered into a full queue. A credit per micro-op would also
+       cap delivery far below the throughput target.
+     - Already so in the design, and now stated: one credit is one beat of up
+       to six micro-ops, and the queue reserves ``UQ_DEPTH`` beats for the
+       unit, which legacy decode never writes.
+     - Directed case DR-16 (run ``order``): credits withheld through hits
+       and misses whose fills arrive with no credit left.
+   * - DR-17
+     - serious
+     - A window accepted while ``redir_valid`` is at the pins is from the old
+       path. If the discard acts only on the queue in the decision cycle, it
+       survives and delivers wrong-path micro-ops.
+     - Already so in the design: ``pw_ready`` is low while ``redir_valid`` is
+       high, and the discard includes the window accepted in the decision
+       cycle. The predictor presents only new-path windows from the next
+       cycle.
+     - Directed case DR-17 (run ``order``), with the redirect in line 1 and
+       in line 3.
+   * - DR-18
+     - serious
+     - After a flush retires eight ids, a new miss reuses id 0 while an old
+       beat with id 0 is still on its way, and the old micro-ops are stored
+       under the new tag.
+     - Already so in the design: legacy decode sends no beat of a flushed
+       window later than 8 cycles after the flush, and ``miss_valid`` does
+       not rise before the tenth cycle.
+     - Directed case DR-18 (run ``flush``): stale beats of all eight retired
+       ids up to 8 cycles after the flush, and ``miss_valid`` checked low
+       until the tenth cycle after every flush in every run.
+   * - DR-19
+     - serious
+     - A parity clear written from the held read registers after a fill has
+       replaced the way puts the old tag back over the new data.
+     - Already so in the design: the clear is dropped when any write has
+       reached the set since the lookup read it.
+     - Directed case DR-19 (run ``parity``).
+   * - DR-20
+     - serious
+     - An instruction that crosses the window end leaves the rest of the
+       window without an instruction of its own. A cause 0 redirect or a
+       partial hit then asks legacy decode for an empty stream.
+     - Open. The bytes are handled as the *Micro-op cache specification*,
+       section "Known limitations", describes, and DR-25 shows the result.
+     - None. The model and the testbench use windows whose instructions end
+       at offset 31.
+   * - DR-21
+     - moderate
+     - A fill write that beats a lookup delays a window that meets the
+       latency condition, so its redirect reaches the pins in cycle 6 and its
+       third line in cycle 8.
+     - Fixed. A lookup into an idle unit goes ahead of the line builder
+       (*Micro-op cache specification*, section "SRAM requests").
+     - Directed case DR-21 (run ``fills``), and the latency check on every
+       window that meets the condition, in every run.
+
+Review of the changed plan
+--------------------------
+
+The changes made for DR-16 to DR-21 were reviewed in the same way, by a
+reviewer who saw only the requirements and the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-22
+     - moderate
+     - With misses still outstanding, windows issued every third cycle take
+       the SRAMs ahead of the line builder. Writes then fall behind a burst of
+       one-line fills, and lines are dropped that the old order would have
+       written.
+     - A window goes ahead of the line builder only while no miss is
+       outstanding, so no beat can arrive and the delayed lines are the last
+       of their streams.
+     - The ``fills`` run, which requires ``line_dropped`` clear under
+       sustained fills (DR-12). No run aims windows at a burst of fills.
+   * - DR-23
+     - moderate
+     - The write register, the kept row, the re-read timing and an RTL
+       assertion still said that a merged line is written in the next cycle.
+     - The text gives the extra cycle, the re-read is timed from its grant,
+       and the assertion moved to array control: a fill write waits only for
+       a window that goes ahead of the line builder.
+     - The RTL assertion, in ``make bench-assertions``.
+   * - DR-24
+     - minor
+     - A line clear that is not yet granted when a flush comes is left open
+       by the plan.
+     - A flush drops a clear that has not been written. The requests table
+       says so.
+     - Not run directly. The ``parity`` run flushes only in the cycle of the
+       decision.
+   * - DR-25
+     - serious
+     - A window whose last instruction crosses its end hits again later.
+       Its line ends before offset 31, the rest goes to legacy decode as a
+       miss with an empty stream, which legacy decode cannot close, and every
+       younger hit waits for it until a flush.
+     - Open, and listed under known limitations. The fix needs a mark in the
+       way entry for a line that ends its stream and a stream that may end
+       with no micro-ops.
+     - None yet.
+   * - DR-26
+     - minor
+     - The requests table named internal stages, so the outcome of a lookup
+       meeting a waiting line was not visible at the ports.
+     - The table and the text after it state the case at the ports.
+     - Directed case DR-21.
+   * - DR-27
+     - minor
+     - The reason given for a write never waiting two cycles in a row did not
+       hold after a pre-read.
+     - Corrected.
+     - None needed.
+   * - DR-28
+     - minor
+     - ``UQ_DEPTH`` was described as the queue's size, and the credit text as
+       a reservation inside a larger queue.
+     - ``UQ_DEPTH`` is the number of beats reserved for the unit in one
+       queue filled in arrival order.
+     - Directed case DR-16.
+   * - DR-29
+     - minor
+     - The requests table let a credit count from the next cycle, and the
+       credit paragraph from three cycles later.
+     - The table follows the paragraph.
+     - The credit checks of the testbench.

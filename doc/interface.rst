@@ -18,7 +18,7 @@ Name                      Value    Meaning
 sets                      64       set index is address bits ``[10:5]``
 window                    32 B     offsets are 5 bits, ``0`` to ``31``
 line                      6 + 2    six 64-bit micro-ops and two branch slots
-``UQ_DEPTH``              8        micro-op queue entries (beats), the credit reset value
+``UQ_DEPTH``              8        beats that the micro-op queue reserves for the unit, the credit reset value
 ``MISS_IDS``              8        outstanding misses at most, ``miss_id`` is 3 bits
 window queue              8        windows between acceptance and stage C exit
 ========================  =======  ==============================================
@@ -85,7 +85,11 @@ Port                Dir   Width  Meaning
 A redirect is raised by a window that hits, in the cycle of its first beat.
 Every window accepted before that cycle and younger than the redirecting
 window is discarded: it produces no beat, no miss and no
-redirect. The predictor restarts at ``redir_addr`` from the next cycle.
+redirect. A window accepted in the cycle before ``redir_valid`` is
+therefore discarded, and no window is accepted while ``redir_valid`` is high.
+From the next cycle the predictor presents only windows of the new path,
+starting at ``redir_addr``, and withdraws a window of the old path that it
+was holding at the pins.
 
 Fills (``fill_``)
 ~~~~~~~~~~~~~~~~~
@@ -156,8 +160,12 @@ Each beat is one line (or the delivered part of one) and costs one credit. The
 credit counter resets to ``UQ_DEPTH`` with ``rst_n``, and the micro-op queue
 returns one ``uq_credit`` pulse for each beat that it frees, also when it is
 flushed. The micro-op queue is reset by ``rst_n`` as well, so it returns no
-credit for a beat sent before the reset. The credits count only the unit's own
-beats; legacy decode writes the micro-op queue under its own flow control. A
+credit for a beat sent before the reset. One credit stands for one beat of up
+to six micro-ops. The micro-op queue is one queue filled in arrival order, in
+which ``UQ_DEPTH`` beats of space are reserved for the unit. Legacy decode
+writes only the rest, under its own flow control, and ``uq_credit`` returns
+only beats that the unit wrote. The unit's credits therefore stay valid
+whatever legacy decode has written. A
 credit returned in cycle ``t`` can be spent on a beat at the pins in cycle
 ``t+3``. A beat that a flush keeps from the pins uses no credit.
 
@@ -312,7 +320,7 @@ pins, or later while the wait after a flush (section "Fills and replacement")
 lasts.
 
 A window accepted in cycle 0 while no older window is in the unit, no miss is
-outstanding, no built line waits to be written and at least three credits are
+outstanding and at least three credits are
 held has its redirect at the pins in cycle 4
 and its line ``k`` at the pins in cycle ``3+k``. ``redir_valid`` comes in the same
 cycle as the window's first beat, whichever line holds the redirecting branch.
@@ -328,7 +336,8 @@ Fills and replacement
 
 Each miss takes the next ``miss_id`` in sequence (modulo 8); at most 8 are
 outstanding, and the unit waits to send another miss while 8 are. A miss is
-outstanding from its transfer until the beat with ``fill_last`` of its id. A
+outstanding from its transfer up to and including the cycle of the beat with
+``fill_last`` of its id. A
 beat is used only when its id equals the oldest outstanding id; other beats are
 dropped. A flush retires every outstanding id. Legacy decode must send no
 beat of a flushed window later than 8 cycles after ``pw_flush``. After a flush
@@ -368,8 +377,8 @@ Requests that meet
 =========================================  ==========================================================
 Requests                                   Outcome
 =========================================  ==========================================================
-fill write and lookup, one set, one cycle  the write goes first; the lookup is issued in a later cycle
-fill write and lookup of another set       the write goes first, and the lookup is issued in a later cycle
+fill write and lookup into an idle unit    the lookup goes first, and the write waits one cycle
+fill write and lookup behind older work    the write goes first, and the lookup is issued in a later cycle
 lookup read before a write to its set      the lookup uses the row and data as they were at its read
 redirect pre-read and fill write           the write goes; the pre-read is not made
 pre-read held, then any write or read      the pre-read is cancelled
@@ -381,11 +390,20 @@ flush and fills                            beats of retired ids are dropped, a b
 flush and lines in the line buffers        the built lines are still written
 configuration change and lookups           a window takes the configuration at its first beat, miss or clear
 configuration change and fills             a line being built keeps the way enables sampled at its start
-beat and ``uq_credit`` in one cycle        both count, the credit from the next cycle on
+beat and ``uq_credit`` in one cycle        both count, the beat in its cycle and the credit for a beat at the pins three cycles later
 ring update while ``rst_n`` is asserted    the ring takes it, and the core applies the shadow once its reset has ended
 parity error and ``status_clear`` at once   the error wins and the flag stays set
 parity clear and fill write, one set       the fill goes and the clear is dropped
+flush and a parity clear not yet written   the clear is dropped
 =========================================  ==========================================================
+
+A lookup goes into an idle unit when, in the cycle in which it is issued, no
+older window is left in the unit and no miss is outstanding. A window
+accepted in cycle ``t`` under the latency condition of section "Order and
+latency" is such a lookup in cycle ``t+1``. It goes ahead of a line that
+waits to be written, as does the use of a held pre-read, and the line is
+written one cycle later. The lookup therefore does not see that line, and the
+window can miss on a line that was about to be written.
 
 A flush (``pw_flush`` high in cycle ``f``) acts on the unit's state at the end
 of cycle ``f``. From cycle ``f+1`` on no beat, redirect or miss of a window

@@ -187,14 +187,17 @@ whose line moves to the write register in that cycle counts as free. There are
 only two buffers, which is why a third line ended in one cycle is lost.
 
 The oldest line leaves its buffer for the write register in the cycle in which
-its row is merged, and is written from there in the next cycle. The write
+its row is merged, and is written from there in the next cycle, or one cycle
+later when a window goes ahead of the line builder (section "SRAM requests").
+The write
 register holds the A and B words, the merged row, the set and the victim way,
 so every fill request at the SRAM pins comes from a register through the write
 arbitration and the address multiplexer. The re-read request and its set are
 registers as well. A line enters the write register only when it is empty or
-written in that cycle. A fill write loses the SRAMs only to the reset sweep,
-which runs while the line builder is empty, so a merged line is always written
-in the next cycle. The line builder asserts this.
+written in that cycle. A merged line waits in the write register only for a
+lookup, which writes nothing, so its row is still current when it is written.
+Array control asserts this. The reset sweep runs only while the line builder
+is empty.
 
 A flush drops the open line and the beat in the fill input registers, which is
 the beat that was at the port in the ``pw_flush`` cycle. Complete lines in the
@@ -212,17 +215,19 @@ then written in one cycle.
 The oldest buffered line keeps its own copy of the row, which becomes stale on
 any write to its set. The fill control also keeps the last row that it merged,
 and uses it instead while no other write touches that set. That row reaches
-the SRAM in the cycle after its merge, so a line of the same set merged in
-that cycle starts from the row as it is being written. A line clear or the
+the SRAM in the cycle after its merge, or one cycle later when a window goes
+ahead of it, and a line of the same set merged in the cycle of that write
+starts from the row as it is being written. A line clear or the
 reset sweep that writes the set of the line in its merge cycle stops the
 merge, because the merged row would be stale, and the line reads its row again.
 
 With neither copy current, the line reads the row again. The request is
 registered in the cycle ``t`` that finds the row stale and is granted at the
-earliest in ``t+1``. Its data is registered in ``t+2``, the row is merged in
-``t+3`` and the line is written at the end of ``t+4``. The line still costs two
-SRAM cycles, one read and one write. A line clear of the same set during
-``t+2`` or ``t+3`` makes the row stale again and forces another re-read.
+earliest in ``t+1``. With the grant in cycle ``g``, its data is registered in
+``g+1``, the row is merged in ``g+2`` and the line is written at the end of
+``g+3`` at the earliest. The line still costs two SRAM cycles, one read and
+one write. A line clear of the same set during ``g+1`` or ``g+2`` makes the row
+stale again and forces another re-read.
 
 The kept rows make the miss queue large. Eight misses of 219 bits each hold
 1,752 bits of tag rows at 4 ways, and 2,192 bits at 5 ways.
@@ -256,9 +261,18 @@ through the tag compare and the victim choice to the write register.
 SRAM requests
 ~~~~~~~~~~~~~
 
-Writes take the SRAMs ahead of the redirect pre-read and of lookups. A lookup
-that loses a cycle to a write is issued in the next free cycle. The SRAM
-requests are served in this order:
+A window issued from the queue while stages R and C are empty and no miss
+is outstanding takes the SRAMs ahead of the line builder, so that a window
+with no older work in the unit keeps its latency limits. Its lookup, or its
+use of a held pre-read, then delays a waiting fill write or tag re-read by
+one cycle. With no miss
+outstanding no beat can arrive, so the delayed lines are the last of their
+streams and the buffers cannot overflow. A line clear never meets such a
+window, because it is requested only by a window held in stage C, and a
+flush cancels a clear that has not been granted. The decision depends only on
+the queue pointers, the stage valid registers and the miss queue, so it is
+known early in the cycle. In every other cycle the SRAM requests are served in this
+order:
 
 1. reset sweep
 2. write of a built line
@@ -266,6 +280,12 @@ requests are served in this order:
 4. tag row re-read
 5. redirect pre-read
 6. lookup
+
+A fill write cannot be delayed two cycles in a row, because the window that
+took the SRAMs is in stage R in the next cycle, or in stage C when it used a
+held pre-read. Windows issued behind older
+work lose cycles to fill writes as before, and the two line buffers absorb
+the delayed writes.
 
 Misses, ids and the rules for dropped beats and lines are given in the
 *Micro-op cache interface*, section "Fills and replacement".
@@ -389,8 +409,8 @@ goes out with the first beat, but makes no pre-read.
 
 Any later SRAM read or write, lookups included, a configuration change or a
 flush cancels the pre-read. It is used by the first window that reaches issue
-with the same set index, while stages R and C are empty and no SRAM access is
-granted in that cycle. That window goes from Q straight to C, which saves one
+with the same set index while stages R and C are empty, and no SRAM access is
+made in that cycle. That window goes from Q straight to C, which saves one
 cycle, and its tag is compared in stage C as usual.
 
 Redirect loop
@@ -820,6 +840,11 @@ cover (``DR-n``). The workload run prints the three figures of section
 "Sign-off", and ``activity_from_ns`` and ``activity_to_ns`` around its mixed
 stream, which bound the window used for power.
 
+Every run checks the latency limits on every window accepted under the
+latency condition of the *Micro-op cache interface*, section "Order and
+latency", and that ``miss_valid`` stays low until the tenth cycle after each
+flush. The workload figures are taken over all such windows.
+
 ==================  ============================================================  ==================
 Run                 Coverage                                                      Findings
 ==================  ============================================================  ==================
@@ -835,12 +860,14 @@ Run                 Coverage                                                    
                     shift and update ignored during the reset, a read at the
                     first accepted edge, a ring reset in traffic with windows
                     accepted during it
-``flush``           hits flushed 0 to 8 cycles after acceptance, misses flushed   DR-9
+``flush``           hits flushed 0 to 8 cycles after acceptance, misses flushed   DR-9, DR-18
                     1 to 14 cycles after, two misses outstanding, a flush in a
-                    miss transfer cycle, stale beats, random flushes
+                    miss transfer cycle, stale beats, random flushes, eight
+                    misses flushed with stale beats of every retired id up to
+                    8 cycles later and a new miss on a reused id (DR-18)
 ``config``          ring changes in traffic, every way disabled, disable bits     DR-10 (4 ways),
                     above ``WAYS``                                                DR-14
-``parity``          errors in line 1, line 2, a stored target and a tag entry     DR-7
+``parity``          errors in line 1, line 2, a stored target and a tag entry     DR-7, DR-19
                     under all three parity actions, redirects on and off,
                     ``parity_seen`` cleared by ``status_clear`` and by core
                     reset, a flush in the cycle that decides a line clear
@@ -848,23 +875,28 @@ Run                 Coverage                                                    
                     ``parity_seen``), slot 0 errors in a line held in each
                     way (steered there by way disable) under a wrong and a
                     right prediction of slot 1, slot 1 errors in each way, an
-                    error in micro-op 5
+                    error in micro-op 5, a bad line whose way a fill replaces
+                    while the window waits (DR-19)
 ``lines``           every hit rule with redirects on and off, a wrong-target      DR-1, DR-3
                     redirect from way 2, the cut before a third branch, single
                     beats that close lines 1 and 2 and open line 3 (at
                     micro-op 2 of a beat of three, and at micro-op 3 of a beat
                     of four), an instruction of seven micro-ops that ends
                     storage, tags that differ in one bit
-``order``           miss and hit order across both writers of the micro-op        DR-4, DR-5, DR-6
+``order``           miss and hit order across both writers of the micro-op        DR-4 to DR-6,
+                                                                                  DR-16, DR-17
                     queue, a redirect while stage C holds, fills against the
                     pre-read in 12 timing variants, lines of the redirect set
                     written after its pre-read behind two tag row re-reads
-                    (4 fill latencies)
-``fills``           back-to-back one-beat misses with ``line_dropped`` required   DR-12
+                    (4 fill latencies), credits withheld through hits and
+                    misses (DR-16), a window accepted in the cycle before
+                    ``redir_valid`` and one refused while it is high (DR-17)
+``fills``           back-to-back one-beat misses with ``line_dropped`` required   DR-12, DR-21
                     clear, a fill to the set of a miss in 12 timings around
                     its read followed by a fill to another set, eight
                     outstanding misses with wrong-id beats, fast fills in
-                    mixed traffic
+                    mixed traffic, a three-line window 1 to 5 cycles after a
+                    ``fill_last`` that left two lines in the buffers (DR-21)
 ``random`` seed 1   random windows, fills, credits, flushes and ring changes      none
 ``random`` seed 2   as seed 1                                                     none
 ==================  ============================================================  ==================
@@ -873,8 +905,9 @@ The RTL carries assertions as well. They check that no two ways hit one line
 (lines 1 to 3), the credit bounds, the window queue pointers, that a miss is
 loaded only when the miss queue accepts it, and that a pre-read is requested
 only when the window leaves stage C. The line builder asserts that no line is
-written to a way disabled in the enables sampled for it, and that a merged
-line is written in the next cycle.
+written to a way disabled in the enables sampled for it, and array control
+that a waiting fill write is kept back only by a window that goes ahead of
+the line builder.
 
 Some behaviour is checked weakly or not at all:
 
@@ -938,5 +971,22 @@ Known limitations
 * Only one last-merged row is kept. When fills to two sets are interleaved,
   a line whose own row copy is stale must read its row again, which costs one
   more SRAM cycle and three more cycles of latency.
+* An instruction that crosses the end of a 32-byte window is not handled,
+  and on variable-length code this stops the unit. A stream holds the
+  instructions that end in its window, so the bytes after a window's last
+  such instruction begin an instruction that ends in the next window. When
+  such a window hits again, its last line ends before offset 31, the window
+  needs another line, and the rest is sent to legacy decode as a miss whose
+  stream would be empty. Legacy decode cannot end a stream without a beat, so
+  the miss stays outstanding, every younger hit waits for it, and only a
+  flush or a reset ends the wait. A cause 0 redirect to the line's end plus
+  one, or a branch to a crossing instruction, leads to the same miss. Had
+  legacy decode closed the stream with the crossing instruction instead, its
+  micro-ops would reach the micro-op queue twice. The reference model and the
+  testbench use only windows whose instructions end exactly at offset 31.
+  The fix needs a mark in the way entry for a line that ends its window's
+  stream, so that no further line is sought after it, and a stream that may
+  end with no micro-ops. It changes the fill port and the way entry and has
+  not been made.
 * Dropped lines are not counted. ``line_dropped`` only shows that at least
   one line was dropped since the flag was last cleared.

@@ -257,6 +257,7 @@ module uoc
     .issue_valid(issue_valid),
     .issue_set(issue_set),
     .pipe_busy(r_valid || c_valid),
+    .miss_outstanding(head_valid),
     .preread_request(preread_request),
     .preread_set(preread_set),
     .lookup_grant(lookup_grant),

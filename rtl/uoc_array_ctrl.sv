@@ -37,6 +37,7 @@ module uoc_array_ctrl
   input  logic issue_valid,
   input  logic [SET_BITS-1:0] issue_set,
   input  logic pipe_busy,
+  input  logic miss_outstanding,
   input  logic preread_request,
   input  logic [SET_BITS-1:0] preread_set,
   output logic lookup_grant,
@@ -60,6 +61,8 @@ module uoc_array_ctrl
   logic [SET_BITS:0] sweep_row;
   logic sweep;
   logic busy;
+  logic quiet_issue;
+  logic lead_issue;
   logic preread_made;
   logic [SET_BITS-1:0] write_set;
   logic [SET_BITS-1:0] base_addr;
@@ -92,20 +95,26 @@ module uoc_array_ctrl
   assign fill_enable = unit_ready;
 
   // arbitration
-  // order of priority: sweep, fill write, invalidate write, tag re-read,
-  // redirect pre-read, lookup
-  assign busy = sweep || wr_req || inval_req || rd_req;
-  assign wr_grant = wr_req && !sweep;
-  assign inval_grant = inval_req && !sweep && !wr_req;
-  assign rd_grant = rd_req && !sweep && !wr_req && !inval_req;
-  assign preread_use = preread_valid && issue_valid && !pipe_busy && !busy && issue_set == preread_held_set;
+  // A window issued into empty stages r and c while no miss is outstanding
+  // goes ahead of the line builder, so that a window with no older work in
+  // the unit keeps its latency limits. No beat can arrive then, so the lines
+  // that it delays are the last ones and the buffers cannot overflow.
+  // Otherwise the order is sweep, fill write, invalidate write, tag re-read,
+  // redirect pre-read, lookup.
+  assign quiet_issue = issue_valid && !pipe_busy && !sweep;
+  assign lead_issue = quiet_issue && !miss_outstanding;
+  assign busy = sweep || ((wr_req || inval_req || rd_req) && !lead_issue);
+  assign wr_grant = wr_req && !sweep && !lead_issue;
+  assign inval_grant = inval_req && !sweep && !wr_req && !lead_issue;
+  assign rd_grant = rd_req && !sweep && !wr_req && !inval_req && !lead_issue;
+  assign preread_use = preread_valid && quiet_issue && !busy && issue_set == preread_held_set;
   assign lookup_grant = issue_valid && !busy && !preread_use;
   assign preread_made = preread_request && !busy;
 
   always_comb begin
     if (sweep) begin
       write_set = sweep_row[SET_BITS-1:0];
-    end else if (wr_req) begin
+    end else if (wr_grant) begin
       write_set = wr_set;
     end else begin
       write_set = inval_set;
@@ -115,11 +124,11 @@ module uoc_array_ctrl
   always_comb begin
     if (sweep) begin
       base_addr = sweep_row[SET_BITS-1:0];
-    end else if (wr_req) begin
+    end else if (wr_grant) begin
       base_addr = wr_set;
-    end else if (inval_req) begin
+    end else if (inval_grant) begin
       base_addr = inval_set;
-    end else if (rd_req) begin
+    end else if (rd_grant) begin
       base_addr = rd_set;
     end else begin
       base_addr = issue_set;
@@ -139,13 +148,13 @@ module uoc_array_ctrl
     end
   end
 
-  assign tag_we = sweep || wr_req || inval_req;
+  assign tag_we = sweep || wr_grant || inval_grant;
   assign tag_ce = busy || lookup_grant || preread_made;
 
   always_comb begin
     if (sweep) begin
       row_wdata = '0;
-    end else if (wr_req) begin
+    end else if (wr_grant) begin
       row_wdata = wr_row;
     end else begin
       row_wdata = inval_row;
@@ -192,9 +201,14 @@ module uoc_array_ctrl
     end
   end
 
+  // a merged row waits only for lookups, which write nothing, so it is still
+  // current when it is written
   always_ff @(posedge clk) begin
     if (rst_n && wr_grant) begin
       assert (wr_way < 3'(WAYS));
+    end
+    if (rst_n && wr_req && !wr_grant) begin
+      assert (lead_issue && !sweep && !inval_grant && !rd_grant);
     end
   end
 

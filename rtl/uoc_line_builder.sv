@@ -804,11 +804,4 @@ module uoc_line_builder
     end
   end
 
-  // the sweep runs only while the builder is empty, so a merged row always reaches its set next
-  always_ff @(posedge clk) begin
-    if (rst_n && write_valid) begin
-      assert (wr_grant);
-    end
-  end
-
 endmodule

@@ -147,11 +147,22 @@ module uoc_tb;
     logic        redirect_seen;
     logic [1:0]  redirect_cause;
     logic [47:0] redirect_address;
-    logic        probe;
+    logic        timed;
     logic        preread;
+    logic        new_path;
     logic        scripted;
     logic [2:0]  id;
   } entry_t;
+
+  typedef struct packed {
+    logic [3:0]   valid;
+    logic [255:0] uop;
+    logic [19:0]  offset;
+    logic [7:0]   kind;
+    logic [191:0] target;
+    logic         last;
+    logic [2:0]   id;
+  } beat_t;
 
   function automatic logic [63:0] payload(input logic [47:0] address, input int index);
     logic [63:0] value;
@@ -420,6 +431,8 @@ module uoc_tb;
   logic [47:0] flush_restart = '0;
   bit stray_fill = 1'b0;
   bit preread_strict = 1'b0;
+  int script_open_at = 0;
+  int release_delay = -1;
 
   logic [47:0] script_address [SCRIPT];
   int          script_expect  [SCRIPT];
@@ -464,9 +477,9 @@ module uoc_tb;
   bit          key_counted [KEYS];
   int          set_keys [64];
   int          occupancy = 0;
-  int          last_credit = -100;
-  int          last_fill = -100;
-  int          last_disturb = -100;
+  logic [2:0]  credit_pulses = '0;
+  int          last_flush = -100;
+  int          last_redirect = -100;
   bit          id_known = 1'b0;
   logic [2:0]  id_next = '0;
   int          outstanding = 0;
@@ -475,6 +488,12 @@ module uoc_tb;
   bit          preread_armed = 1'b0;
   logic [5:0]  preread_set = '0;
   int          flush_at = -1;
+
+  // beats driven as planned, ahead of legacy decode
+  localparam int PLAN = 16;
+  beat_t       plan [PLAN];
+  int          plan_head = 0;
+  int          plan_tail = 0;
 
   // reset tracking
   int          accepted_in_ring_reset = 0;
@@ -489,6 +508,9 @@ module uoc_tb;
   int          redirect_latency_max = 0;
   int          hit_latency_max = 0;
   int          probes = 0;
+  int          late_discards = 0;
+  int          refused_in_redirect = 0;
+  int          new_path_beats = 0;
 
   // missing lines
   bit          strict_presence = 1'b1;
@@ -665,6 +687,9 @@ module uoc_tb;
         entry.redirect_seen = 1'b1;
         entry.redirect_cause = redir_cause;
         entry.redirect_address = redir_addr;
+        for (int i = index + 1; i < book_tail; i++)
+          if (book[i % BOOK].accepted == cycle - 1)
+            late_discards++;
         book_tail = index + 1;
       end
     end else if (redir_valid) begin
@@ -740,18 +765,20 @@ module uoc_tb;
 
     // latency into an empty unit
     entry.lines++;
-    if (entry.probe) begin
+    if (entry.timed) begin
       int latency;
       latency = cycle - entry.accepted;
       if (latency != 3 + entry.lines && !(entry.preread && latency == 2 + entry.lines))
         fail($sformatf("line %0d of window %h at the pins %0d cycles after acceptance", entry.lines,
                        entry.fetch.address, latency));
-      if (entry.lines == 1 && redir_valid) begin
-        if (latency > redirect_latency_max) redirect_latency_max = latency;
-      end
-      if (result.stop && latency > hit_latency_max) hit_latency_max = latency;
+      if (entry.lines == 1 && redir_valid && latency > redirect_latency_max)
+        redirect_latency_max = latency;
+      if (latency > hit_latency_max)
+        hit_latency_max = latency;
       probes++;
     end
+    if (entry.new_path)
+      new_path_beats++;
     if (preread_strict && entry.preread && entry.lines == 1 && cycle - entry.accepted != 3)
       fail($sformatf("window %h took %0d cycles to line 1 after a redirect to its set, expected 3 with the pre-read",
                      entry.fetch.address, cycle - entry.accepted));
@@ -850,9 +877,10 @@ module uoc_tb;
     end
     else if (number >= 0)
       entry.expect_lines = 8'(expected_lines(number, entry.fetch));
-    entry.probe = book_head == book_tail && job_head == job_tail && !legacy_busy && occupancy == 0 &&
-                  cycle > last_credit + 3 && cycle > last_fill + 16 && cycle > last_disturb + 16 &&
-                  cycle > config_cycle + 16;
+    // credit pulses of the last two cycles and the next are not yet in the unit's count
+    entry.timed = book_head == book_tail && job_head == job_tail &&
+                  UQ_DEPTH - occupancy - ones({3'd0, credit_pulses}) >= 3;
+    entry.new_path = cycle == last_redirect + 1;
     entry.preread = preread_armed && preread_set == pw_addr[10:5];
     preread_armed = 1'b0;
     if (trace)
@@ -869,7 +897,6 @@ module uoc_tb;
     int number;
     entry_t finished;
     if (fill_valid[0] !== 1'b1) return;
-    last_fill = cycle;
     if (junk_on_pins || !legacy_busy || job_head == job_tail) return;
     number = window_number(job_address[job_head % JOBS]);
     for (int k = legacy_marked; k < 3; k++)
@@ -881,6 +908,10 @@ module uoc_tb;
     if (fill_last) begin
       if (trace)
         $display("%0d fill_last id %0d for window %0d", cycle, fill_id, job_book[job_head % JOBS]);
+      if (release_delay >= 0) begin
+        script_open_at = cycle + release_delay;
+        release_delay = -1;
+      end
       finished = book[job_book[job_head % JOBS] % BOOK];
       finished.state = DONE;
       book[job_book[job_head % JOBS] % BOOK] = finished;
@@ -908,7 +939,7 @@ module uoc_tb;
     outstanding = 0;
     miss_held = 1'b0;
     preread_armed = 1'b0;
-    last_disturb = cycle;
+    last_flush = cycle;
   endtask
 
   task automatic next_legacy_beat();
@@ -930,6 +961,21 @@ module uoc_tb;
 
     // beats the unit must drop
     junk_on_pins = 1'b1;
+    if (plan_head != plan_tail) begin
+      beat_t beat;
+      beat = plan[plan_head % PLAN];
+      fill_valid <= beat.valid;
+      fill_uop <= beat.uop;
+      fill_offset <= beat.offset;
+      fill_kind <= beat.kind;
+      fill_target <= beat.target;
+      fill_last <= beat.last;
+      fill_id <= beat.id;
+      plan_head++;
+      if (trace)
+        $display("%0d planned beat id %0d valid %b last %b", cycle + 1, beat.id, beat.valid, beat.last);
+      return;
+    end
     if (stray_fill || stale_left > 0 || (legacy_busy && $urandom_range(99) < junk_percent)) begin
       fill_valid <= 4'b0011;
       fill_uop <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
@@ -1019,11 +1065,48 @@ module uoc_tb;
     pw_target <= fetch.target;
   endtask
 
+  // the stream of a window as legacy decode sends it, queued as planned beats
+  task automatic plan_stream(input logic [47:0] address, input logic [2:0] id, input int size);
+    fetch_t fetch;
+    beat_t beat;
+    int number;
+    int offset;
+    int index;
+    fetch = fetch_at(address);
+    number = window_number(address);
+    offset = address[4:0];
+    index = 0;
+    beat = '0;
+    while (!beat.last) begin
+      beat = '0;
+      beat.id = id;
+      for (int i = 0; i < size && !beat.last; i++) begin
+        int instruction_end;
+        logic [53:0] entry;
+        instruction_end = find_instruction_end(number, offset);
+        entry = program_table[number * 32 + instruction_end];
+        beat.valid[i] = 1'b1;
+        beat.uop[64 * i +: 64] = payload({address[47:5], 5'(offset)}, index);
+        beat.offset[5 * i +: 5] = instruction_end;
+        index++;
+        if (index == entry[52:50]) begin
+          beat.kind[2 * i +: 2] = entry[49:48];
+          beat.target[48 * i +: 48] = entry[49:48] != 0 ? entry[47:0] : 48'd0;
+          offset = instruction_end + 1;
+          index = 0;
+          beat.last = instruction_end >= stream_end(fetch);
+        end
+      end
+      plan[plan_tail % PLAN] = beat;
+      plan_tail++;
+    end
+  endtask
+
   task automatic next_window(input bit accepted, input bit flushed);
     fetch_t fetch;
     if (predictor_mode == SCRIPTED) begin
       if (accepted) script_head++;
-      if (script_head != script_tail)
+      if (script_head != script_tail && cycle >= script_open_at)
         present(script_address[script_head % SCRIPT]);
       else
         pw_valid <= 1'b0;
@@ -1110,9 +1193,10 @@ module uoc_tb;
       ready_wait = 0;
       uq_credit <= 1'b0;
       miss_ready <= 1'b1;
+      credit_pulses = '0;
+      plan_head = plan_tail;
       next_legacy_beat();
       next_window(1'b0, 1'b0);
-      last_disturb = cycle;
     end else if (waiting_ready) begin
       in_reset = 1'b0;
       if (pw_ready === 1'b1) begin
@@ -1133,18 +1217,19 @@ module uoc_tb;
       uq_credit <= 1'b0;
       next_legacy_beat();
       if (predictor_mode == SCRIPTED) begin
-        if (script_head != script_tail) present(script_address[script_head % SCRIPT]);
+        if (script_head != script_tail && cycle >= script_open_at) present(script_address[script_head % SCRIPT]);
         else pw_valid <= 1'b0;
       end else if (predictor_mode == FOLLOW) begin
         present(follow_pc);
       end
-      last_disturb = cycle;
     end else begin
       check_known();
 
       // outputs of the cycle
       if (redir_valid === 1'b1 && pw_ready === 1'b1)
         fail("pw_ready high while redir_valid is high");
+      if (miss_valid === 1'b1 && cycle > last_flush && cycle < last_flush + 10)
+        fail($sformatf("miss_valid %0d cycles after pw_flush", cycle - last_flush));
       if (miss_held && !pw_flush && (miss_valid !== 1'b1 ||
           {miss_addr, miss_start, miss_end, miss_taken, miss_target, miss_id} !== miss_fields))
         fail("miss withdrawn or changed before miss_ready");
@@ -1161,6 +1246,9 @@ module uoc_tb;
       if (redir_valid === 1'b1) begin
         preread_armed = 1'b1;
         preread_set = redir_addr[10:5];
+        last_redirect = cycle;
+        if (pw_valid)
+          refused_in_redirect++;
       end
       if (miss_valid === 1'b1 && miss_ready === 1'b1) take_miss();
       miss_held = miss_valid === 1'b1 && miss_ready !== 1'b1;
@@ -1168,10 +1256,11 @@ module uoc_tb;
       fill_cycle_end();
 
       // micro-op queue drain
+      credit_pulses = credit_pulses << 1;
       if (occupancy > 0 && $urandom_range(99) < drain_percent) begin
         occupancy--;
         uq_credit <= 1'b1;
-        last_credit = cycle;
+        credit_pulses[0] = 1'b1;
       end else begin
         uq_credit <= 1'b0;
       end
@@ -1353,6 +1442,11 @@ module uoc_tb;
     if (name == "third_at_four") index = 108;
     if (name == "slot_wrong") index = 109;
     if (name == "slot_right") index = 110;
+    if (name == "clear_first") index = 111;
+    if (name == "clear_second") index = 112;
+    if (name == "clear_victim") index = 113;
+    if (name == "clear_miss") index = 114;
+    if (name == "two_waiting") index = 115;
     if (index < 0) begin
       fail($sformatf("no case %s", name));
       return '0;
@@ -1601,6 +1695,7 @@ module uoc_tb;
   task automatic flush_runs();
     logic [47:0] hits [3];
     int fresh;
+    int waited;
 
     // flushes during hits
     quiet_traffic();
@@ -1674,6 +1769,35 @@ module uoc_tb;
     send(alias_flip(fresh));
     wait_idle();
     stale_beats = 0;
+
+    // DR-18 every id retired by a flush, its stale beats, then an id taken again
+    // The retired misses send their own streams in cycles f to f+8, the id that the next miss takes
+    // last and split over two beats, so a design that sent that miss early would build it from them.
+    fresh_unit();
+    send(case_address("latency_one"));
+    wait_idle();
+    latency_min = 60;
+    latency_max = 60;
+    for (int k = 0; k < MISS_IDS; k++)
+      send(alias_flip(24 + k), 0);
+    waited = 0;
+    while (outstanding < MISS_IDS && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (outstanding != MISS_IDS)
+      fail($sformatf("%0d misses outstanding before the flush", outstanding));
+    for (int k = 1; k < MISS_IDS; k++)
+      plan_stream(alias_flip(24 + k), id_next + 3'(k), 4);
+    plan_stream(alias_flip(24), id_next, 1);
+    latency_min = 4;
+    latency_max = 8;
+    flush_request = 1'b1;
+    send(alias_base(24), 0);
+    send(case_address("latency_one"), 1);
+    wait_idle();
+    send(alias_base(24), 1);
+    wait_idle();
 
     // random flushes in mixed traffic
     random_traffic();
@@ -1954,6 +2078,43 @@ module uoc_tb;
       if (flags !== {1'b0, action != 0})
         fail($sformatf("parity action %0d: status flags %b after a micro-op 5 error", action, flags));
     end
+
+    // DR-19 line clear from a row that a fill has changed since
+    // Ways 0 to 2 take the first, second and victim windows, and the parity window's two lines go to
+    // way 3 and way 0, which leaves the pseudo-LRU on way 2. The two-line miss then replaces the victim
+    // while the parity window waits behind it with its bad line 2, so a clear from the held row would
+    // put the victim's tag back over the miss's micro-ops.
+    fresh_unit();
+    ring_write(CONFIG_DEFAULT);
+    cycles(20);
+    send(case_address("clear_first"), 0);
+    wait_idle();
+    send(case_address("clear_second"), 0);
+    wait_idle();
+    send(case_address("clear_victim"), 0);
+    wait_idle();
+    count = sram_flip_count;
+    sram_flip_care = fault_table[1][767:512];
+    sram_flip_match = fault_table[1][511:256];
+    sram_flip_mask = fault_table[1][255:0];
+    sram_flip_armed = 1'b1;
+    send(address, 0);
+    wait_idle();
+    if (sram_flip_count != count + 1)
+      fail("the SRAM model made no injection in line 2");
+    sram_flip_armed = 1'b0;
+    corrupt_valid = 1'b1;
+    corrupt_key = window_number(address) * 32 + 11;
+    corrupt_kind = 0;
+    beat_min = 2;
+    beat_max = 2;
+    send(case_address("clear_miss"), 0);
+    send(address, 1);
+    wait_idle();
+    beat_min = 1;
+    beat_max = 4;
+    send(case_address("clear_victim"), 0);
+    wait_idle();
   endtask
 
   task automatic line_runs();
@@ -2063,6 +2224,14 @@ module uoc_tb;
 
   task automatic order_runs();
     logic [1:0] flags;
+    string primed [6] = '{"wrong_target", "jump_line_three", "pair_first", "pair_second", "latency_two",
+                          "latency_one"};
+    string pattern = "HHHMHHHMHHMMHHHH";
+    int beats;
+    int misses;
+    int misses_sent;
+    int waited;
+
     // DR-4 miss, hit, miss
     quiet_traffic();
     send(case_address("latency_three"));
@@ -2089,6 +2258,62 @@ module uoc_tb;
     cycles(80);
     drain_percent = 100;
     wait_idle();
+
+    // DR-16 credits withheld across misses and their fills
+    send(case_address("latency_one"));
+    wait_idle();
+    drain_percent = 0;
+    beats = beat_count;
+    misses = job_tail;
+    // the last two misses follow the eighth beat, so their fills arrive with no credit left
+    misses_sent = 0;
+    for (int i = 0; i < pattern.len(); i++)
+      if (pattern[i] == "M") begin
+        send(alias_base(3 + misses_sent), 0);
+        misses_sent++;
+      end else begin
+        send(case_address("latency_one"), 1);
+      end
+    waited = 0;
+    while (waited < 400 && (job_tail - misses < 4 || job_head != job_tail)) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles(40);
+    if (job_tail - misses != 4 || job_head != job_tail)
+      fail($sformatf("%0d of 4 misses sent and %0d open with the credits withheld", job_tail - misses,
+                     job_tail - job_head));
+    if (beat_count - beats != UQ_DEPTH)
+      fail($sformatf("%0d beats sent without a returned credit, expected %0d", beat_count - beats, UQ_DEPTH));
+    drain_percent = 100;
+    wait_idle();
+    if (beat_count - beats != 12)
+      fail($sformatf("%0d of 12 beats sent once the credits returned", beat_count - beats));
+
+    // DR-17 windows accepted up to the cycle of redir_valid
+    // The redirecting window enters an empty unit, so the fourth window is accepted in the cycle
+    // before redir_valid and the fifth, on the new path, is refused while it is high.
+    foreach (primed[i]) begin
+      send(case_address(primed[i]));
+      wait_idle();
+    end
+    for (int variant = 0; variant < 4; variant++) begin
+      int discards;
+      int refused;
+      int delivered;
+      discards = late_discards;
+      refused = refused_in_redirect;
+      delivered = new_path_beats;
+      send(case_address(variant[0] ? "jump_line_three" : "wrong_target"));
+      send(case_address("pair_first"));
+      send(case_address("pair_second"));
+      send(variant[1] ? alias_flip(3 + variant) : case_address("latency_two"));
+      send(case_address("latency_one"), 1);
+      wait_idle();
+      if (late_discards != discards + 1 || refused_in_redirect != refused + 1 || new_path_beats != delivered + 1)
+        fail($sformatf("redirect variant %0d: %0d discarded from the cycle before, %0d refused, %0d beats after",
+                       variant, late_discards - discards, refused_in_redirect - refused, new_path_beats - delivered));
+    end
 
     // DR-6 fills against the pre-read
     for (int variant = 0; variant < 12; variant++) begin
@@ -2193,6 +2418,35 @@ module uoc_tb;
       send(alias_flip(b), 1);
     wait_idle();
     junk_percent = 0;
+
+    // DR-21 lookup into an empty unit while built lines wait to be written
+    // The window that misses leaves both of its lines in the line buffers at its fill_last, and the
+    // three-line window is released 1 to 5 cycles later, across both writes.
+    for (int variant = 0; variant < 10; variant++) begin
+      logic [47:0] hit;
+      int lines;
+      hit = case_address(variant < 5 ? "latency_three" : "jump_line_three");
+      fresh_unit();
+      quiet_traffic();
+      send(hit, 0);
+      wait_idle();
+      beat_min = 4;
+      beat_max = 4;
+      send(case_address("two_waiting"), 0);
+      while (script_head != script_tail)
+        @(posedge clk);
+      script_open_at = CYCLE_LIMIT;
+      release_delay = variant % 5;
+      lines = probes;
+      send(hit, 3);
+      wait_idle();
+      script_open_at = 0;
+      if (probes - lines != 3)
+        fail($sformatf("%0d lines timed of a window sent %0d cycles after a fill_last", probes - lines,
+                       variant % 5 + 1));
+    end
+    beat_min = 1;
+    beat_max = 4;
 
     // mixed traffic, fast fills
     random_traffic();

@@ -178,6 +178,21 @@ two_slots = [Instruction(3, 1, KIND_CONDITIONAL, single(0)), Instruction(8, 1, K
 cases["slot_wrong"] = add(single(18), two_slots, {8: single(2)})
 cases["slot_right"] = add(single(19), two_slots, {8: single(1)})
 
+# three one-line windows and a two-line miss in the set of the parity case, placed last in address order
+clear_tag = 0x1F0C1EA000
+clear_set = (cases["parity"] >> 5) & 63
+for way, name in enumerate(["clear_first", "clear_second", "clear_victim"]):
+    cases[name] = loop_window(region(clear_tag + 0x100 * (way + 1), clear_set), 1)
+clear_miss = region(clear_tag + 0x400, clear_set)
+cases["clear_miss"] = add(clear_miss, [Instruction(4, 6), Instruction(31, 2, KIND_UNCONDITIONAL, clear_miss)],
+                          {31: clear_miss})
+
+# one beat of four micro-ops completes both lines
+cases["two_waiting"] = add(region(clear_tag + 0x500, 28), [Instruction(3, 1, KIND_CONDITIONAL, single(0)),
+                                                           Instruction(5, 1, KIND_CONDITIONAL, single(1)),
+                                                           Instruction(7, 1, KIND_CONDITIONAL, single(2)),
+                                                           Instruction(31, 1)])
+
 
 # outputs
 def fetch_at(address, alternate=False):
@@ -267,6 +282,8 @@ slots["long_instruction"] = 107
 slots["third_at_four"] = 108
 slots["slot_wrong"] = 109
 slots["slot_right"] = 110
+slots.update({name: 111 + number for number, name in
+              enumerate(["clear_first", "clear_second", "clear_victim", "clear_miss", "two_waiting"])})
 assert set(slots) == set(cases) and list(cases)[14] == "work_entry"
 
 with open(HERE / "cases.hex", "w") as out:
