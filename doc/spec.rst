@@ -194,7 +194,10 @@ register holds the A and B words, the merged row, the set and the victim way,
 so every fill request at the SRAM pins comes from a register through the write
 arbitration and the address multiplexer. The re-read request and its set are
 registers as well. A line enters the write register only when it is empty or
-written in that cycle. A merged line waits in the write register only for a
+is written in that cycle while the unit is not idle (section "SRAM
+requests"). While the unit is idle a write may be held back by a window
+decided late in the cycle, so the next line merges one cycle later, which
+keeps the queue pointers off the merge logic. A merged line waits in the write register only for a
 lookup, which writes nothing, so its row is still current when it is written.
 Array control asserts this. The reset sweep runs only while the line builder
 is empty.
@@ -261,18 +264,19 @@ through the tag compare and the victim choice to the write register.
 SRAM requests
 ~~~~~~~~~~~~~
 
-A window issued from the queue while stages R and C are empty and no miss
-is outstanding takes the SRAMs ahead of the line builder, so that a window
-with no older work in the unit keeps its latency limits. Its lookup, or its
-use of a held pre-read, then delays a waiting fill write or tag re-read by
-one cycle. With no miss
-outstanding no beat can arrive, so the delayed lines are the last of their
-streams and the buffers cannot overflow. A line clear never meets such a
-window, because it is requested only by a window held in stage C, and a
-flush cancels a clear that has not been granted. The decision depends only on
-the queue pointers, the stage valid registers and the miss queue, so it is
-known early in the cycle. In every other cycle the SRAM requests are served in this
-order:
+The unit is idle in a cycle when stages R and C are empty and the miss queue
+holds no outstanding miss, both read from registers. The miss queue retires a
+miss in the cycle after its ``fill_last`` beat, when the beat leaves the fill
+input registers. A window issued while the unit is idle takes the SRAMs ahead
+of the line builder, so that a window with no older work in the unit keeps
+its latency limits. Its lookup, or its use of a held pre-read, then delays a
+waiting fill write or tag re-read by one cycle. With no miss outstanding no
+beat can arrive, so the delayed lines are the last of their streams and the
+buffers cannot overflow. A line clear never meets such a window, because it
+is requested only by a window held in stage C, and a flush cancels a clear
+that has not been granted. The decision depends only on the queue pointers
+and registers, so it is known early in the cycle. In every other cycle the
+SRAM requests are served in this order:
 
 1. reset sweep
 2. write of a built line
@@ -748,15 +752,44 @@ SRAM (16.2 mW for nine). The 2% is measured from the block's M7 pins. The drop
 in the core's grid down to those pins adds to it and is budgeted at the core
 level.
 
+==============================  ==============================================
+Layer                           Straps
+==============================  ==============================================
+M7, block pins (north-south)    0.544 um wide, VDD and VSS every 10.8 um
+core M8, assumed (east-west)    one VDD and one VSS every 21.6 um, VDD from
+                                5.4 um and VSS from 16.2 um above the south
+                                edge
+==============================  ==============================================
+
+Sign-off feeds each rail only at the crossings of the two, 192 points for
+VDD and 168 for VSS, listed in ``signoff/uoc_power.toml``, which
+``make power-sources`` writes from the floorplan. The power for the drop is
+that of the workload run.
+
 Clocking
 --------
 
 The core clock enters at the middle of the north edge, and ``clk_ring`` at the
 east edge. The clock tree targets are 80 ps of skew and 350 ps of insertion
-delay. The SRAM clock pins are hung on the register tree after it is built,
-next to the read registers that take their data. The tree wire is set to M5's
-resistance. Flops and clock buffers are LVT, and SLVT cells are kept under 35%
-of all cells.
+delay. Nearly every register sits behind a clock gate, because synthesis
+gives each register enable a gate. Before the tree is built, each gate is
+copied until every copy drives at most 24 registers within 40 um (width plus
+height), and each gate's enable reaches its copies through one buffer amid
+them. The tree is then built for the two clock roots only, so a copy drives
+its registers directly and its clock pin arrives with theirs. A gate left
+whole would drive a deep subtree, arrive about 200 ps ahead of its
+registers and take that time from its enable, which for the read registers
+is the late stage C hold decision.
+
+The tree is built of SLVT BUFx12 with M5's wire resistance, and the gate
+copies are SLVT ICGx4. The SRAM clock pins are hung on the register tree
+after it is built, each from its own buffer on the tree net whose arrival
+brings it closest to the mean register arrival. A register that the tree
+clocks more than 40 ps ahead of the mean gets a buffer in front of its clock
+pin. The scan chains are then reordered so that the flops of one clock net
+follow each other, which leaves about one hold path between clock nets for
+each net a chain visits. Flops are LVT, and SLVT cells are kept under 35% of
+all cells.
 
 The SRAM inputs need 50 ps of hold at every corner, plus 10 ps of uncertainty.
 Write data reaches the four ways' SRAMs from one register per bit (up to 768

@@ -126,6 +126,7 @@ module uoc
   logic [SRAM_BITS-1:0] wr_data_a;
   logic [SRAM_BITS-1:0] wr_data_b;
   logic wr_grant;
+  logic wr_grant_sure;
   logic rd_req;
   logic [SET_BITS-1:0] rd_set;
   logic rd_grant;
@@ -162,6 +163,7 @@ module uoc
 
   // misses
   logic head_valid;
+  logic miss_outstanding;
   logic [2:0] head_id;
   logic [OFFSET_BITS-1:0] head_start;
   logic [SET_BITS-1:0] head_set;
@@ -247,6 +249,7 @@ module uoc
     .wr_way(wr_way),
     .wr_row(wr_row),
     .wr_grant(wr_grant),
+    .wr_grant_sure(wr_grant_sure),
     .rd_req(rd_req),
     .rd_set(rd_set),
     .rd_grant(rd_grant),
@@ -257,7 +260,7 @@ module uoc
     .issue_valid(issue_valid),
     .issue_set(issue_set),
     .pipe_busy(r_valid || c_valid),
-    .miss_outstanding(head_valid),
+    .miss_outstanding(miss_outstanding),
     .preread_request(preread_request),
     .preread_set(preread_set),
     .lookup_grant(lookup_grant),
@@ -438,6 +441,7 @@ module uoc
     .miss_target(miss_target),
     .miss_id(miss_id),
     .head_valid(head_valid),
+    .outstanding(miss_outstanding),
     .head_id(head_id),
     .head_start(head_start),
     .head_set(head_set),
@@ -470,6 +474,7 @@ module uoc
     .head_retire(head_retire),
     .wr_req(wr_req),
     .wr_grant(wr_grant),
+    .wr_grant_sure(wr_grant_sure),
     .wr_set(wr_set),
     .wr_way(wr_way),
     .wr_row(wr_row),

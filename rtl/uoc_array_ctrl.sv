@@ -23,6 +23,7 @@ module uoc_array_ctrl
   input  logic [2:0] wr_way,
   input  logic [ROW_BITS-1:0] wr_row,
   output logic wr_grant,
+  output logic wr_grant_sure,
   input  logic rd_req,
   input  logic [SET_BITS-1:0] rd_set,
   output logic rd_grant,
@@ -62,6 +63,7 @@ module uoc_array_ctrl
   logic sweep;
   logic busy;
   logic quiet_issue;
+  logic idle;
   logic lead_issue;
   logic preread_made;
   logic [SET_BITS-1:0] write_set;
@@ -102,9 +104,16 @@ module uoc_array_ctrl
   // Otherwise the order is sweep, fill write, invalidate write, tag re-read,
   // redirect pre-read, lookup.
   assign quiet_issue = issue_valid && !pipe_busy && !sweep;
-  assign lead_issue = quiet_issue && !miss_outstanding;
+  assign idle = !pipe_busy && !miss_outstanding;
+  assign lead_issue = quiet_issue && idle;
   assign busy = sweep || ((wr_req || inval_req || rd_req) && !lead_issue);
   assign wr_grant = wr_req && !sweep && !lead_issue;
+
+  // A grant that holds whatever the window queue does, from registers alone,
+  // for the line builder's merge, which is too deep to wait for the queue
+  // pointers. While the unit is idle a write is treated as maybe held back,
+  // and the next line merges a cycle later.
+  assign wr_grant_sure = wr_req && !sweep && !idle;
   assign inval_grant = inval_req && !sweep && !wr_req && !lead_issue;
   assign rd_grant = rd_req && !sweep && !wr_req && !inval_req && !lead_issue;
   assign preread_use = preread_valid && quiet_issue && !busy && issue_set == preread_held_set;

@@ -30,6 +30,7 @@ module uoc_line_builder
 
   output logic                  wr_req,
   input  logic                  wr_grant,
+  input  logic                  wr_grant_sure,
   output logic [5:0]            wr_set,
   output logic [2:0]            wr_way,
   output logic [ROW_BITS-1:0]   wr_row,
@@ -627,7 +628,7 @@ module uoc_line_builder
   assign merge_conflict = other_write & write_to_head_line;
   assign no_ways = head_line.enables == '0;
   assign head_ready = buffer_valid[0] & ~reread_request & ~reread_wait;
-  assign write_free = ~write_valid | wr_grant;
+  assign write_free = ~write_valid | wr_grant_sure;
   assign merge_take = head_ready & ~no_ways & row_current & ~merge_conflict & write_free;
   assign pop = merge_take | (head_ready & no_ways);
 
@@ -732,6 +733,8 @@ module uoc_line_builder
       write_valid <= 1'b0;
     end else if (write_free) begin
       write_valid <= merge_take;
+    end else if (wr_grant) begin
+      write_valid <= 1'b0;
     end
   end
 

@@ -36,6 +36,7 @@ module uoc_miss_queue
 
   // line builder
   output logic head_valid,
+  output logic outstanding,
   output logic [2:0] head_id,
   output logic [OFFSET_BITS-1:0] head_start,
   output logic [SET_BITS-1:0] head_set,
@@ -58,6 +59,7 @@ module uoc_miss_queue
   logic [ID_BITS:0] head;
   logic [ID_BITS:0] tail;
   logic [ID_BITS:0] tail_next;
+  logic [ID_BITS:0] head_next;
   logic [$clog2(FLUSH_GUARD):0] guard;
   logic transfer;
   logic prepare;
@@ -65,18 +67,27 @@ module uoc_miss_queue
   assign transfer = miss_valid && miss_ready;
   assign tail_next = tail + (ID_BITS + 1)'(transfer);
 
+  always_comb begin
+    head_next = head;
+    if (pw_flush) begin
+      head_next = tail_next;
+    end else if (head_retire && head_valid) begin
+      head_next = head + 1'b1;
+    end
+  end
+
   // outstanding ids
+  // array control reads the outstanding flag early in the cycle, so it is a
+  // register of its own rather than a compare of the pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
+      outstanding <= 1'b0;
     end else begin
       tail <= tail_next;
-      if (pw_flush) begin
-        head <= tail_next;
-      end else if (head_retire && head_valid) begin
-        head <= head + 1'b1;
-      end
+      head <= head_next;
+      outstanding <= head_next != tail_next;
     end
   end
 
@@ -153,6 +164,12 @@ module uoc_miss_queue
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!miss_fire || miss_accept);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (outstanding == (head != tail));
     end
   end
 

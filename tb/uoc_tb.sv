@@ -2448,6 +2448,44 @@ module uoc_tb;
     beat_min = 1;
     beat_max = 4;
 
+    // DR-21 lookups behind older work while a built line waits
+    // The missed window is sent again behind six lines of hits, which pass stage C one a cycle at most and
+    // not before the cycle after its fill_last, so its own lookup comes at least five cycles after that beat.
+    // The line is written by then, even when a lookup into an empty unit has taken the first write cycle,
+    // and the window must hit. Two more hits follow it to keep the queue issuing up to its lookup.
+    for (int variant = 0; variant < 12; variant++) begin
+      logic [47:0] refetch;
+      int misses;
+      int beats;
+      refetch = alias_base(20 + variant);
+      fresh_unit();
+      quiet_traffic();
+      send(case_address("latency_one"), 0);
+      send(case_address("latency_three"), 0);
+      wait_idle();
+
+      latency_min = 6 + variant % 4;
+      latency_max = latency_min;
+      misses = job_tail;
+      beats = beat_count;
+      send(refetch, 0);
+      if (variant < 4) begin
+        repeat (6) send(case_address("latency_one"), 1);
+      end else if (variant < 8) begin
+        send(case_address("latency_three"), 3);
+        send(case_address("latency_three"), 3);
+      end else begin
+        send(case_address("latency_three"), 3);
+        repeat (3) send(case_address("latency_one"), 1);
+      end
+      send(refetch, 1);
+      repeat (2) send(case_address("latency_one"), 1);
+      wait_idle();
+      if (job_tail - misses != 1 || beat_count - beats != 9)
+        fail($sformatf("variant %0d: %0d misses and %0d beats, expected 1 and 9, with %h sent again behind hits",
+                       variant, job_tail - misses, beat_count - beats, refetch));
+    end
+
     // mixed traffic, fast fills
     random_traffic();
     latency_min = 0;
