@@ -12,7 +12,7 @@ dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFF*_ASAP7_75t_R D
 orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(work) \
 	WAYS=$(WAYS) DONT_USE_CELLS='$(dont_use)'
 
-.PHONY: bench-assertions synth floorplan place cts route eco-timing final views clock-targets signoff ci ci-flow clean
+.PHONY: power-sources bench-assertions synth floorplan place cts route eco-timing final views clock-targets signoff ci ci-flow clean
 
 synth floorplan place cts route:
 	mkdir -p $(work)
@@ -58,6 +58,10 @@ ci:
 	$(orfs) check-placement check-placement-bad UOC_PLACED_ODB=$(placed)
 	$(orfs) check-vt check-vt-bad UOC_VT_ODB=$(placed)
 	$(MAKE) -f tests/scan_shift/scan_shift.mk scan-shift scan-shift-bad SCAN_ODB=$(placed)
+
+# supply feed points, from the floorplan's M7 straps
+power-sources:
+	openroad -python -exit flow/scripts/power_sources.py $(results)/2_floorplan.odb signoff/uoc_power.toml
 
 clean:
 	rm -rf $(work)

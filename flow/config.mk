@@ -3,9 +3,12 @@ root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 # design
 export DESIGN_NAME = uoc
 export PLATFORM = asap7
-export NUM_CORES = 4
+export NUM_CORES = 8
 export VERILOG_FILES = $(root)/rtl/uoc_pkg.sv $(filter-out %/uoc_pkg.sv,$(sort $(wildcard $(root)/rtl/*.sv)))
-export SDC_FILE = $(root)/flow/sdc/uoc.sdc
+export SDC_FILE = $(root)/flow/sdc/flow.sdc
+# ORFS copies the SDC into its results folder, so flow.sdc finds the
+# sign-off constraints by this path
+export UOC_SDC_BASE = $(root)/flow/sdc/uoc.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 

@@ -1,24 +1,40 @@
 uoc_route := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # clock tree
-# The tree is built on LVT BUFx12 alone, with no default rule on its roots,
+# The tree is built on SLVT BUFx12 alone, which takes about 40 ps off the
+# insertion delay of an LVT tree, with no default rule on its roots,
 # because repair after the tree can stop on ODB-0445 with them. cts_post.tcl
 # puts its own double width and spacing rule on the trunk instead.
 # Clusters of up to 30 sinks within 60 um take one level out of the trees
 # below the clock gates, about 35 ps of insertion delay on the trial
 # placement.
+# Only the two clock roots get a tree. The clock gates are then sinks of
+# the register tree and each drives its small group of registers directly,
+# so a gate's clock arrives with the registers' and its enable keeps the
+# whole cycle.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-	-buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-	-sink_clustering_size 30 -sink_clustering_max_diameter 60
+	-buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
+	-sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+	-clk_nets {clk clk_ring}
 export PRE_CTS_TCL = $(uoc_route)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(uoc_route)/scripts/cts_post.tcl
 
 # The flow's own repair after the tree runs before the port budgets are
 # taken from the built tree, so it is skipped and cts_post.tcl repairs.
 export SKIP_CTS_REPAIR_TIMING = 1
+export UOC_CTS_SETUP_ROUNDS = 300
 
 # ORFS has unset SDC_FILE by the time the hooks run
-export UOC_SDC = $(root)/flow/sdc/uoc.sdc
+export UOC_SDC = $(root)/flow/sdc/flow.sdc
+
+# clock gate copies
+# Every clock gate is copied until each copy drives at most 24 registers
+# within 40 um (width plus height), on the SLVT x4 gate, which drives such a
+# group without a buffer.
+export UOC_GATE_GROUP_SIZE = 24
+export UOC_GATE_GROUP_SPAN = 40
+export UOC_GATE_CELL = ICGx4_ASAP7_75t_SL
+export UOC_GATE_ENABLE_BUFFER = BUFx12f_ASAP7_75t_L
 
 export UOC_SKEW_PS = 80
 export UOC_INSERTION_PS = 350

@@ -1,4 +1,4 @@
-include = "signoff/uoc.limits.toml"
+include = ["signoff/uoc.limits.toml", "signoff/uoc_power.toml"]
 design = "design.json"
 
 [vars]

@@ -9,9 +9,14 @@ set x [expr {([$box xMin] + [$box xMax]) / 2}]
 set y [expr {([$box yMin] + [$box yMax]) / 2}]
 set x [expr {min(max($x, [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu) / double($dbu)}]
 set y [expr {min(max($y, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net clk -location [list $x $y] \
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net clk -location [list $x $y] \
   -buffer_name clk_port_buffer -net_name clk_port
-unset_dont_use [get_lib_cells {BUF*_ASAP7_75t_SL BUF*_ASAP7_75t_R}]
+unset_dont_use [get_lib_cells {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_R}]
+
+# Synthesis keeps scan flops out, and the scan swap puts in the x1 flop. Repair
+# may size them up now, LVT only, since a read register drives its parity
+# tree and compares with a slow edge from the x1.
+unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}]
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
@@ -146,7 +151,7 @@ foreach net [concat $leaves $trunk] {
   lappend candidates [list $net $arrival $points]
 }
 
-set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set buffer_delay 28.0
 set feeds {}
 foreach inst [$block getInsts] {
@@ -208,8 +213,32 @@ foreach feed $feeds {
     [[[$buffer findITerm A] getNet] getName] [sram_arrival $sram_pins $inst] $mean_arrival]
 }
 
+# early registers
+# A few registers hang on short branches of the register tree. Each that is
+# clocked more than 40 ps ahead of the mean gets a buffer of its own in front
+# of its clock pin.
+set early 0
+foreach pin $register_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival > $mean_arrival - 40} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $net -load_pins [list $pin] \
+    -buffer_name early_clock_buffer -net_name early_clock
+  incr early
+}
+puts "cts_post: $early early registers given a clock buffer"
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
+repair_design
+estimate_parasitics -placement
+
 # setup and hold at both corners
-repair_timing_helper
+# Setup repair stops after a set number of endpoint rounds, since each round
+# retimes the whole block at both corners, and hold is then repaired in full.
+repair_timing_helper -setup -max_iterations $::env(UOC_CTS_SETUP_ROUNDS)
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

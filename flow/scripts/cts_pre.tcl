@@ -2,6 +2,8 @@
 # M5 at 19, so the tree is built and timed at M5's values.
 set_wire_rc -clock -layer M5
 
+source [file join [file dirname [info script]] icg_clone.tcl]
+
 set block [ord::get_db_block]
 
 # sram clock pins off the tree
@@ -19,6 +21,6 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# The tree's own repair of long wires would otherwise pick SLVT or RVT
-# buffers, and the tree is kept LVT. cts_post.tcl frees them again.
-set_dont_use [get_lib_cells {BUF*_ASAP7_75t_SL BUF*_ASAP7_75t_R}]
+# The tree's own repair of long wires would otherwise pick LVT or RVT
+# buffers, and the tree is kept SLVT. cts_post.tcl frees them again.
+set_dont_use [get_lib_cells {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_R}]

@@ -1,0 +1,134 @@
+# Each clock gate is split into copies that drive one local group of
+# registers each. Left whole, a gate that clocks a wide register sits at the
+# top of a deep subtree, so its clock pin arrives about 200 ps ahead of its
+# registers and its enable loses that time (run r09). A copy with one small
+# group has almost no subtree below it, and the tree builder then clocks it
+# only the gate's own delay ahead of the registers.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set group_size $::env(UOC_GATE_GROUP_SIZE)
+set group_span [expr {$::env(UOC_GATE_GROUP_SPAN) * $dbu}]
+set gate_master [[ord::get_db] findMaster $::env(UOC_GATE_CELL)]
+
+proc pin_point {pin} {
+  set box [[$pin getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# halve a group across its longer side until it is small and compact
+proc split_group {pins size span} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [pin_point $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $size && $width + $height <= $span} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach pin $pins {
+    lappend keyed [list [lindex [pin_point $pin] $axis] $pin]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_group [lrange $sorted $half end] $size $span]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set enable_master [[ord::get_db] findMaster $::env(UOC_GATE_ENABLE_BUFFER)]
+set copies 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach pin [$gated getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend sinks $pin
+    }
+  }
+  set groups [split_group $sinks $group_size $group_span]
+  $gate swapMaster $gate_master
+
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      lassign [pin_point $pin] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+
+    # the first group keeps the gate and its net
+    if {$index == 0} {
+      $gate setLocation $x $y
+      incr index
+      continue
+    }
+    set name "[$gate getName]_copy$index"
+    set copy [odb::dbInst_create $block $gate_master $name]
+    set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+    $net setSigType CLOCK
+    foreach term {CLK ENA SE} {
+      [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+    incr copies
+  }
+  # one buffer amid the copies carries the enable to them, so the enable
+  # crosses to the group once and then fans out locally
+  if {$index > 1} {
+    set enable [[$gate findITerm ENA] getNet]
+    set local [odb::dbNet_create $block "[$gate getName]_enable"]
+    set buffer [odb::dbInst_create $block $enable_master "[$gate getName]_enable_buffer"]
+    [$buffer findITerm A] connect $enable
+    [$buffer findITerm Y] connect $local
+    set sum_x 0
+    set sum_y 0
+    set members [list $gate]
+    for {set k 1} {$k < $index} {incr k} {
+      lappend members [$block findInst "[$gate getName]_copy$k"]
+    }
+    foreach member $members {
+      set pin [$member findITerm ENA]
+      $pin disconnect
+      $pin connect $local
+      set box [$member getBBox]
+      incr sum_x [$box xMin]
+      incr sum_y [$box yMin]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "icg_clone: [$gate getName] [llength $sinks] registers in [llength $groups] groups"
+}
+puts "icg_clone: [llength $gates] gates, $copies copies added"
+
+# the enables now fan out to the copies
+estimate_parasitics -placement
+repair_design
+detailed_placement
