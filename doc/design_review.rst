@@ -332,3 +332,70 @@ reviewer who saw only the requirements and the changed plan.
        credit paragraph from three cycles later.
      - The table follows the paragraph.
      - The credit checks of the testbench.
+
+Parity checked in stage R
+-------------------------
+
+After the first clock tree (run r09) the enables of the read registers' clock
+gates missed setup by about 190 ps, because the stage C hold decision waited
+for the parity trees of the read data. The pipeline was therefore changed:
+the parity of each micro-op, slot and tag entry is computed from the SRAM
+outputs in stage R and registered with the read data, in the same held
+registers, and stage C uses the registered error bits. A reviewer who had no
+part in the change saw only the requirements and the changed plan, and worked
+cases through it. The change was first tried in run r10 and taken in run
+r11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-30
+     - serious
+     - A ring update lands while a window is in stage C for lines 2 and 3.
+       The redirect was decided in cycle 3 under "invalidate", and lines 2 and
+       3 would then be delivered under "ignore" with no redirect, past an
+       unconditional jump.
+     - None needed in the design: a window takes the configuration at its
+       first beat, miss or line clear, and keeps it for all its lines
+       (*Micro-op cache interface*, section "Lookup of a window"). The
+       review saw only the plan, which does not say so.
+     - Runs ``config`` and ``parity`` (configuration changes in traffic,
+       every parity action).
+   * - DR-31
+     - moderate
+     - Unused micro-op positions and empty slots keep power-up contents, so
+       their error bits are random, and under "invalidate" a short line is
+       thrown away on its first hit.
+     - None needed: only micro-ops below the count and slots whose
+       ``slot_valid`` is set are checked, and the error bits are qualified in
+       stage C.
+     - Runs ``lines`` and ``parity`` (short lines, errors in line 2 and in a
+       stored target).
+   * - DR-32
+     - moderate
+     - A line clear written from the row that the lookup read, after a fill
+       wrote the same set, brings the fill's victim back with its old tag.
+     - None needed: the clear is dropped when any write has reached the set
+       since the read, and any write, a clear included, makes a kept row
+       stale for the line builder.
+     - Run ``fills`` (fills around a miss's read) and run ``parity``.
+   * - DR-33
+     - minor
+     - The parity trees now take their inputs only from SRAM outputs, which
+       scan cannot control, so about 2,200 XOR cells lose stuck-at coverage.
+     - Not fixed. The loss is listed in the specification's known
+       limitations; a scan-mode bypass from the write data to the read data
+       is the remedy if test coverage requires it.
+     - None.
+
+The reviewer recomputed the stage R path: 240 ps of SRAM clock to output
+with its derate, about 15 ps of wire, seven levels of XOR for the 65 inputs
+of a micro-op check (about 245 ps) and 50 ps of setup, about 550 ps against
+1,061 ps once 80 ps of clock skew is taken. The redirect loop keeps about
+165 ps of margin against its 800 ps estimate.

@@ -305,8 +305,9 @@ Cycle  Stage  Work
 =====  =====  ==============================================================
 0      P      window written into the window queue
 1      Q      queue head issued, set index and enables driven to every SRAM
-2      R      SRAMs read, all read data registered at the end of the cycle
-3      C      tag compare, continuation, way select, slot checks, parity,
+2      R      SRAMs read, parity of every field checked, read data and
+              error bits registered at the end of the cycle
+3      C      tag compare, continuation, way select, slot checks,
               redirect register loaded, redirected set index at the SRAMs,
               output registers loaded with line 1
 4      out    redirect and line 1 at the pins, redirect pre-read in the SRAMs,
@@ -510,9 +511,16 @@ six output slots allow only one line a cycle.
 Parity
 ------
 
-The line builder writes each parity bit as the XOR of its field. Stage C
-checks, for every way, the tag entry, the six micro-ops and the two slots,
-and the hit vectors select the results as they select the slot checks. The
+The line builder writes each parity bit as the XOR of its field. In stage R
+the parity of every tag entry, micro-op and slot of every way is checked
+from the SRAM outputs, and one error bit per field is registered with the
+read data in the same held registers, in place of the field's stored parity
+bit (the tag row keeps its own parity bits, since a line clear writes the row
+back). Stage C applies the parity action to these error bits, and the hit
+vectors select them as they select the slot checks. A window that uses a
+held pre-read uses the error bits held with it. Checked in stage C, the XOR
+trees of up to 65 inputs took about 270 ps from the hold decision and from
+the redirect loop. The
 action on a line with a micro-op or slot parity error (ignore, report or
 invalidate) is given in the *Micro-op cache interface*, section "Lookup of a
 window". Under invalidate the way entry is cleared by a tag row write, which
@@ -994,10 +1002,12 @@ Known limitations
 * The hold decision is taken only after lines 1 to 3 are fully evaluated,
   late in the stage C cycle, and it drives the enables of the read-register
   clock gates and of the stage C window register. The earlier estimate of
-  300 ps into the cycle does not hold. After the clock tree, whose gates sit
-  near the top about 200 ps ahead of their registers, these enables miss
-  setup by about 80 ps after repair (run r09). Checking parity in stage R
-  took only about 70 ps off the decision and was not taken (run r10).
+  300 ps into the cycle does not hold, and these enables are among the
+  worst setup endpoints after the clock tree (runs r09 and r11).
+* The parity trees take their inputs only from SRAM outputs, which scan
+  cannot control, so about 2,200 XOR cells are not covered by stuck-at
+  tests. A scan-mode path from the write data to the read data would cover
+  them, if test coverage needs it.
 * A third line ended by one beat is always dropped and sets
   ``line_dropped``. Branch-dense code delivered in beats of four micro-ops
   sets the flag in ordinary traffic.

@@ -69,7 +69,23 @@ module uoc_aligner
   logic beat_taken;
 
   // read registers, one clock gate per sram, held while stage c holds
+  // each field's parity is checked from the sram outputs, and its error bit
+  // is held in place of the stored parity bit, which keeps the xor trees off
+  // the stage c hold decision
   for (genvar w = 0; w < WAYS; w++) begin : g_read
+    logic [LINE_UOPS-1:0] uop_error_read;
+    logic [SLOTS-1:0] slot_error_read;
+    logic [SRAM_BITS-1:0] read_a;
+    logic [B_USED_BITS-1:0] read_b;
+
+    for (genvar i = 0; i < 4; i++) begin : g_uop_a
+      assign uop_error_read[i] = ^data_a_read[w][UOP_BITS*i +: UOP_BITS] ^ data_b_read[w][B_UOP_PARITY + i];
+    end
+    assign uop_error_read[4] = ^data_b_read[w][B_UOP4 +: UOP_BITS] ^ data_b_read[w][B_UOP_PARITY + 4];
+    assign uop_error_read[5] = ^data_b_read[w][B_UOP5 +: UOP_BITS] ^ data_b_read[w][B_UOP_PARITY + 5];
+    assign slot_error_read[0] = ^data_b_read[w][B_SLOT0 +: SLOT_BITS] ^ data_b_read[w][B_SLOT_PARITY];
+    assign slot_error_read[1] = ^data_b_read[w][B_SLOT1 +: SLOT_BITS] ^ data_b_read[w][B_SLOT_PARITY + 1];
+
     uoc_clock_gate u_gate_a (
       .clk(clk),
       .enable(read_arriving && !c_hold),
@@ -84,15 +100,12 @@ module uoc_aligner
       .clock_out(clock_b[w])
     );
 
-    logic [SRAM_BITS-1:0] read_a;
-    logic [B_USED_BITS-1:0] read_b;
-
     always_ff @(posedge clock_a[w]) begin
       read_a <= data_a_read[w];
     end
 
     always_ff @(posedge clock_b[w]) begin
-      read_b <= data_b_read[w];
+      read_b <= {slot_error_read, uop_error_read, data_b_read[w][B_UOP_PARITY-1:0]};
     end
 
     assign data_a_q[w] = read_a;
@@ -110,7 +123,7 @@ module uoc_aligner
 
   assign beat_vector = (line_phase[0] ? hit_line1 : '0) | (line_phase[1] ? held_line2 : '0) | (line_phase[2] ? held_line3 : '0);
 
-  // fields and parity per way
+  // fields and error bits per way
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     for (genvar i = 0; i < 4; i++) begin : g_uop_a
       assign uop[w][i] = data_a_q[w][UOP_BITS*i +: UOP_BITS];
@@ -120,12 +133,12 @@ module uoc_aligner
     assign slot[w][0] = data_b_q[w][B_SLOT0 +: SLOT_BITS];
     assign slot[w][1] = data_b_q[w][B_SLOT1 +: SLOT_BITS];
 
-    for (genvar i = 0; i < LINE_UOPS; i++) begin : g_uop_parity
-      assign uop_error[w][i] = ^uop[w][i] ^ data_b_q[w][B_UOP_PARITY + i];
+    for (genvar i = 0; i < LINE_UOPS; i++) begin : g_uop_error
+      assign uop_error[w][i] = data_b_q[w][B_UOP_PARITY + i];
     end
 
     for (genvar j = 0; j < SLOTS; j++) begin : g_slot
-      assign slot_error[w][j] = ^slot[w][j] ^ data_b_q[w][B_SLOT_PARITY + j];
+      assign slot_error[w][j] = data_b_q[w][B_SLOT_PARITY + j];
       assign way_branch_slot[w][3*j +: 3] = beat_vector[w] ? slot[w][j].index : 3'd0;
     end
 

@@ -38,6 +38,8 @@ module uoc_tag_compare
 );
 
   logic read_clock;
+  logic [WAYS-1:0] entry_error_read;
+  logic [WAYS-1:0] entry_fail;
   logic [WINDOW_BITS-1:0] c_window;
   logic [OFFSET_BITS-1:0] c_start;
   logic [WAYS-1:0] tag_equal;
@@ -48,6 +50,12 @@ module uoc_tag_compare
   logic [WAYS-1:0][WAYS-1:0] follows;
 
   // read registers, held while stage c holds
+  // the parity of each way entry is checked from the sram output and held
+  // beside the row, which keeps its own parity bits for the write back
+  for (genvar w = 0; w < WAYS; w++) begin : g_entry_error
+    assign entry_error_read[w] = ^tag_read_data[ENTRY_BITS*w +: ENTRY_BITS];
+  end
+
   uoc_clock_gate u_read_gate (
     .clk(clk),
     .enable(read_arriving && !c_hold),
@@ -57,6 +65,7 @@ module uoc_tag_compare
 
   always_ff @(posedge read_clock) begin
     tag_row <= tag_read_data;
+    entry_fail <= entry_error_read;
   end
 
   // window copy
@@ -72,7 +81,7 @@ module uoc_tag_compare
   // tag match per way
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     assign entry[w] = tag_row[ENTRY_BITS*w +: ENTRY_BITS];
-    assign entry_bad[w] = parity_check && ^entry[w];
+    assign entry_bad[w] = parity_check && entry_fail[w];
     assign entry_ok[w] = entry[w].valid && way_enable[w] && !entry_bad[w];
     assign tag_equal[w] = &(entry[w].tag ~^ c_window[WINDOW_BITS-1:SET_BITS]);
     assign start_equal[w] = &(entry[w].start ~^ c_start);
