@@ -397,9 +397,10 @@ parity clear and fill write, one set       the fill goes and the clear is droppe
 flush and a parity clear not yet written   the clear is dropped
 =========================================  ==========================================================
 
-A lookup goes into an idle unit when, in the cycle in which it is issued, no
-older window is left in the unit, and no miss was outstanding in the cycle
-before. A window
+A lookup goes into an idle unit when, in the cycle in which it is issued,
+every older window has left the unit (its last beat is at the pins in that
+cycle at the latest, or its miss has been transferred), and no miss was
+outstanding in the cycle before. A window
 accepted in cycle ``t`` under the latency condition of section "Order and
 latency" is such a lookup in cycle ``t+1``. It goes ahead of a line that
 waits to be written, as does the use of a held pre-read, and the line is

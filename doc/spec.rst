@@ -969,6 +969,14 @@ Some behaviour is checked weakly or not at all:
 * Because ``line_dropped`` is set in ordinary branch-dense traffic (section
   "Known limitations"), the bench requires the flag clear only in the
   ``fills`` run.
+* Mutant 101 of the sign-off mutation run (``!pipe_busy`` held at 1 in
+  array control's ``quiet_issue``) survives and cannot be killed. Its only
+  effect left is on the use of a held pre-read, and stages R and C are always
+  empty while a pre-read is held, because every lookup and every use cancels
+  it. The same term in ``idle`` only changes the line builder's merge grant,
+  since ``lead_issue`` also takes it from ``quiet_issue``, and the ``fills``
+  run's DR-21 case of two lines merged back to back behind older work fails
+  without it.
 
 Trial synthesis and way count
 -----------------------------

@@ -24,6 +24,11 @@ export POST_CTS_TCL = $(uoc_route)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export UOC_CTS_SETUP_ROUNDS = 300
 
+# Setup repair after the tree and at global route works the worst fifth of
+# the failing endpoints for total slack; the rest share their paths, and each
+# round retimes the whole block at both corners.
+export TNS_END_PERCENT = 20
+
 # ORFS has unset SDC_FILE by the time the hooks run
 export UOC_SDC = $(root)/flow/sdc/flow.sdc
 

@@ -1,6 +1,9 @@
 include = ["signoff/uoc.limits.toml", "signoff/uoc_power.toml"]
 design = "design.json"
 
+# about 55,000 cells and nine SRAMs, so every tool gets three times its usual time
+patience = 3
+
 [vars]
 results = "build/flow/results/asap7/uoc/base"
 

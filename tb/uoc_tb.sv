@@ -2486,6 +2486,41 @@ module uoc_tb;
                        variant, job_tail - misses, beat_count - beats, refetch));
     end
 
+    // DR-21 two lines merged back to back behind older work
+    // One beat in cycle t completes both lines of the missed window. The hit of k lines behind it delivers
+    // from t+2 and leaves stage C in t+1+k, when the window is issued again. The first line is written at the
+    // end of t+3. With k of 3 the unit stays busy, the second line is written at the end of t+4 and the lookup
+    // waits for it. With k of 2 the lookup meets an idle unit in t+4 and goes ahead of the second line, and
+    // with k of 1 it reads in t+2, before either write. The window therefore hits k-1 lines.
+    for (int lines = 1; lines <= 3; lines++) begin
+      logic [47:0] refetch;
+      logic [47:0] blocker;
+      int misses;
+      int beats;
+      refetch = case_address("two_waiting");
+      blocker = case_address(lines == 1 ? "latency_one" : lines == 2 ? "latency_two" : "latency_three");
+      fresh_unit();
+      quiet_traffic();
+      send(blocker, 0);
+      wait_idle();
+
+      latency_min = 8;
+      latency_max = 8;
+      beat_min = 4;
+      beat_max = 4;
+      misses = job_tail;
+      beats = beat_count;
+      send(refetch, 0);
+      send(blocker, lines);
+      send(refetch, lines - 1);
+      wait_idle();
+      if (job_tail - misses != (lines == 3 ? 1 : 2) || beat_count - beats != 2 * lines - 1)
+        fail($sformatf("%0d misses and %0d beats with %h sent again behind a hit of %0d lines, expected %0d and %0d",
+                       job_tail - misses, beat_count - beats, refetch, lines, lines == 3 ? 1 : 2, 2 * lines - 1));
+    end
+    beat_min = 1;
+    beat_max = 4;
+
     // mixed traffic, fast fills
     random_traffic();
     latency_min = 0;

@@ -10,11 +10,15 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # constraints without a driving cell on the clocks
-# write_timing_model would count that cell into every arc, so the top level
-# would see the clock port's drive twice.
-set file [open $::env(UOC_SDC)]
-set constraints [read $file]
-close $file
+# The views carry the sign-off constraints of mode func, not the flow's.
+# write_timing_model would count the driving cell into every arc, so the top
+# level would see the clock port's drive twice.
+set constraints ""
+foreach name [list [file join [file dirname $::env(UOC_SDC_BASE)] func.sdc] $::env(UOC_SDC_BASE)] {
+  set file [open $name]
+  append constraints [read $file] "\n"
+  close $file
+}
 regsub -all {(set_driving_cell[^\n]*)\[all_inputs\]} $constraints {\1[all_inputs -no_clocks]} constraints
 set view_sdc $views/uoc_views.sdc
 set file [open $view_sdc w]
