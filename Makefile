@@ -36,8 +36,13 @@ clock-targets:
 signoff:
 	rm -rf $(work)
 	$(MAKE) synth floorplan place cts route eco-timing final views
-	$(orfs) check-placement
+	$(MAKE) power-sources
+	git diff --exit-code signoff/uoc_power.toml
+	$(orfs) check-placement UOC_PLACED_ODB=$(results)/6_final.odb
+	$(orfs) check-vt UOC_VT_ODB=$(results)/6_final.odb
+	$(MAKE) -f tests/scan_shift/scan_shift.mk scan-shift SCAN_ODB=$(results)/6_final.odb
 	$(MAKE) clock-targets
+	openroad -python -exit flow/check/channel_report.py $(results)/6_final.odb
 	signoff run signoff/uoc.toml
 
 # the RTL's own assertions, which the sign-off bench build leaves out

@@ -110,6 +110,9 @@ aspect = float(setting("UOC_ASPECT"))
 area = 0
 for inst in block.getInsts():
     cell = inst.getMaster()
+    # filler cells of a routed database are not placed logic
+    if cell.getType() == "CORE_SPACER":
+        continue
     area += cell.getWidth() * cell.getHeight()
 utilization = 100.0 * area / (core.dx() * core.dy())
 if not target - margin <= utilization <= target:
