@@ -696,9 +696,9 @@ the aligner, with its output registers centred on the south edge so that both
 positions of the micro-op bus are within reach.
 
 The floorplan script sizes the core from the scan netlist's cell area grown
-by 20% for the clock tree, hold buffers and repair (7,099 um2 to 8,519 um2),
-which with the SRAMs gives 56%. For the netlist of run r08 that is a core of
-253.7 um by 158.5 um in a die of 258.0 um by 162.8 um, with 2.16 um of margin.
+by 20% for the clock tree, hold buffers and repair, which with the SRAMs
+gives 56%. For the frozen RTL (run r12) that is a core of 254.61 um by
+159.03 um in a die of 258.93 um by 163.35 um, with 2.16 um of margin.
 The two SRAM rows stand 12.6 um apart, because read data that crosses an SRAM
 has only M6 above it, and the gap gives it M2 and M4 as well (global-route
 overflow of the trial placement fell from 4,726 at an 8.3 um gap to 2,218).
@@ -706,16 +706,16 @@ overflow of the trial placement fell from 4,726 at an 8.3 um gap to 2,218).
 =======  ===========  ========================
 Column   Left x (um)  Orientation, north/south
 =======  ===========  ========================
-way 0    35.964       MY / R180
-way 1    84.240       R0 / MX
-tag      132.516      R0 / MX
-way 2    167.940      MY / R180
-way 3    216.216      R0 / MX
+way 0    36.882       MY / R180
+way 1    85.158       R0 / MX
+tag      133.434      R0 / MX
+way 2    168.858      MY / R180
+way 3    217.134      R0 / MX
 =======  ===========  ========================
 
 The south row stands at y = 29.160 um and the north row at y = 88.560 um. The
 channels are 15.0 um wide and capped at 55% placement density, the west band
-is 33.8 um and the east band 6.4 um.
+is 34.7 um and the east band 6.4 um.
 
 At 5 ways there are 12 SRAMs. Way 4 stands west of the tag channel with its
 pins east, facing the tag column, and the second tag SRAM takes the south half

@@ -48,3 +48,12 @@ a pipeline change and a loss of scan coverage, so it was not taken. The
 RTL stays as in commit 16f9b28. The gates' place in the clock tree (cloned
 to the leaves, or the tree balanced so that gates sit low) and a hold
 decision that does not wait for the way enables are the next steps.
+
+Later
+-----
+
+With the clock gates copied to the leaves (run r11), the fan-out that took
+back part of the gain went away, and the slot parity tree stood at the head
+of both the redirect loop and the hold decision. Parity in stage R was then
+taken, with one clock gate per SRAM as before (commit 08b1084), and the
+placed slack of run r12 was -28.6 ps against -128.4 ps in r11.

@@ -19,6 +19,12 @@ r07  7a4b106  global route, trial         n/a       n/a       n/a        17 to 3
 r08  16f9b28  detailed placement          -53.8     -3.79     n/a        n/a        n/a  45613  21477
 r09  16f9b28  clock tree, repair stopped  -79.8     -5.66     n/a        n/a        n/a  n/a    21642
 r10  16f9b28  parity in stage R, trial    -98.8     -3.07     n/a        n/a        n/a  45980  n/a
+r11  b7e7d37  detailed placement          -128.4    -8.99     n/a        n/a        n/a  49684  21688
+r11  b7e7d37  clock tree, hold stopped    -66.5     -3.79     -75.7      n/a        n/a  n/a    n/a
+r12  5ff3bdc  detailed placement          -28.6     -0.23     n/a        n/a        n/a  47497  21541
+r12  5ff3bdc  clock tree and repair       -17.8     -0.10     -39.9      n/a        n/a  n/a    n/a
+r12  5ff3bdc  global route and repair     -0.8      -0.00     +20.0      0          n/a  62905  n/a
+r12  5ff3bdc  detailed route, stopped     n/a       n/a       n/a        0          574  62905  n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 Cells are standard cells of the synthesized netlist (r01, r02, r04) or of the
@@ -28,5 +34,6 @@ estimate without wires, and r03 is before any repair.
 Each run that decided something has a short record in this folder: r01 and
 r02 (trial synthesis and the way count), the restructure for timing (r04),
 r04 and r05 (placement), r06 and r07 (clock tree and global route on a trial
-placement), r09 (clock tree on the committed flow) and r10 (parity checked
-in stage R, tried and not taken).
+placement), r09 (clock tree on the committed flow), r10 (parity checked
+in stage R, first tried), r11 (clock gates at the leaves) and r12 (the first
+full pass).

@@ -244,9 +244,10 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # trunk rule
-# The trunk nets get double width and spacing, after repair so that the
-# resizer never splits a net that carries a rule.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# The trunk nets get double spacing, after repair so that the resizer never
+# splits a net that carries a rule. Double width left about 560 rect-only
+# markers on M4 and M5 that detailed routing could not clear (run r12).
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net $trunk {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -1,6 +1,7 @@
-"""Draws a placed or routed DEF as a PNG: cell outlines, SRAMs, channel blockages and pins.
+"""Draws a placed or routed DEF as a PNG: cell outlines, SRAMs, channel blockages and pins,
+and with 'routed' the signal wires on M2 to M6 as well.
 
-usage: $PYTHON_EXE flow/scripts/picture.py DESIGN.def OUT.png WIDTH HEIGHT
+usage: $PYTHON_EXE flow/scripts/picture.py DESIGN.def OUT.png WIDTH HEIGHT [routed]
 """
 import os
 import sys
@@ -35,6 +36,14 @@ style = {
     "M6.PIN": (0x800080, 0x800080, 0),
     "M7": (0xb0b0b0, 0xb0b0b0, 1),
 }
+if sys.argv[5:] == ["routed"]:
+    style.update({
+        "M2": (0xa0c0e0, 0xa0c0e0, 1),
+        "M3": (0x80b080, 0x80b080, 1),
+        "M4": (0xe0a0a0, 0xe0a0a0, 1),
+        "M5": (0x90d090, 0x90d090, 1),
+        "M6": (0xc0a0d0, 0xc0a0d0, 1),
+    })
 node = view.begin_layers()
 while not node.at_end():
     properties = node.current()
