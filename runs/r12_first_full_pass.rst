@@ -80,4 +80,5 @@ has the layers' own width (``cts_post.tcl``), and for this run the rule in
 the global-route database was changed the same way before detailed routing
 started again. The global-route guides were made with the wider rule.
 
-RESULTS_FINAL
+Not yet done in this revision of the record: the second detailed route,
+GDS, the hand-off views and the whole sign-off run.
