@@ -135,7 +135,7 @@ testbench carry the id of the finding that they cover.
      - The way count is 4 or 5, with way 4 facing the tag column. Six ways
        are taken only with a new outline and a new review.
      - The floorplan run at the chosen way count, and the floorplan check in
-       CI of utilization and aspect.
+       CI of utilization and aspect (53.2% placed and 1.585:1 in run r12).
    * - DR-12
      - moderate
      - Under sustained fills of one-line windows, a tag read and a tag write
@@ -172,6 +172,9 @@ testbench carry the id of the finding that they cover.
        select gates.
      - The placement run, with the density of each channel, the global-route
        overflow at the channel mouths and the count of hold cells recorded.
+       Run r12 after global routing: channels at 26.7%, 21.7% (tag) and
+       27.5% cell density with 522, 183 and 693 hold cells of 12,576 in all,
+       and no overflow anywhere (``flow/check/channel_report.py``).
 
 The budgets were also recomputed and showed no fault. The redirect loop runs
 over about 190 um of wire, not 100 um, and its budget must include the SRAM
