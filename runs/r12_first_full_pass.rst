@@ -80,5 +80,62 @@ has the layers' own width (``cts_post.tcl``), and for this run the rule in
 the global-route database was changed the same way before detailed routing
 started again. The global-route guides were made with the wider rule.
 
-Not yet done in this revision of the record: the second detailed route,
-GDS, the hand-off views and the whole sign-off run.
+With the narrower rule the second detailed route reached no markers after
+seven iterations (22,209, 3,369, 2,581, 93, 6, 6, 0) in 74 minutes on eight
+threads, with 803,255 um of wire and 725,362 vias.
+
+Final
+-----
+
+The final stage extracted the routed design and timed it per corner with
+the flow's constraints.
+
+=======================================  ===========================
+Figure                                   r12, routed and extracted
+=======================================  ===========================
+WNS, TNS at SS                           -32.9 ps, -0.55 ns
+worst hold, SS and FF                    +19.7 ps, +2.2 ps
+max slew misses (limit 320 ps)           181, all within 3 ps
+utilization (fillers left out)           56.7%
+cells (fillers and taps left out)        62,905, 20.8% SLVT
+clock skew and latest arrival at SS      96 ps, 329 ps
+channel densities                        26.7%, 21.7%, 27.5%
+=======================================  ===========================
+
+The worst setup path runs inside the line builder, from ``line_count`` to
+``head_line``, and the slew misses are on the scan-enable tree to the gate
+copies' SE pins and on a few wire buffers. The skew is set by the gate
+copies with the most load, whose registers are clocked up to 40 ps after
+the mean, against early free registers at 234 ps.
+
+The hand-off views were written, each corner in its own session, and the
+scan shift through the final netlist passed on all 17 chains in the order
+that the reorder after the tree wrote.
+
+Sign-off
+--------
+
+``signoff run signoff/uoc.toml`` on this database gave SIGNOFF FAIL, with 25
+checks passed and three failed::
+
+    FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 169 pins over; worst u_miss_queue/_10910__copy1/SE 0.3932 ns (at most 0.32)
+    FAIL  slack        41 of 45 items passed
+        fail setup/func/SS: -0.032866 ns (at least 0), u_line_builder/line_count[0]$_SDFFE_PP0P_/QN
+             to u_line_builder/head_line[127]$_DFF_P_/D; 51 of 22417 endpoints miss, by 0.5542 ns in all
+        fail removal/shift/SS: -0.060078 ns (at least 0), rst_n to u_core_reset/u_second/SETN
+    FAIL  clocks       14 of 16 items passed
+        fail slew/func/TT: 130.83 ps (at most 60), u_config_ring/u_status_sync/first_stage[0]$_SDFF_PN0_/CLK;
+             21 of 9653 pins over
+    figures: die_area_um2=42296 cell_area_um2=8785.8 wire_length_um=8.0326e+05 power_mw=55.636
+
+Routing, DRC, LVS, IR drop (0.71% on VDD and 0.73% on VSS, fed at the M8
+crossings), power, equivalence, gate-level simulation of both netlists,
+crossings, coverage and mutants passed. The removal miss came from the shift
+constraints, which timed the resets as synchronous inputs; they now bound
+both resets as asynchronous, as mode ``func`` does, and ``signoff --early``
+passes with them. The setup, clock slew and signal slew misses stand in
+``signoff/pending``.
+
+Not done in this run: the ECO stage on the routed database, which would
+repair the setup and slew misses.

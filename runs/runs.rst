@@ -25,7 +25,11 @@ r12  5ff3bdc  detailed placement          -28.6     -0.23     n/a        n/a    
 r12  5ff3bdc  clock tree and repair       -17.8     -0.10     -39.9      n/a        n/a  n/a    n/a
 r12  5ff3bdc  global route and repair     -0.8      -0.00     +20.0      0          n/a  62905  n/a
 r12  5ff3bdc  detailed route, stopped     n/a       n/a       n/a        0          574  62905  n/a
+r12  5ff3bdc  routed, GDS and sign-off    -32.9     -0.55     +2.2       0          0    62905  22953
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
+
+The main figures of the last whole sign-off run are kept in ``signoff.csv``,
+which ``signoff run signoff/uoc.toml --record`` writes (run r12).
 
 Cells are standard cells of the synthesized netlist (r01, r02, r04) or of the
 placed design without taps (r03). Slack of r01 is the floorplan-stage

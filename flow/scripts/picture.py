@@ -37,6 +37,8 @@ style = {
     "M7": (0xb0b0b0, 0xb0b0b0, 1),
 }
 if sys.argv[5:] == ["routed"]:
+    # at this scale the outlines of every cell would cover the wires
+    del style["OUTLINE"]
     style.update({
         "M2": (0xa0c0e0, 0xa0c0e0, 1),
         "M3": (0x80b080, 0x80b080, 1),

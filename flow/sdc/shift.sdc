@@ -26,8 +26,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival clk_ring]
 
-# ports on clk, including the core reset, which scan_mode routes straight to the registers
-set ring_side [get_ports {clk clk_ring rst_ring_n ring_* scan_in[16] scan_out[16]}]
+# ports on clk; the resets are constrained on their own below
+set ring_side [get_ports {clk clk_ring rst_n rst_ring_n ring_* scan_in[16] scan_out[16]}]
 set core_in {}
 foreach port [all_inputs] {
   if {[lsearch -exact $ring_side $port] < 0} { lappend core_in $port }
@@ -42,7 +42,7 @@ set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # ports on clk_ring
-set ring_in [get_ports {rst_ring_n ring_data_in ring_shift ring_update scan_in[16]}]
+set ring_in [get_ports {ring_data_in ring_shift ring_update scan_in[16]}]
 set ring_out [get_ports {ring_data_out scan_out[16]}]
 set_input_delay {*}$ring -max 4000 $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
@@ -60,3 +60,10 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 
 # these are levels held for many ring cycles, so hold is not checked
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
+
+# resets
+# rst_n and rst_ring_n are asserted asynchronously and held inactive while
+# scan runs, so each is bounded to one shift period and has no hold or
+# removal check; scan_mode routes rst_n straight to the registers
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
