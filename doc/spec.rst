@@ -844,6 +844,11 @@ bracketed budgets. The modes are ``func`` and ``shift``, the clocks ``clk`` and
 ``clk_ring``. Setup is closed at SS, and hold at SS and FF, with 5% derate and
 10% on the SRAMs, which have only a typical view.
 
+The RTL is frozen at commit 08b1084. Its outline, from run r12, is a die of
+258.93 um by 163.35 um and a core of 254.61 um by 159.03 um, at 56.7%
+utilization after routing. A later RTL change needs a reason from a report, a
+review or a failing test.
+
 The testbench prints three figures in its workload run:
 
 ===============================  ==========  =============================================

@@ -133,8 +133,10 @@ Routing, DRC, LVS, IR drop (0.71% on VDD and 0.73% on VSS, fed at the M8
 crossings), power, equivalence, gate-level simulation of both netlists,
 crossings, coverage and mutants passed. The removal miss came from the shift
 constraints, which timed the resets as synchronous inputs; they now bound
-both resets as asynchronous, as mode ``func`` does, and ``signoff --early``
-passes with them. The setup, clock slew and signal slew misses stand in
+both resets as asynchronous, as mode ``func`` does. ``signoff --early``
+passes with them, and ``signoff run --only slack`` on the same database then
+passed every hold and removal item (worst hold 2.2 ps) and kept only the
+setup miss. The setup, clock slew and signal slew misses stand in
 ``signoff/pending``.
 
 Not done in this run: the ECO stage on the routed database, which would
