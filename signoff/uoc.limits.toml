@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 100000                   # ceiling: twice the planned 50,000 placed cells
 
 [limits]
-ir_drop_pct = 2.0                # static drop per rail
+ir_drop_pct = 1.0                # the block's share of the 2% static drop per rail; the core grid above its M7 pins takes the rest
 
 [routing]
 top_layer = "M7"                 # signals on M1 to M7
@@ -114,3 +114,9 @@ max = 5
 [[goal]]
 figure = "bench_hit_latency_max"
 max = 6
+
+# outline at RTL freeze: a die of 258.93 um by 163.35 um, sized for 56% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 42300
