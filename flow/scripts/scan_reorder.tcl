@@ -53,8 +53,9 @@ proc feeds_alone {flop next} {
   return 0
 }
 
-# chains as stitched, from the table written at placement, which names
-# instances without the escapes of the database
+# chains as stitched, from the copy of the table written at placement,
+# which names instances without the escapes of the database. The table
+# itself is rewritten below, so a second run of this stage reads the copy.
 set flop_named [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -63,7 +64,7 @@ foreach inst [$block getInsts] {
 }
 set table [file join $::env(RESULTS_DIR) scan_chains.tsv]
 set chains [dict create]
-set input [open $table]
+set input [open [file join $::env(RESULTS_DIR) scan_chains_placed.tsv]]
 gets $input
 while {[gets $input line] >= 0} {
   lassign [split $line "\t"] index position name clock

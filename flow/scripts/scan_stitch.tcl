@@ -308,4 +308,7 @@ foreach flops $chains {
   incr index
 }
 close $stream
+
+# the tree stage reorders the chains from this copy and rewrites the table
+file copy -force $chain_file [file join $::env(RESULTS_DIR) scan_chains_placed.tsv]
 puts "scan: chain order written to $chain_file"
