@@ -38,5 +38,11 @@ export CLOCK_GATE_MIN_FLOPS = 8
 # Hold is repaired 20 ps past zero, because the flow times estimated parasitics.
 export HOLD_SLACK_MARGIN = 20
 
+# Slew and capacitance are repaired 20% inside the Liberty limits, since
+# routed wires load the nets more than the estimate (r12 ended with SE pins
+# of the clock gates at 393 ps against 320).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 include $(root)/flow/place.mk
 include $(root)/flow/route.mk

@@ -41,6 +41,14 @@ export UOC_GATE_GROUP_SPAN = 40
 export UOC_GATE_CELL = ICGx4_ASAP7_75t_SL
 export UOC_GATE_ENABLE_BUFFER = BUFx12f_ASAP7_75t_L
 
+# scan enable to the gates, in groups of up to 24 SE pins within 60 um
+export UOC_SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
+export UOC_SCAN_ENABLE_GROUP = 24
+export UOC_SCAN_ENABLE_SPAN = 60
+
+# registers clocked 25 ps ahead of the mean after the tree get clock buffers
+export UOC_EARLY_PS = 25
+
 export UOC_SKEW_PS = 80
 export UOC_INSERTION_PS = 350
 
@@ -66,6 +74,10 @@ export POST_FINAL_REPORT_TCL = $(uoc_route)/scripts/final_post.tcl
 # timing eco
 # A round of repair on the routed parasitics, written back as the routed
 # database so that the final stage and the views take it.
+# Setup is repaired to zero and hold to 5 ps, since the parasitics are the
+# extracted ones that sign-off reads.
+export UOC_ECO_SETUP_ROUNDS = 200
+export UOC_ECO_HOLD_MARGIN = 5
 .PHONY: uoc-eco-timing
 uoc-eco-timing:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)

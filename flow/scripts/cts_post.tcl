@@ -1,16 +1,18 @@
-# port buffer
+# port buffers
 # The input's driving cell would see the whole wire to the root buffer, about
-# 75 ps at the slow corner, so a buffer is put right inside the clock pin.
+# 75 ps at the slow corner, so a buffer is put right inside each clock pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set x [expr {([$box xMin] + [$box xMax]) / 2}]
-set y [expr {([$box yMin] + [$box yMax]) / 2}]
-set x [expr {min(max($x, [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu) / double($dbu)}]
-set y [expr {min(max($y, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net clk -location [list $x $y] \
-  -buffer_name clk_port_buffer -net_name clk_port
+foreach clock_port {clk clk_ring} {
+  set box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu) / double($dbu)}]
+  set y [expr {min(max($y, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net $clock_port -location [list $x $y] \
+    -buffer_name ${clock_port}_port_buffer -net_name ${clock_port}_port
+}
 unset_dont_use [get_lib_cells {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_R}]
 
 # Synthesis keeps scan flops out, and the scan swap puts in the x1 flop. Repair
@@ -215,22 +217,40 @@ foreach feed $feeds {
 
 # early registers
 # A few registers hang on short branches of the register tree. Each that is
-# clocked more than 40 ps ahead of the mean gets a buffer of its own in front
-# of its clock pin.
-set early 0
-foreach pin $register_pins {
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || $arrival > $mean_arrival - 40} {
-    continue
+# clocked more than UOC_EARLY_PS ahead of the mean gets a buffer of its own
+# in front of its clock pin, and a second or third where one is not enough.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set early 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival > $mean_arrival - $::env(UOC_EARLY_PS)} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $net -load_pins [list $pin] \
+      -buffer_name early_clock_buffer -net_name early_clock
+    incr early
   }
-  set net [get_nets -of_objects $pin]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $net -load_pins [list $pin] \
-    -buffer_name early_clock_buffer -net_name early_clock
-  incr early
+  estimate_parasitics -placement
+  puts "cts_post: $early early registers given a clock buffer"
 }
-puts "cts_post: $early early registers given a clock buffer"
+
+# spread of register arrivals after balancing
+set arrivals {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    lappend arrivals $arrival
+  }
+}
+set arrivals [lsort -real $arrivals]
+set count [llength $arrivals]
+puts [format "cts_post: register arrivals min %.1f, 1%% %.1f, median %.1f, 99%% %.1f, max %.1f ps" \
+  [lindex $arrivals 0] [lindex $arrivals [expr {$count / 100}]] [lindex $arrivals [expr {$count / 2}]] \
+  [lindex $arrivals [expr {$count * 99 / 100}]] [lindex $arrivals end]]
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 
@@ -238,7 +258,19 @@ estimate_parasitics -placement
 # Setup repair stops after a set number of endpoint rounds, since each round
 # retimes the whole block at both corners, and hold is then repaired in full.
 repair_timing_helper -setup -max_iterations $::env(UOC_CTS_SETUP_ROUNDS)
+
+# hold cells
+# Hold is repaired with the RVT hold buffers only. HB4xp67 gives about 38 ps
+# at the fast corner in 0.10 um2, against 14 ps in 0.073 um2 for an LVT
+# BUFx2, so the same margin takes about half the area.
+set buffers [get_lib_cells {*/BUF*_ASAP7_75t_* */HB*_ASAP7_75t_*}]
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+set_dont_use $buffers
+unset_dont_use $hold_cells
 repair_timing_helper -hold
+set_dont_use $hold_cells
+unset_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_SL}]
+set_dont_use [get_lib_cells {*/BUF*x1p*_ASAP7_75t_* */BUF*xp*_ASAP7_75t_*}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -128,6 +128,75 @@ foreach gate $gates {
 }
 puts "icg_clone: [llength $gates] gates, $copies copies added"
 
+# scan enable to the gates
+# Every gate's SE pin is taken off the nets that placement buffered for the
+# original gates and joined to a buffer of its own group, placed amid the
+# group. The groups hang on the scan_en port's net, which repair_design then
+# buffers, so no SE pin sees the long nets that the copies would make.
+set scan_net [[$block findBTerm scan_en] getNet]
+set se_pins {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm SE]
+    $pin disconnect
+    lappend se_pins $pin
+  }
+}
+set se_master [[ord::get_db] findMaster $::env(UOC_SCAN_ENABLE_BUFFER)]
+set se_index 0
+foreach group [split_group $se_pins $::env(UOC_SCAN_ENABLE_GROUP) [expr {$::env(UOC_SCAN_ENABLE_SPAN) * $dbu}]] {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $group {
+    lassign [pin_point $pin] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $se_master scan_enable_buffer_$se_index]
+  set net [odb::dbNet_create $block scan_enable_$se_index]
+  [$buffer findITerm A] connect $scan_net
+  [$buffer findITerm Y] connect $net
+  foreach pin $group {
+    $pin connect $net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $buffer setPlacementStatus PLACED
+  incr se_index
+}
+puts "icg_clone: [llength $se_pins] SE pins on $se_index scan enable buffers"
+
+# buffers left without loads
+# Placement's buffers on the old SE nets can be left driving nothing, some in
+# chains, so they are removed until none is left.
+set removed 1
+while {$removed > 0} {
+  set dead {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    set driver "NULL"
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        incr loads
+      } elseif {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$loads == 0 && $driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend dead [list $driver $net]
+    }
+  }
+  foreach item $dead {
+    lassign $item driver net
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  set removed [llength $dead]
+  puts "icg_clone: $removed unloaded buffers removed"
+}
+
 # the enables now fan out to the copies
 estimate_parasitics -placement
 repair_design

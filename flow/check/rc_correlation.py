@@ -1,0 +1,119 @@
+import re
+import sys
+
+import numpy
+
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+
+
+def read_def_lengths(path):
+    lengths = {}
+    units = 1000.0
+    in_nets = False
+    name = None
+    with open(path) as file:
+        for line in file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if line.startswith("NETS") or line.startswith("SPECIALNETS"):
+                in_nets = line.startswith("NETS")
+                continue
+            if line.startswith("END NETS"):
+                in_nets = False
+            if not in_nets:
+                continue
+            text = line.strip()
+            if text.startswith("- "):
+                name = text.split()[1]
+                lengths[name] = numpy.zeros(len(layers) + 1)
+            if name is None:
+                continue
+            match = re.search(r"(?:ROUTED|NEW)\s+(M\d)\s+(.*)", text)
+            if not match or match.group(1) not in layers:
+                continue
+            index = layers.index(match.group(1))
+            points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", match.group(2))
+            previous = None
+            for x, y in points:
+                if previous is not None:
+                    x = previous[0] if x == "*" else float(x)
+                    y = previous[1] if y == "*" else float(y)
+                    lengths[name][index] += (abs(x - previous[0]) + abs(y - previous[1])) / units
+                else:
+                    x, y = float(x), float(y)
+                previous = (x, y)
+            lengths[name][len(layers)] += len(re.findall(r"\bVIA|via\w*", match.group(2)))
+    return lengths
+
+
+def read_spef(path):
+    names = {}
+    nets = {}
+    name = None
+    resistance = 0.0
+    section = None
+    with open(path) as file:
+        for line in file:
+            if line.startswith("*NAME_MAP"):
+                section = "map"
+                continue
+            if section == "map":
+                if line.startswith("*") and re.match(r"\*\d+\s", line):
+                    key, value = line.split(None, 1)
+                    names[key] = value.strip().replace("\\", "")
+                    continue
+                if line.strip():
+                    section = None
+            if line.startswith("*D_NET"):
+                parts = line.split()
+                name = names.get(parts[1], parts[1].replace("\\", ""))
+                nets[name] = [float(parts[2]), 0.0]
+                section = None
+                continue
+            if line.startswith("*RES"):
+                section = "res"
+                continue
+            if line.startswith("*END"):
+                section = None
+                name = None
+                continue
+            if section == "res" and name is not None:
+                parts = line.split()
+                if len(parts) >= 4:
+                    nets[name][1] += float(parts[3])
+    return nets
+
+
+def main():
+    def_path, estimate_path, extracted_path = sys.argv[1:4]
+    lengths = read_def_lengths(def_path)
+    estimate = read_spef(estimate_path)
+    extracted = read_spef(extracted_path)
+    common = [name for name in extracted if name in estimate and name in lengths and lengths[name][:len(layers)].sum() > 1.0]
+    if len(common) < 1000:
+        print(f"FAIL rc correlation: only {len(common)} nets found in all three files")
+        sys.exit(1)
+
+    matrix = numpy.array([lengths[name] for name in common])
+    capacitance = numpy.array([extracted[name][0] for name in common])
+    resistance = numpy.array([extracted[name][1] for name in common])
+    used = [index for index in range(len(layers) + 1) if matrix[:, index].sum() > 100.0]
+    per_cap, *_ = numpy.linalg.lstsq(matrix[:, used], capacitance, rcond=None)
+    per_res, *_ = numpy.linalg.lstsq(matrix[:, used], resistance, rcond=None)
+    print(f"nets compared: {len(common)}")
+    print("per layer, fitted from the routed lengths (cap fF/um, res ohm/um; via: per cut)")
+    for column, index in enumerate(used):
+        label = layers[index] if index < len(layers) else "via"
+        print(f"  {label:4s} length {matrix[:, index].sum():12.0f} um  cap {per_cap[column]:.4f}  res {per_res[column]:.4f}")
+
+    estimate_cap = sum(estimate[name][0] for name in common)
+    estimate_res = sum(estimate[name][1] for name in common)
+    print(f"total cap: estimate {estimate_cap:.0f}, extracted {capacitance.sum():.0f}, ratio {capacitance.sum() / estimate_cap:.3f}")
+    print(f"total res: estimate {estimate_res:.0f}, extracted {resistance.sum():.0f}, ratio {resistance.sum() / estimate_res:.3f}")
+
+    for name in sys.argv[4:]:
+        if name in extracted and name in estimate:
+            print(f"  {name}: cap {estimate[name][0]:.2f} -> {extracted[name][0]:.2f}, res {estimate[name][1]:.1f} -> {extracted[name][1]:.1f}")
+
+
+main()
