@@ -42,6 +42,30 @@ export POST_GLOBAL_PLACE_TCL = $(uoc_flow)/scripts/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(uoc_flow)/scripts/channels_soft.tcl
 export POST_DETAIL_PLACE_TCL = $(uoc_flow)/scripts/place_checks.tcl
 
+# global placement
+# The flow stops here on a macro that overlaps or leaves its row grid, or a
+# supply grid in pieces. check_placement and the full grid check need legal
+# row cells, so they run again after detailed placement.
+UOC_GLOBAL_PLACED_ODB ?= $(RESULTS_DIR)/3_3_place_gp.odb
+.PHONY: check-global-place check-global-place-bad
+check-global-place:
+	UOC_GLOBAL_PLACED_ODB=$(UOC_GLOBAL_PLACED_ODB) $(OPENROAD_CMD) $(uoc_flow)/check/global_place.tcl
+
+# the same check must fail on a copy with an SRAM moved onto its neighbour,
+# and on one with the vias of an SRAM's grid removed
+check-global-place-bad:
+	mkdir -p $(OBJECTS_DIR)
+	$(OPENROAD_EXE) -python -exit $(uoc_flow)/check/break_macro.py move \
+	  $(UOC_GLOBAL_PLACED_ODB) $(OBJECTS_DIR)/moved_sram.odb 'g_way[1].u_data_a/u_ram' 20
+	UOC_GLOBAL_PLACED_ODB=$(OBJECTS_DIR)/moved_sram.odb $(OPENROAD_CMD) $(uoc_flow)/check/global_place.tcl \
+	  > $(OBJECTS_DIR)/moved_sram.log 2>&1; test $$? -eq 1
+	grep 'DPL-0005.*Overlap check failed' $(OBJECTS_DIR)/moved_sram.log
+	$(OPENROAD_EXE) -python -exit $(uoc_flow)/check/break_macro.py unvia \
+	  $(UOC_GLOBAL_PLACED_ODB) $(OBJECTS_DIR)/sram_vias.odb 'g_way[1].u_data_a/u_ram'
+	UOC_GLOBAL_PLACED_ODB=$(OBJECTS_DIR)/sram_vias.odb $(OPENROAD_CMD) $(uoc_flow)/check/global_place.tcl \
+	  > $(OBJECTS_DIR)/sram_vias.log 2>&1; test $$? -eq 1
+	grep 'PSM-0039.*Unconnected instance g_way.*u_data_a/u_ram/VDD' $(OBJECTS_DIR)/sram_vias.log
+
 # placement targets
 UOC_PLACED_ODB ?= $(RESULTS_DIR)/3_place.odb
 .PHONY: check-placement check-placement-bad
