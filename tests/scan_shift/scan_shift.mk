@@ -17,7 +17,7 @@ define scan_shift_run
 	tail -n 30 $(scan_shift_work)/$(2).log
 endef
 
-.PHONY: scan-shift scan-shift-bad scan-shift-inputs
+.PHONY: scan-shift scan-shift-bad scan-shift-swapped scan-shift-cut scan-shift-inputs
 
 scan-shift-inputs:
 	mkdir -p $(scan_shift_work)
@@ -33,12 +33,16 @@ scan-shift: scan-shift-inputs
 
 # The same check must fail on a netlist copy with positions 100 and 101 of chain 3
 # swapped, which keeps the chain's length, and on one with chain 9 cut at 300.
-scan-shift-bad: scan-shift-inputs
+scan-shift-bad: scan-shift-swapped scan-shift-cut
+
+scan-shift-swapped: scan-shift-inputs
 	python3 $(scan_shift_tests)/break_chain.py swap $(scan_shift_work)/placed.v $(SCAN_CHAINS) $(scan_shift_work)/swapped.v 3 100
 	$(call scan_shift_run,$(scan_shift_work)/swapped.v,swapped)
 	test "$$(cat $(scan_shift_work)/swapped.status)" -ne 0
 	grep -q '^SCAN-SHIFT FAIL: 0 broken chains' $(scan_shift_work)/swapped.log
 	grep -q '^chain 3 position 100 ' $(scan_shift_work)/swapped.log
+
+scan-shift-cut: scan-shift-inputs
 	python3 $(scan_shift_tests)/break_chain.py cut $(scan_shift_work)/placed.v $(SCAN_CHAINS) $(scan_shift_work)/cut.v 9 300
 	$(call scan_shift_run,$(scan_shift_work)/cut.v,cut)
 	test "$$(cat $(scan_shift_work)/cut.status)" -ne 0
