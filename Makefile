@@ -70,9 +70,11 @@ ci-assertions: bench-assertions
 ci-four-state:
 	$(MAKE) -f tests/four_state/four_state.mk four-state four-state-bad
 
+# The leading + marks the flow as a recursive make, so that its output is
+# shown as it runs rather than held until it ends.
 ci-flow:
 	mkdir -p $(work)
-	$(orfs) -j1 NUM_CORES=$(CI_CORES) $(global_placed)
+	+$(orfs) -j1 NUM_CORES=$(CI_CORES) $(global_placed)
 	$(orfs) check-global-place UOC_GLOBAL_PLACED_ODB=$(global_placed)
 
 ci-global-place: ci-flow
