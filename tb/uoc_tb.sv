@@ -12,7 +12,7 @@ module uoc_tb;
   localparam int JOBS = 16;
   localparam int SCRIPT = 256;
   localparam int SETTLE = 24;
-  localparam int CYCLE_LIMIT = 40000;
+  localparam int CYCLE_LIMIT = 100000;
 
   localparam int PENDING = 0;
   localparam int HITTING = 1;
@@ -98,7 +98,7 @@ module uoc_tb;
   logic [49:0]  predict_table [KEYS];
   logic [191:0] outcome_table [KEYS];
   logic [47:0]  case_table    [128];
-  logic [767:0] fault_table   [8];
+  logic [767:0] fault_table   [16];
   int           set_windows   [64][16];
   int           set_count     [64];
   bit           alternate_on  [WINDOWS_MAX];
@@ -434,6 +434,14 @@ module uoc_tb;
   int script_open_at = 0;
   int release_delay = -1;
 
+  // one chosen cycle with miss_ready high (low before it) and a uq_credit pulse when a beat is held
+  int transfer_at = -1;
+  int miss_taken_at = -1;
+  int core_release_transfer = -1;
+  bit credit_after_beat = 1'b0;
+  bit id_from_zero = 1'b1;
+  realtime edge_time = 0.0;
+
   logic [47:0] script_address [SCRIPT];
   int          script_expect  [SCRIPT];
   int          script_head = 0;
@@ -557,6 +565,27 @@ module uoc_tb;
     return corrupt_kind == 2 && parity_action(setting) == 1;
   endfunction
 
+  // slot faults of the injected line: kind 1 flips a target bit of slot 0, kind 3 the parity bit of slot 1,
+  // kind 4 a target bit of slot 1 and kind 5 a target bit of each slot. Under ignore the flipped targets are
+  // used, and under report the slots are treated as holding no branch.
+  function automatic line_t slot_faults(input int key, input logic [9:0] setting, input line_t line,
+                                        output logic [1:0] bad);
+    bit first;
+    bit second;
+    bad = 2'b00;
+    if (!corrupt_valid || key != corrupt_key) return line;
+    first = corrupt_kind == 1 || corrupt_kind == 5;
+    second = corrupt_kind == 3 || corrupt_kind == 4 || corrupt_kind == 5;
+    if (parity_action(setting) == 1) begin
+      bad[0] = first;
+      bad[1] = second;
+    end else if (parity_action(setting) == 0) begin
+      if (first) line.first.target ^= corrupt_flip;
+      if (second && corrupt_kind != 3) line.second.target ^= corrupt_flip;
+    end
+    return line;
+  endfunction
+
   // expected hit lines
   function automatic int expected_lines(input int number, input fetch_t fetch);
     int offset;
@@ -572,14 +601,7 @@ module uoc_tb;
       if (key_state[key] == ABSENT) return k;
       if (key_state[key] == MAYBE || cycle < key_cycle[key] + SETTLE) return -1;
       if (set_keys[window_table[number][10:5]] > WAYS) return -1;
-      line = cut_line(number, offset, key_end[key]);
-      bad = 2'b00;
-      if (corrupt_valid && key == corrupt_key && corrupt_kind == 1 && parity_action(config_now) == 1)
-        bad[0] = 1'b1;
-      if (corrupt_valid && key == corrupt_key && corrupt_kind == 3 && parity_action(config_now) == 1)
-        bad[1] = 1'b1;
-      if (corrupt_valid && key == corrupt_key && corrupt_kind == 1 && parity_action(config_now) == 0)
-        line.first.target ^= corrupt_flip;
+      line = slot_faults(key, config_now, cut_line(number, offset, key_end[key]), bad);
       result = line_rule(line, fetch, config_now[8], bad);
       if (result.stop) return k + 1;
       offset = line.last + 1;
@@ -704,14 +726,8 @@ module uoc_tb;
     if (corrupt_hides(key, setting) && !mixed)
       fail($sformatf("hit at %h on a line with a parity error", uq_addr));
 
-    line = cut_line(number, entry.next_start, key_state[key] == ABSENT ? stream_end(entry.fetch) : key_end[key]);
-    bad = 2'b00;
-    if (corrupt_valid && key == corrupt_key && corrupt_kind == 1) begin
-      if (parity_action(setting) == 1) bad[0] = 1'b1;
-      if (parity_action(setting) == 0) line.first.target ^= corrupt_flip;
-    end
-    if (corrupt_valid && key == corrupt_key && corrupt_kind == 3 && parity_action(setting) == 1)
-      bad[1] = 1'b1;
+    line = slot_faults(key, setting, cut_line(number, entry.next_start,
+                                              key_state[key] == ABSENT ? stream_end(entry.fetch) : key_end[key]), bad);
     result = line_rule(line, entry.fetch, setting[8], bad);
     if (mixed) begin
       logic [9:0] earlier;
@@ -751,7 +767,13 @@ module uoc_tb;
       slot = slot_of(line, j);
       followed = result.followed >> j;
       delivered = slot.valid && slot.index < count;
-      if (bad[j]) continue;
+      // a slot that fails parity holds no branch for the rules but is still delivered as a branch
+      if (bad[j]) begin
+        if (uq_br_valid[j] !== delivered || (delivered && uq_br_slot[3 * j +: 3] !== slot.index))
+          fail($sformatf("beat at %h: slot %0d with a parity error has uq_br_valid %b slot %0d, expected %b %0d",
+                         uq_addr, j, uq_br_valid[j], uq_br_slot[3 * j +: 3], delivered, slot.index));
+        continue;
+      end
       if (uq_br_valid[j] !== delivered)
         fail($sformatf("beat at %h: uq_br_valid[%0d] is %b", uq_addr, j, uq_br_valid[j]));
       if (!delivered) continue;
@@ -838,6 +860,10 @@ module uoc_tb;
     end
     if (id_known && miss_id !== id_next)
       fail($sformatf("miss_id %0d, expected %0d", miss_id, id_next));
+    if (id_from_zero && miss_id !== 3'd0)
+      fail($sformatf("first miss_id after a core reset is %0d, expected 0", miss_id));
+    id_from_zero = 1'b0;
+    miss_taken_at = cycle;
     id_known = 1'b1;
     id_next = miss_id + 3'd1;
     if (outstanding >= MISS_IDS)
@@ -1160,11 +1186,17 @@ module uoc_tb;
       fail("micro-op queue fields unknown");
   endtask
 
+  // miss_ready for the cycle numbered next: low before the chosen cycle, high in it and after it
+  function automatic logic ready_in(input int next);
+    return next >= transfer_at;
+  endfunction
+
   // outputs are sampled at the edge that ends their cycle, and inputs change by nonblocking writes
   always @(posedge clk) begin
     bit accepted;
     bit flushed;
     cycle++;
+    edge_time = $realtime;
     if (cycle > CYCLE_LIMIT) begin
       fail("watchdog: run too long");
       $display("BENCH FAIL");
@@ -1182,6 +1214,7 @@ module uoc_tb;
         outstanding = 0;
         occupancy = 0;
         id_known = 1'b0;
+        id_from_zero = 1'b1;
         miss_held = 1'b0;
         preread_armed = 1'b0;
         clear_keys();
@@ -1192,7 +1225,7 @@ module uoc_tb;
       waiting_ready = 1'b1;
       ready_wait = 0;
       uq_credit <= 1'b0;
-      miss_ready <= 1'b1;
+      miss_ready <= transfer_at >= 0 ? ready_in(cycle + 1) : core_release_transfer < 0;
       credit_pulses = '0;
       plan_head = plan_tail;
       next_legacy_beat();
@@ -1215,6 +1248,7 @@ module uoc_tb;
         ready_wait++;
       end
       uq_credit <= 1'b0;
+      if (transfer_at >= 0) miss_ready <= ready_in(cycle + 1);
       next_legacy_beat();
       if (predictor_mode == SCRIPTED) begin
         if (script_head != script_tail && cycle >= script_open_at) present(script_address[script_head % SCRIPT]);
@@ -1257,7 +1291,9 @@ module uoc_tb;
 
       // micro-op queue drain
       credit_pulses = credit_pulses << 1;
-      if (occupancy > 0 && $urandom_range(99) < drain_percent) begin
+      if (occupancy > 0 && (credit_after_beat && uq_valid[0] === 1'b1 ? 1'b1 :
+                            transfer_at >= 0 ? cycle + 1 == transfer_at : $urandom_range(99) < drain_percent)) begin
+        if (uq_valid[0] === 1'b1) credit_after_beat = 1'b0;
         occupancy--;
         uq_credit <= 1'b1;
         credit_pulses[0] = 1'b1;
@@ -1291,7 +1327,7 @@ module uoc_tb;
         flush_at = -1;
       end else begin
         pw_flush <= 1'b0;
-        miss_ready <= $urandom_range(99) < ready_percent;
+        miss_ready <= transfer_at >= 0 ? ready_in(cycle + 1) : $urandom_range(99) < ready_percent;
       end
       next_window(accepted, flushed);
       next_legacy_beat();
@@ -1397,6 +1433,9 @@ module uoc_tb;
     cycles(length);
     #(period_ns * 0.57);
     rst_n = 1'b1;
+    // the logic leaves reset at the second edge from here, so cycle + 3 is the first cycle after it
+    if (core_release_transfer >= 0) transfer_at = cycle + core_release_transfer;
+    core_release_transfer = -1;
     cycles(1);
   endtask
 
@@ -1447,6 +1486,8 @@ module uoc_tb;
     if (name == "clear_victim") index = 113;
     if (name == "clear_miss") index = 114;
     if (name == "two_waiting") index = 115;
+    if (name == "jump_first") index = 116;
+    if (name == "jump_second") index = 117;
     if (index < 0) begin
       fail($sformatf("no case %s", name));
       return '0;
@@ -1562,6 +1603,64 @@ module uoc_tb;
     $display("FIGURE activity_to_ns %0d", int'(activity_to));
   endtask
 
+  // seven beats on the credits, a miss held at the port and three hits waiting behind it
+  task automatic transfer_setup(input logic [47:0] miss);
+    int beats;
+    int waited;
+    quiet_traffic();
+    send(case_address("latency_one"));
+    wait_idle();
+    drain_percent = 0;
+    beats = beat_count;
+    repeat (7) send(case_address("latency_one"), 1);
+    cycles(40);
+    if (beat_count - beats != 7)
+      fail($sformatf("%0d of 7 beats sent before the transfer", beat_count - beats));
+    ready_percent = 0;
+    send(miss, 0);
+    repeat (3) send(case_address("latency_one"), 1);
+    waited = 0;
+    while (miss_valid !== 1'b1 && waited < 40) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (miss_valid !== 1'b1)
+      fail("no miss at the port before the transfer");
+    cycles(6);
+  endtask
+
+  // DR-13 a core reset in mid-traffic with miss_ready high in its first cycle after the reset ends (offset 3)
+  // or a cycle either side. No miss is at the port then, and the micro-op queue, reset too, returns no
+  // credit. The first miss afterwards takes id 0 in its first cycle, and the first beat's credit comes back
+  // in the next cycle: eight beats on the reset count and one on that credit.
+  task automatic core_reset_transfer(input int offset, input logic [47:0] miss);
+    int beats;
+    transfer_setup(miss);
+    stop_traffic();
+    core_release_transfer = offset;
+    core_reset(3);
+    wait_ready();
+    if (transfer_at < 0 || cycle <= transfer_at)
+      fail("the transfer cycle after the core reset was not reached");
+    if (miss_taken_at >= transfer_at)
+      fail($sformatf("a miss transfer in cycle %0d, after the core reset", miss_taken_at));
+    transfer_at = -1;
+    ready_percent = 100;
+    drain_percent = 0;
+    credit_after_beat = 1'b1;
+    send(case_address("latency_one"), 0);
+    cycles(40);
+    beats = beat_count;
+    repeat (10) send(case_address("latency_one"), 1);
+    cycles(80);
+    if (beat_count - beats != UQ_DEPTH + 1)
+      fail($sformatf("%0d beats after a core reset with one credit returned, expected %0d", beat_count - beats,
+                     UQ_DEPTH + 1));
+    credit_after_beat = 1'b0;
+    drain_percent = 100;
+    wait_idle();
+  endtask
+
   task automatic reset_core();
     int beats;
     logic [1:0] flags;
@@ -1628,10 +1727,15 @@ module uoc_tb;
     ring_status(CONFIG_DEFAULT, flags);
     if (flags !== 2'b00)
       fail($sformatf("status flags %b after core reset", flags));
+
+    // DR-13 transfers on miss_ready and uq_credit at the first cycle after a core reset
+    for (int offset = 2; offset <= 4; offset++)
+      core_reset_transfer(offset, alias_base(10 + offset));
   endtask
 
-  // ring reset and readback
-  task automatic ring_reset();
+  // ring reset and readback; with transfer_offset set, the transfer cycle counts from the clk cycle in
+  // which the reset ends (the second clk_ring edge after rst_ring_n rises) as 1
+  task automatic ring_reset(input int transfer_offset = -1);
     logic [11:0] seen;
     @(posedge clk_ring);
     #1.3;
@@ -1650,6 +1754,8 @@ module uoc_tb;
     @(negedge clk_ring);
     ring_shift = 1'b1;
     @(posedge clk_ring);
+    if (transfer_offset >= 0)
+      transfer_at = cycle + int'($floor(($realtime + 10.0 - edge_time) / period_ns)) + transfer_offset;
     @(posedge clk_ring);
     config_before = config_now;
     config_now = CONFIG_DEFAULT;
@@ -1681,6 +1787,30 @@ module uoc_tb;
       prime_and_check(case_address("jump_line_three"));
       random_traffic();
     end
+
+    // DR-8 a ring reset alone in mid-traffic, with the held miss taken and one credit returned in one cycle
+    // from the cycle in which the reset ends (1) to past the core's use of the defaults it sends (14)
+    for (int offset = 1; offset <= 14; offset++) begin
+      int beats;
+      int misses;
+      fresh_unit();
+      transfer_setup(alias_base(offset));
+      beats = beat_count;
+      misses = job_tail;
+      ring_reset(offset);
+      cycles(60);
+      if (miss_taken_at != transfer_at)
+        fail($sformatf("offset %0d: miss taken in cycle %0d, miss_ready was high only in %0d", offset, miss_taken_at,
+                       transfer_at));
+      if (job_tail - misses != 1 || beat_count - beats != 2)
+        fail($sformatf("offset %0d: %0d misses and %0d beats after a transfer in the ring reset, expected 1 and 2",
+                       offset, job_tail - misses, beat_count - beats));
+      transfer_at = -1;
+      ready_percent = 100;
+      drain_percent = 100;
+      wait_idle();
+    end
+    random_traffic();
 
     // ring reset in traffic
     follow(random_block(3), 100000);
@@ -1949,6 +2079,50 @@ module uoc_tb;
       fail($sformatf("way %0d action %0d fault %0d: status flags %b", way, action, fault, flags));
   endtask
 
+  // DR-7 slot errors under the jump rule: fault 0 breaks slot 0, 1 slot 1 and 2 both. The window is
+  // looked up unpredicted, where the jump in either slot stops it, and with the conditional branch
+  // predicted, where a jump in slot 0 lies before it and a jump in slot 1 counts once slot 0 fails.
+  task automatic jump_fault(input bit second, input int fault, input int action, input bit disable_redirect,
+                            input int way);
+    logic [1:0] flags;
+    logic [9:0] setting;
+    logic [47:0] address;
+    int number;
+    int count;
+    address = case_address(second ? "jump_second" : "jump_first");
+    number = window_number(address);
+    setting = {1'b0, disable_redirect, 2'(action), 2'b00, 4'hf & ~(4'b1 << way)};
+    fresh_unit();
+    ring_write(setting);
+    cycles(20);
+    count = sram_flip_count;
+    sram_flip_care = fault_table[8 + 3 * second + fault][767:512];
+    sram_flip_match = fault_table[8 + 3 * second + fault][511:256];
+    sram_flip_mask = fault_table[8 + 3 * second + fault][255:0];
+    sram_flip_armed = 1'b1;
+    send(address, 0);
+    wait_idle();
+    if (sram_flip_count != count + 1)
+      fail($sformatf("the SRAM model made no injection for slot fault %0d of %s", fault,
+                     second ? "jump_second" : "jump_first"));
+    sram_flip_armed = 1'b0;
+    corrupt_valid = 1'b1;
+    corrupt_key = number * 32;
+    corrupt_kind = fault == 0 ? 1 : fault == 1 ? 4 : 5;
+    corrupt_flip = 48'h20;
+    // under invalidate the first lookup clears the line, so the order of the two alternates
+    for (int pass = 0; pass < 2; pass++) begin
+      alternate_on[number] = pass[0] ^ way[0];
+      send(address);
+      wait_idle();
+    end
+    alternate_on[number] = 1'b0;
+    ring_status(setting, flags);
+    if (flags !== {1'b0, action != 0})
+      fail($sformatf("%s slot fault %0d action %0d: status flags %b", second ? "jump_second" : "jump_first",
+                     fault, action, flags));
+  endtask
+
   // DR-7 parity errors
   task automatic parity_runs();
     logic [1:0] flags;
@@ -2049,6 +2223,13 @@ module uoc_tb;
       for (int variant = 0; variant < 7; variant++)
         slot_fault(variant == 6 ? 2 : 1, variant[0], variant < 4 && variant[1],
                    variant < 4 ? 4 + variant[1] : variant < 6 ? 6 : 4, way);
+
+    // DR-7 slot errors with the unpredicted-jump rule, and errors in both slots at once
+    for (int second = 0; second < 2; second++)
+      for (int fault = 0; fault < 3; fault++)
+        for (int action = 0; action < 3; action++)
+          for (int disable_redirect = 0; disable_redirect < 2; disable_redirect++)
+            jump_fault(second[0], fault, action, disable_redirect[0], (fault + action + second) % WAYS);
 
     // micro-op 5 of line 1
     address = case_address("parity");

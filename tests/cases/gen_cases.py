@@ -194,6 +194,16 @@ cases["two_waiting"] = add(region(clear_tag + 0x500, 28), [Instruction(3, 1, KIN
                                                            Instruction(31, 1)])
 
 
+# an unconditional jump beside a conditional branch, one in each slot, for slot errors under the jump
+# rule. Neither window is predicted when its line is built; the alternates predict the conditional branch.
+cases["jump_first"] = add(single(20), [Instruction(2, 1, KIND_UNCONDITIONAL, single(0)),
+                                       Instruction(5, 1, KIND_CONDITIONAL, single(1)), Instruction(31, 1)],
+                          {}, {5: single(1)})
+cases["jump_second"] = add(single(21), [Instruction(2, 1, KIND_CONDITIONAL, single(0)),
+                                        Instruction(5, 1, KIND_UNCONDITIONAL, single(1)), Instruction(31, 1)],
+                           {}, {2: single(0)})
+
+
 # outputs
 def fetch_at(address, alternate=False):
     window = windows[address & ~31]
@@ -283,7 +293,8 @@ slots["third_at_four"] = 108
 slots["slot_wrong"] = 109
 slots["slot_right"] = 110
 slots.update({name: 111 + number for number, name in
-              enumerate(["clear_first", "clear_second", "clear_victim", "clear_miss", "two_waiting"])})
+              enumerate(["clear_first", "clear_second", "clear_victim", "clear_miss", "two_waiting",
+                         "jump_first", "jump_second"])})
 assert set(slots) == set(cases) and list(cases)[14] == "work_entry"
 
 with open(HERE / "cases.hex", "w") as out:
@@ -313,6 +324,15 @@ for name in ("slot_wrong", "slot_right"):
 line, = cut_lines(windows[cases["slot_wrong"]], 0, 8)
 faults.append((slot_bits, data_rows(line)[1], 1 << 251))
 faults.append(((1 << 128) - 1, first_b, 1 << 249))
+
+# the target of slot 0, of slot 1 and of both in the lines of jump_first and jump_second (faults 8 to 13)
+slot_one_bits = ((1 << 58) - 1) << 186
+for name in ("jump_first", "jump_second"):
+    line, = cut_lines(windows[cases[name]], 0, 31)
+    assert len(line.slots) == 2
+    row_b = data_rows(line)[1]
+    for flip in (1 << (138 + 5), 1 << (196 + 5), 1 << (138 + 5) | 1 << (196 + 5)):
+        faults.append((slot_bits | slot_one_bits, row_b, flip))
 
 with open(HERE / "faults.hex", "w") as out:
     out.write(BANNER)
