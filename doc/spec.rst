@@ -974,6 +974,14 @@ Some behaviour is checked weakly or not at all:
 * Because ``line_dropped`` is set in ordinary branch-dense traffic (section
   "Known limitations"), the bench requires the flag clear only in the
   ``fills`` run.
+* A slot that fails parity is checked for ``uq_br_valid`` and its micro-op
+  index only, not for ``uq_br_taken`` and ``uq_br_target``.
+* The transfers on ``miss_ready`` and ``uq_credit`` in the first cycles
+  after a ring reset are run at the phases of ``clk_ring`` against ``clk``
+  that the bench's two clocks give. After a core reset ``uq_credit`` stays
+  low in that cycle, because the micro-op queue, reset as well, holds no
+  beat to return, and its first credit comes in the cycle after the first
+  beat.
 * Mutant 101 of the sign-off mutation run (``!pipe_busy`` held at 1 in
   array control's ``quiet_issue``) survives and cannot be killed. Its only
   effect left is on the use of a held pre-read, and stages R and C are always
