@@ -97,25 +97,50 @@ Fills (``fill_``)
 ==================  ====  =====  ==================================================
 Port                Dir   Width  Meaning
 ==================  ====  =====  ==================================================
-``fill_valid``      in    4      micro-op ``i`` of the beat is valid; contiguous from bit 0
+``fill_valid``      in    4      micro-op ``i`` of the beat is valid; contiguous from bit 0; all low in an empty beat
 ``fill_uop``        in    256    four 64-bit micro-ops
 ``fill_offset``     in    20     per micro-op, the end offset of its instruction (offset of the instruction's last byte)
 ``fill_kind``       in    8      per micro-op: 0 none, 1 conditional direct, 2 unconditional direct, 3 indirect
 ``fill_target``     in    192    per micro-op, the direct target computed at decode
-``fill_last``       in    1      this beat ends the window's stream
+``fill_last``       in    1      this beat ends the window's stream; low in every cycle that carries no beat
 ``fill_id``         in    3      the ``miss_id`` of the window that the beat belongs to
 ==================  ====  =====  ==================================================
 
-A beat is a cycle with ``fill_valid[0]`` high; ``fill_last`` and ``fill_id`` are
-read only in a beat. There is no back-pressure. An instruction has one to six
-micro-ops, which may span beats; only its last micro-op may carry a branch
-kind. Streams arrive in ``miss_id`` order, one at a time, and each ends with
-``fill_last``. Every stream therefore holds at least one micro-op. A stream
-holds the instructions that end in the window, from the miss's start offset;
-an instruction that crosses the window's end belongs to the next window's
-stream. Legacy decode must have written a window's micro-ops into the
-micro-op queue no later than the cycle of that window's ``fill_last`` beat. A beat
-whose ``fill_id`` is not the oldest outstanding miss is dropped.
+A beat is a cycle with ``fill_valid[0]`` high or ``fill_last`` high. A beat
+with ``fill_valid`` all low and ``fill_last`` high is an *empty beat*: it
+carries no micro-op, and ``fill_uop``, ``fill_offset``, ``fill_kind`` and
+``fill_target`` are not read. ``fill_last`` is read in every cycle and must be
+low in a cycle without a beat; ``fill_id`` is read only in a beat. There is no
+back-pressure. An instruction has one to six micro-ops, which may span beats;
+only its last micro-op may carry a branch kind. Streams arrive in ``miss_id``
+order, one at a time, and each ends with ``fill_last``.
+
+A stream holds, in order, the instructions that end in the window (whose last
+byte lies in it), from the miss's start offset. An instruction that crosses
+the window's end belongs to the next window's stream, where it is the first
+instruction from offset 0. When ``miss_taken`` is high, the stream ends with
+the first of these instructions whose end offset is at or past ``miss_end``;
+otherwise, or when no instruction of the window ends at or past ``miss_end``,
+it ends with the last instruction that ends in the window. The stream's end
+is sent in one of two ways:
+
+* ``fill_last`` on the beat of the stream's last micro-op, when the stream's
+  last instruction ends at offset 31, or when an instruction that ends in the
+  window follows it (the stream stopped at ``miss_end``);
+* an empty beat after the beat of the stream's last micro-op, when the
+  stream's last instruction ends before offset 31 and no instruction that
+  ends in the window follows it, that is when the byte after it begins an
+  instruction that crosses the window's end.
+
+A stream with no instruction, because no instruction ends in the window at or
+after ``miss_start``, is one empty beat alone. The end mark of section
+"Storage" records the second way in the stored line, and section "Instructions
+that cross a window's end" gives the cases at the ports. An empty beat sent
+after a last instruction that ends at offset 31 is taken as the same end and
+changes no behaviour at the ports. Legacy decode must have written a window's
+micro-ops into the micro-op queue no later than the cycle of that window's
+``fill_last`` beat. A beat, empty or not, whose ``fill_id`` is not the oldest
+outstanding miss is dropped.
 
 Misses (``miss_``)
 ~~~~~~~~~~~~~~~~~~
@@ -230,8 +255,14 @@ micro-op index ``[9:7]``, target ``[57:10]``.
 Data SRAM A of a way: micro-op ``i`` at ``[64*i +: 64]`` for ``i`` 0 to 3.
 Data SRAM B of a way: micro-op 4 at ``[63:0]``, micro-op 5 at ``[127:64]``,
 slot 0 at ``[185:128]``, slot 1 at ``[243:186]``, parity of micro-op ``i`` at
-bit ``244+i``, of slot 0 at 250 and slot 1 at 251, and zero at ``[255:252]``.
-Every parity bit is the XOR of its field.
+bit ``244+i``, of slot 0 at 250 and slot 1 at 251, the end mark at 252, its
+parity at 253, and zero at ``[255:254]``. Every parity bit is the XOR of its
+field, so bit 253 equals bit 252 in a written line.
+
+The end mark is 1 in a line that the line builder closed at an empty beat
+(section "Fills"): no instruction that ends in the window follows the line.
+Every other line is written with the mark 0; a line that ends at offset 31
+needs no mark, since its end offset says the same.
 
 Behavior
 --------
@@ -242,9 +273,12 @@ Lines
 A line holds the micro-ops of whole instructions of one window, in order, from
 its start offset. The line builder ends a line after six micro-ops, before a
 third branch, before an instruction whose micro-ops do not fit in the six
-slots, and at the end of the window's stream. The next line of the same window
-starts one byte past the previous line's end offset. At most three lines are
-built from one stream. The rest of the stream is not stored, and this does not
+slots, and at the end of the window's stream (``fill_last``, on a beat with
+micro-ops or on an empty beat). A line ended by an empty beat *ends its
+window's stream* and is stored with the end mark set. So is, without a mark,
+every line whose end offset is 31. An empty stream builds no line. The next
+line of the same window starts one byte past the previous line's end offset.
+At most three lines are built from one stream. The rest of the stream is not stored, and this does not
 set ``line_dropped``. An instruction of more than six micro-ops, which legacy
 decode must not send, stops storage of its stream at that instruction. A line
 is found by its set, tag and start offset, so its micro-ops always begin in
@@ -257,8 +291,10 @@ Line 1 of a window is the way whose valid entry matches the window's tag and
 ``pw_start``; line ``k+1`` is the way whose entry matches the tag and starts at
 line ``k``'s end plus one. A way that is disabled, or whose entry fails parity
 (parity action other than ignore), does not match. The window needs another
-line while its last delivered line ends before offset 31, no redirect was
-raised and, when ``pw_taken``, ``pw_end`` lies past that line's end.
+line while its last delivered line does not end its window's stream (it ends
+before offset 31 and its end mark is 0), no redirect was raised and, when
+``pw_taken``, ``pw_end`` lies past that line's end. No line is sought after a
+line that ends its window's stream.
 
 For each line, in this order of precedence (with ``redirect_disable`` low):
 
@@ -271,10 +307,12 @@ For each line, in this order of precedence (with ``redirect_disable`` low):
    through that branch and the window stops. When the branch is direct and its
    stored target differs from ``pw_target``, redirect cause 2 to the stored
    target; an indirect branch is not checked.
-3. ``pw_end`` lies within the line (``start <= pw_end <= end``) and no slot ends
-   there: the whole line is delivered and the window stops. Redirect cause 0 to
-   the line's end plus one in the same window, or the next window's offset 0
-   when the line ends at 31.
+3. ``pw_end`` lies within the line (``start <= pw_end <= end``), or at or past
+   its start in a line that ends its window's stream, and no slot ends there:
+   the whole line is delivered and the window stops. Redirect cause 0 to the
+   line's end plus one in the same window, or to the next window's offset 0
+   when the line ends its window's stream (it ends at 31 or carries the end
+   mark).
 4. Otherwise the whole line is delivered and the window continues.
 
 With ``redirect_disable`` high no redirect is raised, rule 1 does not apply,
@@ -289,8 +327,9 @@ of its first beat, miss or line clear, and keeps it for all its lines.
 
 Parity is checked, when the parity action is not ignore, on the tag entry of
 every enabled way in each lookup, valid or not, and, in each line that the
-window reaches, on its micro-ops below the count and on its slots whose
-``slot_valid`` is set. A failing tag entry does not match. The victim choice
+window reaches, on its micro-ops below the count, on its end mark (bits 252
+and 253 of SRAM B must be equal) and on its slots whose ``slot_valid`` is set.
+An end mark that fails parity is a micro-op error of the line. A failing tag entry does not match. The victim choice
 of a fill reads entries as stored, without a parity check. ``parity_seen`` is
 set when the window finishes with its last beat or its miss, so a window
 removed by a flush before then sets nothing.
@@ -308,6 +347,45 @@ dropped when any write has reached that set since the read, so a stale row is
 never written back. Under report, the line is delivered and ``parity_seen`` is
 set. Any parity error
 seen under report or invalidate sets ``parity_seen``.
+
+Instructions that cross a window's end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Window ``W`` below has its last instruction that ends in it ending at offset
+``e`` < 31, and the instruction ``X`` from ``W`` offset ``e+1`` ends in the
+next window ``W+1``. ``X`` belongs to the stream of ``W+1`` from offset 0, and
+its micro-ops reach the micro-op queue once, in that window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome at the ports
+   * - ``W`` misses, and its stream ends with the instruction that ends at ``e`` (not predicted taken, or ``pw_end`` at or past ``e``)
+     - The stream ends with an empty beat. Its last line ends at ``e`` and carries the end mark.
+   * - ``W`` later hits that line, not predicted taken
+     - The line is the window's last: no miss and no redirect. The predictor's next window, ``W+1`` from offset 0, delivers ``X``.
+   * - ``pw_end`` within that line, no slot ends there, and rule 1 does not apply
+     - Cause 0 redirect to ``W+1`` offset 0 (``redir_addr`` is ``{W+1, 5'd0}``), not to ``W`` offset ``e+1``.
+   * - ``pw_end`` past ``e`` (no instruction ends there), and rule 1 does not apply
+     - The whole line is delivered, with a cause 0 redirect to ``W+1`` offset 0. Under ``redirect_disable`` the line is delivered and the window stops with no redirect.
+   * - A line of ``W`` that ends at ``e`` without the end mark
+     - It came from a stream that ended with ``fill_last`` on a beat with micro-ops, against the rule above. The window needs another line, and a partial hit sends the miss from ``e+1``, whose stream is one empty beat. No line is stored from it.
+   * - ``W`` fetched from an offset from ``e+1`` to 31 (a branch to ``X``, or into its bytes in ``W``), with no instruction ending in ``W`` at or after that offset
+     - The window misses, legacy decode sends one empty beat, the miss is retired, nothing is stored and no beat is sent. ``X`` comes with ``W+1`` from offset 0. Every such fetch misses.
+   * - ``W+1`` from offset 0
+     - Its line 1 starts at offset 0 and begins with ``X``. ``uq_addr`` of its beat is ``{W+1, 5'd0}``.
+   * - ``W+1`` from an offset inside ``X``'s bytes there (1 up to ``X``'s end offset)
+     - The stream and the lines are those decoded from that byte, found by that start offset, as for any start offset.
+
+Offset 0 of a window always names the stream as entered in sequence, which
+begins with the instruction that crosses into the window, if any. A branch
+whose target is offset 0 of ``W+1`` lies inside ``X`` and is served that
+stream too: legacy decode returns ``X`` first for a miss from offset 0, and
+the unit delivers any line stored from offset 0. Code that branches to such a
+byte and expects it to be decoded as an instruction's first byte is not
+supported.
 
 Order and latency
 ~~~~~~~~~~~~~~~~~
@@ -386,7 +464,7 @@ flush and window acceptance                no window is accepted in a flush cycl
 flush and miss transfer                    a transfer in the flush cycle completes and its id is retired, and an untaken miss is withdrawn
 flush and redirect                         a redirect not yet at the pins is voided
 ``redir_valid`` in a flush cycle           the redirect stands, since it is already at the pins
-flush and fills                            beats of retired ids are dropped, a beat in the flush cycle too; a partly built line is dropped
+flush and fills                            beats of retired ids are dropped, empty beats too, a beat in the flush cycle too; a partly built line is dropped
 flush and lines in the line buffers        the built lines are still written
 configuration change and lookups           a window takes the configuration at its first beat, miss or clear
 configuration change and fills             a line being built keeps the way enables sampled at its start

@@ -77,13 +77,22 @@ micro-ops 4 and 5     2      64          128
 branch slots          2      58          116
 micro-op parity       6      1           6
 slot parity           2      1           2
-total                                    252
+end mark              1      1           1
+end mark parity       1      1           1
+total                                    254
 ====================  =====  ==========  ======
 
 A branch slot holds the end offset (5 bits), the kind (2), the index of the
-branch's micro-op (3) and the stored target (48), 58 bits. The 4 spare bits of
+branch's micro-op (3) and the stored target (48), 58 bits. The 2 spare bits of
 B are written 0. The parity bits of micro-ops 0 to 3 are kept in B, so the
 parity check of a line reads both SRAMs of its way.
+
+The end mark is set in a line that ends its window's stream before offset 31,
+because the instruction after it crosses the window's end (section "Lines and
+fills"). It is kept in B rather than in the tag row, because B's spare bits
+cost nothing, while a bit per way in the row would widen every copy of the row
+in the miss queue, the line buffers and the write register. The mark is read
+in stage R with the rest of the way, as every SRAM of a set is.
 
 A tag way entry takes 54 bits:
 
@@ -155,6 +164,19 @@ line. An instruction of more than six micro-ops cannot be placed, and the rest
 of its stream is not stored. After the third line of a stream the rest of the
 stream is not stored either, which is not counted as a drop.
 
+A stream whose instructions stop before offset 31 because the next
+instruction crosses the window's end is closed by an *empty beat*,
+``fill_last`` with no valid micro-op, after its last micro-op (*Micro-op cache
+interface*, section "Fills"). A stream with no instruction at all is that
+empty beat alone. The fill input registers take ``fill_valid``, ``fill_last``
+and ``fill_id`` in every beat, empty or not, and the micro-op fields only in a
+beat with micro-ops. An empty beat places no micro-op and cuts nothing by
+size, so the only line that it can end is the open line, closed as at any
+``fill_last``, and that line is always the first line offered in the cycle.
+It is offered with its end mark set, taken directly from the registered
+``fill_valid[0]``, so the mark adds no logic to the cut. An empty stream
+closes no line and only retires its miss.
+
 A beat that arrives at the fill port in cycle ``t`` is cut in cycle ``t+1``.
 A line that it completes has its tag row merged in cycle ``t+2`` and is
 written at the end of cycle ``t+3``. The way enables of a line are taken in the
@@ -175,8 +197,8 @@ Line buffers
 ~~~~~~~~~~~~
 
 A closed line waits in one of two line buffers for its SRAM cycle. Each buffer
-holds the A and B words with their parity, the new way entry, the set and the
-way enables sampled for the line. Branch slots that the line does not use are
+holds the A and B words with their parity, the new way entry, the end mark,
+the set and the way enables sampled for the line. Branch slots that the line does not use are
 written as zero. Micro-op positions at and above the count keep whatever the
 builder held there, with correct parity, because only positions below the
 count are checked.
@@ -492,6 +514,17 @@ The redirect cause and address are taken from the first line, in order, whose
 result stops the window. For a cause 0 redirect to the next window, stage C
 increments address bits ``[47:5]`` and sets the offset to 0.
 
+Whether a way's line ends its window's stream (end offset 31 or end mark) is
+formed in stage R from the tag SRAM and the way's SRAM B, and registered with
+the tag read registers, one bit per way. Stage C uses this bit where it used
+to compare the end offset with 31: a line that ends its window's stream never
+asks for another line, and its cause 0 redirect goes to the next window's
+offset 0. The bit depends on the way alone and not on the window, so it stays
+correct for a window that uses a held pre-read. A ``pw_end`` at or past the
+start of such a line with no slot ending there redirects with cause 0 as one
+within the line does; this adds one OR gate to the per-way cause 0 term, which
+lies beside the slot target compare, not after the hit vectors.
+
 Order and latency
 -----------------
 
@@ -518,7 +551,9 @@ read data in the same held registers, in place of the field's stored parity
 bit (the tag row keeps its own parity bits, since a line clear writes the row
 back). Stage C applies the parity action to these error bits, and the hit
 vectors select them as they select the slot checks. A window that uses a
-held pre-read uses the error bits held with it. Checked in stage C, the XOR
+held pre-read uses the error bits held with it. The end mark and its parity
+bit are XORed into the error bit of micro-op 0, which every line holds, so a
+failing mark is a micro-op error of its line and adds no term in stage C. Checked in stage C, the XOR
 trees of up to 65 inputs took about 270 ps from the hold decision and from
 the redirect loop. The
 action on a line with a micro-op or slot parity error (ignore, report or
@@ -1040,9 +1075,10 @@ Known limitations
   legacy decode closed the stream with the crossing instruction instead, its
   micro-ops would reach the micro-op queue twice. The reference model and the
   testbench use only windows whose instructions end exactly at offset 31.
-  The fix needs a mark in the way entry for a line that ends its window's
-  stream, so that no further line is sought after it, and a stream that may
-  end with no micro-ops. It changes the fill port and the way entry and has
-  not been made.
+  The rule that fixes it, an end mark in SRAM B for a line that ends its
+  window's stream and an empty last beat at the fill port, is given in the
+  *Micro-op cache interface* (sections "Fills", "Storage" and "Instructions
+  that cross a window's end") and in this specification, and is not yet in
+  the RTL.
 * Dropped lines are not counted. ``line_dropped`` only shows that at least
   one line was dropped since the flag was last cleared.
