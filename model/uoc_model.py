@@ -42,6 +42,11 @@ class Window:
         offsets = [0] + [instruction.end + 1 for instruction in self.instructions[:-1]]
         return dict(zip(offsets, self.instructions))
 
+    @property
+    def last_end(self):
+        # below 31 when the bytes after it begin an instruction that ends in the next window
+        return self.instructions[-1].end if self.instructions else -1
+
     def predict(self, start, alternate=False):
         # Predictions sit at fixed positions, so every stream that covers an offset ends at the
         # same place and a line has one content whichever miss built it. A test switches the
@@ -70,10 +75,15 @@ class Line:
     end: int
     uops: list
     slots: list
+    mark: bool = False
 
     @property
     def count(self):
         return len(self.uops)
+
+    @property
+    def ends_stream(self):
+        return self.end == 31 or self.mark
 
 
 @dataclass
@@ -93,11 +103,20 @@ class Fetch:
 
 
 def window_stream(window, start, stream_end):
+    # instructions that end in the window, from start up to the first that ends at or past stream_end
     stream = []
     for offset, instruction in window.starts().items():
-        if offset >= start and instruction.end <= stream_end:
+        if offset >= start:
             stream.append((offset, instruction))
+            if instruction.end >= stream_end:
+                break
     return stream
+
+
+def closed_empty(window, start, stream_end):
+    # the stream ends with an empty beat when nothing that ends in the window follows its last instruction
+    stream = window_stream(window, start, stream_end)
+    return not stream or stream[-1][1].end == window.last_end < 31
 
 
 def stream_uops(window, start, stream_end):
@@ -127,11 +146,11 @@ def cut_lines(window, start, stream_end):
         current.end = instruction.end
         if instruction.kind != KIND_NONE:
             current.slots.append(Slot(instruction.end, instruction.kind, len(current.uops) - 1, instruction.target))
-        if len(current.uops) == LINE_UOPS or instruction.end == stream_end:
-            lines.append(current)
-            current = None
     if current is not None:
         lines.append(current)
+    stream = window_stream(window, start, stream_end)
+    if lines and closed_empty(window, start, stream_end) and lines[-1].end == stream[-1][1].end:
+        lines[-1].mark = True
     return lines[:LINES_PER_WINDOW]
 
 
@@ -163,13 +182,14 @@ def line_result(line, fetch, redirect_disable=False, bad_slots=()):
             redirect = (2, predicted.target)
         return LineResult(predicted.index + 1, True, redirect, (predicted,))
 
-    if fetch.taken and line.start <= fetch.end <= line.end:
+    if fetch.taken and (line.start <= fetch.end <= line.end or (line.ends_stream and fetch.end >= line.start)):
         redirect = None
         if not redirect_disable:
-            redirect = (0, (line.window + line.end + 1) & MASK48)
+            after = line.window + 32 if line.ends_stream else line.window + line.end + 1
+            redirect = (0, after & MASK48)
         return LineResult(line.count, True, redirect)
 
-    more = line.end < 31 and (not fetch.taken or fetch.end > line.end)
+    more = not line.ends_stream and (not fetch.taken or fetch.end > line.end)
     return LineResult(line.count, not more)
 
 
@@ -231,4 +251,5 @@ def data_rows(line):
         row_b |= parity(uops[index]) << (244 + index)
     row_b |= parity(slots[0]) << 250
     row_b |= parity(slots[1]) << 251
+    row_b |= int(line.mark) << 252 | int(line.mark) << 253
     return row_a, row_b

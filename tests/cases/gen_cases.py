@@ -18,10 +18,19 @@ windows = {}
 
 
 def add(address, instructions, predictions=None, alternates=None):
+    # a last end below 31 means that the next instruction crosses into the window at address + 32
     assert address & 31 == 0 and address not in windows
-    assert instructions[-1].end == 31
+    assert [i.end for i in instructions] == sorted({i.end for i in instructions})
     windows[address] = Window(address, instructions, predictions or {}, alternates or {})
     return address
+
+
+def fetch_starts(window):
+    # every instruction start, and the bytes of a crossing instruction before the window's end
+    starts = list(window.starts())
+    if window.last_end < 31:
+        starts.append(window.last_end + 1)
+    return starts
 
 
 def region(tag, first_set=0):
@@ -29,15 +38,19 @@ def region(tag, first_set=0):
 
 
 # workload chain
+# Window n ends its last instruction at 26 to 30 and the next one crosses into window n+1, ending there at
+# offset 0 to 4, so every jump of the chain lands on a line that starts with a crossing instruction.
 work_base = region(0x0FC2A, 0)
 order = list(range(64))
 rng.shuffle(order)
 work_next = {order[i]: order[(i + 1) % 64] for i in range(64)}
 for number in range(64):
     target = work_base + 32 * work_next[number]
+    first = Instruction(number % 5, 2) if number > 0 else Instruction(3, 2)
+    last = 31 if number == 63 else 26 + number % 5
     add(work_base + 32 * number,
-        [Instruction(3, 2), Instruction(9, 1), Instruction(14, 3, KIND_UNCONDITIONAL, target),
-         Instruction(20, 1), Instruction(31, 2)],
+        [first, Instruction(9, 1), Instruction(14, 3, KIND_UNCONDITIONAL, target), Instruction(20, 1),
+         Instruction(last, 2)],
         {14: target})
 
 # random blocks
@@ -47,17 +60,19 @@ while len(random_bases) < 10:
     if all(abs(base - other) >= 8 * 32 for other in random_bases + [work_base]):
         random_bases.append(base)
 
+# each block is one run of code, so instructions cross from one window into the next
 layouts = {}
 for base in random_bases:
+    ends = []
+    offset = -1
+    while offset < 8 * 32 - 1:
+        offset = min(8 * 32 - 1, offset + rng.choice([1, 2, 2, 3, 3, 4, 5, 7]))
+        ends.append(offset)
     for number in range(8):
-        ends = []
-        offset = -1
-        while offset < 31:
-            offset = min(31, offset + rng.choice([1, 2, 2, 3, 3, 4, 5, 7]))
-            ends.append(offset)
-        layouts[base + 32 * number] = ends
+        layouts[base + 32 * number] = [end % 32 for end in ends if end // 32 == number]
 
-random_starts = [address + end + 1 for address, ends in layouts.items() for end in [-1] + ends[:-1]]
+# branch targets are instruction starts, among them those of crossing instructions
+random_starts = [address + end + 1 for address, ends in layouts.items() for end in [-1] + ends if end < 31]
 
 
 def random_window(address, ends, last_in_block):
@@ -82,6 +97,9 @@ def random_window(address, ends, last_in_block):
             predictions[end] = wrong
         elif kind == KIND_NONE and rng.random() < 0.04:
             predictions[end] = wrong
+    # a prediction in the bytes of a crossing instruction, where no instruction ends
+    if ends[-1] < 31 and rng.random() < 0.15:
+        predictions[rng.randrange(ends[-1] + 1, 32)] = rng.choice(random_starts)
     return instructions, predictions
 
 
@@ -203,6 +221,32 @@ cases["jump_second"] = add(single(21), [Instruction(2, 1, KIND_CONDITIONAL, sing
                                         Instruction(5, 1, KIND_UNCONDITIONAL, single(1)), Instruction(31, 1)],
                            {}, {2: single(0)})
 
+# DR-20 and DR-25: pairs of windows where an instruction crosses from the first into the second and ends
+# there at offset k. The first window is not predicted; its alternate predicts an end within its last
+# line or past it, where no instruction ends. The second jumps back to the first.
+cross_layouts = [
+    [Instruction(4, 2), Instruction(9, 1, KIND_CONDITIONAL, single(0)), Instruction(27, 2)],
+    [Instruction(4, 2), Instruction(9, 1, KIND_CONDITIONAL, single(0)), Instruction(28, 6)],
+    [Instruction(5, 3), Instruction(12, 1), Instruction(29, 6, KIND_CONDITIONAL, single(1))],
+    [Instruction(30, 1)],
+    one_uop_each([2, 6, 10, 14, 18, 22, 26, 30]),
+    [Instruction(6, 1), Instruction(13, 1, KIND_UNCONDITIONAL, single(0)), Instruction(25, 2)],
+]
+cross_alternates = [30, 28, 31, 31, 31, 28]
+for k, layout in enumerate(cross_layouts):
+    first = single(22 + 2 * k)
+    second = first + 32
+    cases[f"cross_{k}"] = add(first, layout, {}, {cross_alternates[k]: single(5)})
+    add(second, [Instruction(min(k, 4), 1 + k % 3), Instruction(12, 1),
+                 Instruction(31, 1, KIND_UNCONDITIONAL, first)], {31: first})
+
+# branches to the start of a crossing instruction, predicted and not
+cases["to_cross"] = add(single(34), [Instruction(5, 1), Instruction(9, 1, KIND_UNCONDITIONAL, single(22) + 28),
+                                     Instruction(31, 1)], {9: single(22) + 28})
+cases["jump_to_cross"] = add(single(35), [Instruction(5, 1),
+                                          Instruction(9, 1, KIND_UNCONDITIONAL, single(24) + 29),
+                                          Instruction(31, 1)])
+
 
 # outputs
 def fetch_at(address, alternate=False):
@@ -247,6 +291,8 @@ def outcome_word(window, fetch, redirect_disable, built_by=None):
 
 numbers = {address: number for number, address in enumerate(sorted(windows))}
 assert len(numbers) <= WINDOWS_MAX
+for address, window in windows.items():
+    assert window.last_end == 31 or address + 32 in windows
 
 with open(HERE / "windows.hex", "w") as out:
     out.write(BANNER)
@@ -274,7 +320,7 @@ with open(HERE / "outcome.hex", "w") as out:
     out.write(BANNER)
     for address, number in numbers.items():
         window = windows[address]
-        for start in window.starts():
+        for start in fetch_starts(window):
             fetch = fetch_at(address + start)
             alternate = outcome_word(window, fetch_at(address + start, True), False, fetch)
             word = alternate << 128 | outcome_word(window, fetch, True) << 64 | outcome_word(window, fetch, False)
@@ -295,6 +341,9 @@ slots["slot_right"] = 110
 slots.update({name: 111 + number for number, name in
               enumerate(["clear_first", "clear_second", "clear_victim", "clear_miss", "two_waiting",
                          "jump_first", "jump_second"])})
+slots.update({f"cross_{k}": 118 + k for k in range(len(cross_layouts))})
+slots["to_cross"] = 124
+slots["jump_to_cross"] = 125
 assert set(slots) == set(cases) and list(cases)[14] == "work_entry"
 
 with open(HERE / "cases.hex", "w") as out:
