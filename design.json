@@ -66,7 +66,8 @@
       "+test=order",
       "+test=fills",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=crossing"
     ]
   },
   "spec": "doc/spec.rst",

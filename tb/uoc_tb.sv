@@ -102,6 +102,7 @@ module uoc_tb;
   int           set_windows   [64][16];
   int           set_count     [64];
   bit           alternate_on  [WINDOWS_MAX];
+  int           window_last   [WINDOWS_MAX];
 
   typedef struct packed {
     logic [47:0] address;
@@ -124,6 +125,7 @@ module uoc_tb;
     logic [2:0] count;
     slot_t      first;
     slot_t      second;
+    logic       mark;
   } line_t;
 
   typedef struct packed {
@@ -233,11 +235,17 @@ module uoc_tb;
         if (kind != 0 && slots == 0) line.first = slot;
         if (kind != 0 && slots == 1) line.second = slot;
         if (kind != 0) slots++;
-        ended = count == 6 || offset == last_offset;
+        ended = count == 6 || offset >= last_offset;
       end
     end
     line.count = count;
+    // closed by an empty beat, since the next instruction crosses the window's end
+    line.mark = count != 0 && int'(line.last) == window_last[number] && line.last != 5'd31;
     return line;
+  endfunction
+
+  function automatic bit ends_stream(input line_t line);
+    return line.last == 5'd31 || line.mark;
   endfunction
 
   function automatic slot_t slot_of(input line_t line, input int j);
@@ -287,16 +295,16 @@ module uoc_tb;
     end
 
     result.delivered = line.count;
-    if (fetch.taken && line.start <= fetch.last && fetch.last <= line.last) begin
+    if (fetch.taken && line.start <= fetch.last && (fetch.last <= line.last || ends_stream(line))) begin
       result.stop = 1'b1;
       if (!redirect_disable) begin
         result.redirect = 1'b1;
         result.cause = 2'd0;
-        result.address = {fetch.address[47:5], 5'd0} + 48'(line.last) + 48'd1;
+        result.address = {fetch.address[47:5], 5'd0} + (ends_stream(line) ? 48'd32 : 48'(line.last) + 48'd1);
       end
       return result;
     end
-    result.stop = !(line.last < 31 && (!fetch.taken || fetch.last > line.last));
+    result.stop = !(!ends_stream(line) && (!fetch.taken || fetch.last > line.last));
     return result;
   endfunction
 
@@ -383,6 +391,12 @@ module uoc_tb;
       end
     if (count == 0)
       fail("no program windows loaded");
+    for (int number = 0; number < WINDOWS_MAX; number++) begin
+      window_last[number] = -1;
+      for (int offset = 0; offset < 32; offset++)
+        if (program_table[number * 32 + offset][53] === 1'b1)
+          window_last[number] = offset;
+    end
 
     // check against the model
     count = 0;
@@ -476,6 +490,11 @@ module uoc_tb;
   int          legacy_index = 0;
   int          legacy_lines [3];
   int          legacy_marked = 0;
+  int          legacy_final = -1;
+  bit          legacy_closing = 1'b0;
+  int          empty_close_percent = 0;
+  int          close_gap = 0;
+  int          legacy_close_at = 0;
   int          stale_left = 0;
   bit          junk_on_pins = 1'b0;
   int          stale_id = 0;
@@ -536,11 +555,12 @@ module uoc_tb;
     return count;
   endfunction
 
+  // 32 when no instruction ends in the window at or after start
   function automatic int find_instruction_end(input int number, input int start);
     for (int offset = start; offset < 32; offset++)
       if (program_table[number * 32 + offset][53])
         return offset;
-    return 31;
+    return 32;
   endfunction
 
   // configuration in stage c
@@ -922,11 +942,12 @@ module uoc_tb;
   task automatic fill_cycle_end();
     int number;
     entry_t finished;
-    if (fill_valid[0] !== 1'b1) return;
+    if (fill_valid[0] !== 1'b1 && fill_last !== 1'b1) return;
     if (junk_on_pins || !legacy_busy || job_head == job_tail) return;
     number = window_number(job_address[job_head % JOBS]);
+    // the stream's last line stays open until fill_last, which may come on an empty beat
     for (int k = legacy_marked; k < 3; k++)
-      if (legacy_lines[k] >= 0 && (legacy_offset > legacy_lines[k] || fill_last)) begin
+      if (legacy_lines[k] >= 0 && ((legacy_offset > legacy_lines[k] && legacy_lines[k] < legacy_final) || fill_last)) begin
         mark_built(number, k == 0 ? job_address[job_head % JOBS][4:0] : legacy_lines[k - 1] + 1,
                    job_end[job_head % JOBS]);
         legacy_marked = k + 1;
@@ -1003,12 +1024,14 @@ module uoc_tb;
       return;
     end
     if (stray_fill || stale_left > 0 || (legacy_busy && $urandom_range(99) < junk_percent)) begin
-      fill_valid <= 4'b0011;
+      bit empty;
+      empty = $urandom_range(3) == 0;
+      fill_valid <= empty ? 4'b0000 : 4'b0011;
       fill_uop <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
       fill_offset <= {15'd0, 5'($urandom)};
       fill_kind <= '0;
       fill_target <= '0;
-      fill_last <= $urandom_range(1);
+      fill_last <= empty ? 1'b1 : 1'($urandom_range(1));
       if (stray_fill)
         fill_id <= 3'($urandom);
       else if (stale_left > 0)
@@ -1049,12 +1072,39 @@ module uoc_tb;
           end
         end
       end
+
+      // last instruction of the stream, none for a stream that is one empty beat
+      legacy_final = -1;
+      offset = legacy_offset;
+      while (offset < 32) begin
+        int instruction_end;
+        instruction_end = find_instruction_end(number, offset);
+        if (instruction_end > 31) break;
+        legacy_final = instruction_end;
+        if (instruction_end >= job_end[job_head % JOBS]) break;
+        offset = instruction_end + 1;
+      end
+      legacy_closing = legacy_final < 0;
+      legacy_close_at = 0;
+    end
+
+    if (legacy_closing) begin
+      if (cycle + 1 < legacy_close_at) begin
+        fill_valid <= '0;
+        fill_last <= 1'b0;
+        return;
+      end
+      fill_valid <= '0;
+      fill_uop <= {8{$urandom}};
+      fill_last <= 1'b1;
+      fill_id <= job_id[job_head % JOBS];
+      return;
     end
 
     size = beat_min + $urandom_range(beat_max - beat_min);
     if (legacy_index == 0 && legacy_offset == job_address[job_head % JOBS][4:0] && beat_first > 0)
       size = beat_first;
-    for (int i = 0; i < size && !last; i++) begin
+    for (int i = 0; i < size && !last && !legacy_closing; i++) begin
       int instruction_end;
       logic [53:0] entry;
       instruction_end = find_instruction_end(number, legacy_offset);
@@ -1068,7 +1118,16 @@ module uoc_tb;
         targets[48 * i +: 48] = entry[49:48] != 0 ? entry[47:0] : 48'd0;
         legacy_offset = instruction_end + 1;
         legacy_index = 0;
-        if (instruction_end >= job_end[job_head % JOBS]) last = 1'b1;
+        // fill_last on this beat only when an instruction of the window follows or the stream ends at 31
+        if (instruction_end == legacy_final) begin
+          if (instruction_end < 31 ? find_instruction_end(number, instruction_end + 1) < 32 :
+              $urandom_range(99) >= empty_close_percent)
+            last = 1'b1;
+          else begin
+            legacy_closing = 1'b1;
+            legacy_close_at = cycle + 2 + close_gap;
+          end
+        end
       end
     end
     fill_valid <= valid;
@@ -1098,15 +1157,22 @@ module uoc_tb;
     int number;
     int offset;
     int index;
+    int final_end;
+    bit closing;
     fetch = fetch_at(address);
     number = window_number(address);
     offset = address[4:0];
     index = 0;
+    final_end = -1;
+    for (int at = offset; at < 32; at++)
+      if (program_table[number * 32 + at][53] && final_end < int'(stream_end(fetch))) final_end = at;
+    closing = final_end < 0;
     beat = '0;
     while (!beat.last) begin
       beat = '0;
       beat.id = id;
-      for (int i = 0; i < size && !beat.last; i++) begin
+      beat.last = closing;
+      for (int i = 0; i < size && !beat.last && !closing; i++) begin
         int instruction_end;
         logic [53:0] entry;
         instruction_end = find_instruction_end(number, offset);
@@ -1120,7 +1186,10 @@ module uoc_tb;
           beat.target[48 * i +: 48] = entry[49:48] != 0 ? entry[47:0] : 48'd0;
           offset = instruction_end + 1;
           index = 0;
-          beat.last = instruction_end >= stream_end(fetch);
+          if (instruction_end == final_end) begin
+            beat.last = instruction_end == 31 || find_instruction_end(number, instruction_end + 1) < 32;
+            closing = !beat.last;
+          end
         end
       end
       plan[plan_tail % PLAN] = beat;
@@ -1488,6 +1557,14 @@ module uoc_tb;
     if (name == "two_waiting") index = 115;
     if (name == "jump_first") index = 116;
     if (name == "jump_second") index = 117;
+    if (name == "cross_0") index = 118;
+    if (name == "cross_1") index = 119;
+    if (name == "cross_2") index = 120;
+    if (name == "cross_3") index = 121;
+    if (name == "cross_4") index = 122;
+    if (name == "cross_5") index = 123;
+    if (name == "to_cross") index = 124;
+    if (name == "jump_to_cross") index = 125;
     if (index < 0) begin
       fail($sformatf("no case %s", name));
       return '0;
@@ -1520,6 +1597,7 @@ module uoc_tb;
 
   task automatic random_traffic();
     strict_presence = 1'b0;
+    empty_close_percent = 20;
     junk_percent = 5;
     bubble_percent = 10;
     drain_percent = 80;
@@ -1533,6 +1611,7 @@ module uoc_tb;
 
   task automatic quiet_traffic();
     strict_presence = 1'b1;
+    empty_close_percent = 0;
     junk_percent = 0;
     bubble_percent = 0;
     drain_percent = 100;
@@ -2738,6 +2817,200 @@ module uoc_tb;
     cycles(100);
   endtask
 
+  // crossing instructions
+  int reset_point = -1;
+  int reset_delay = 0;
+
+  task automatic reset_here(input int point);
+    if (point != reset_point) return;
+    cycles(reset_delay);
+    core_reset(3);
+    wait_ready();
+  endtask
+
+  // the bytes of the crossing instruction in the window before it
+  function automatic logic [47:0] crossing_bytes(input logic [47:0] window);
+    return window + 48'(window_last[window_number(window)] + 1);
+  endfunction
+
+  // DR-20 and DR-25 a window whose last instruction is followed by one that crosses its end: the miss
+  // closed by an empty beat, the marked line hit with no miss, the next window from offset 0, fetches into the
+  // crossing bytes, cause 0 past the marked line with redirects on and off, and the predictor following
+  task automatic crossing_pair(input int k);
+    logic [47:0] first;
+    logic [47:0] second;
+    int number;
+    first = case_address($sformatf("cross_%0d", k));
+    second = first + 48'd32;
+    number = window_number(first);
+    send(first, 0);
+    reset_here(1);
+    wait_idle();
+    send(first);
+    send(second);
+    reset_here(2);
+    wait_idle();
+    send(second);
+    send(crossing_bytes(first), 0);
+    reset_here(3);
+    send(crossing_bytes(first), 0);
+    wait_idle();
+    alternate_on[number] = 1'b1;
+    send(first);
+    wait_idle();
+    follow(first, 9);
+    reset_here(4);
+    wait_idle();
+    ring_write(CONFIG_DEFAULT | 10'h100);
+    cycles(20);
+    send(first);
+    send(second);
+    wait_idle();
+    ring_write(CONFIG_DEFAULT);
+    cycles(20);
+    alternate_on[number] = 1'b0;
+    follow(first, 9);
+    wait_idle();
+  endtask
+
+  // DR-20 a flush during a stream that is one empty beat, with that beat sent again under the retired id
+  // up to 8 cycles after the flush, and a new miss afterwards
+  task automatic empty_flush(input logic [47:0] address, input int delay, input logic [47:0] fresh);
+    int waited;
+    logic [2:0] retired;
+    latency_min = 30;
+    latency_max = 30;
+    send(address, 0);
+    waited = 0;
+    while (outstanding == 0 && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    retired = id_next - 3'd1;
+    if (reset_point == 5) begin
+      reset_here(5);
+    end else begin
+      flush_request = 1'b1;
+      cycles(1 + delay);
+      plan_stream(address, retired, 4);
+    end
+    latency_min = 4;
+    latency_max = 8;
+    send(fresh, 0);
+    wait_idle();
+    send(fresh, 1);
+    send(address, 0);
+    wait_idle();
+  endtask
+
+  // DR-18 eight streams of one empty beat flushed, their beats under every retired id, and an id taken again
+  task automatic empty_flush_all();
+    logic [47:0] empties [8];
+    int waited;
+    for (int k = 0; k < 6; k++)
+      empties[k] = crossing_bytes(case_address($sformatf("cross_%0d", k)));
+    empties[6] = case_address("cross_0") + 48'd29;
+    empties[7] = case_address("cross_2") + 48'd31;
+    fresh_unit();
+    send(case_address("latency_one"));
+    wait_idle();
+    latency_min = 60;
+    latency_max = 60;
+    foreach (empties[k])
+      send(empties[k], 0);
+    waited = 0;
+    while (outstanding < MISS_IDS && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (outstanding != MISS_IDS)
+      fail($sformatf("%0d empty streams outstanding before the flush", outstanding));
+    foreach (empties[k])
+      plan_stream(empties[k], id_next + 3'(k), 1);
+    latency_min = 4;
+    latency_max = 8;
+    flush_request = 1'b1;
+    send(alias_base(30), 0);
+    send(case_address("latency_one"), 1);
+    wait_idle();
+    send(alias_base(30), 1);
+    wait_idle();
+  endtask
+
+  task automatic crossing_runs();
+    // every pair, then each again with a core reset at each point
+    quiet_traffic();
+    for (int k = 0; k < 6; k++)
+      crossing_pair(k);
+    for (int point = 1; point <= 4; point++)
+      for (int k = 0; k < 6; k += 2) begin
+        fresh_unit();
+        reset_point = point;
+        reset_delay = 1 + (3 * k + point) % 9;
+        crossing_pair(k + point % 2);
+        reset_point = -1;
+      end
+
+    // DR-20 branches to a crossing instruction, predicted and as a cause 1 redirect
+    fresh_unit();
+    for (int round = 0; round < 2; round++) begin
+      follow(case_address("to_cross"), 12);
+      if (round == 1) reset_here(6);
+      wait_idle();
+      follow(case_address("jump_to_cross"), 12);
+      wait_idle();
+      reset_point = 6;
+      reset_delay = 7;
+    end
+    reset_point = -1;
+
+    // DR-20 a flush during an empty stream, and a flush or reset before the empty beat that closes a line
+    for (int delay = 0; delay <= 8; delay++) begin
+      fresh_unit();
+      empty_flush(crossing_bytes(case_address($sformatf("cross_%0d", delay % 6))), delay, alias_base(delay));
+    end
+    reset_point = 5;
+    for (int k = 0; k < 3; k++) begin
+      fresh_unit();
+      empty_flush(crossing_bytes(case_address($sformatf("cross_%0d", k))), 0, alias_base(10 + k));
+    end
+    reset_point = -1;
+    empty_flush_all();
+    close_gap = 6;
+    beat_max = 1;
+    for (int delay = 1; delay <= 18; delay++) begin
+      logic [47:0] first;
+      first = case_address($sformatf("cross_%0d", delay % 6));
+      fresh_unit();
+      latency_min = 4;
+      latency_max = 4;
+      if (delay % 3 == 0) begin
+        send(first, 0);
+        reset_point = 7;
+        reset_delay = delay;
+        reset_here(7);
+        reset_point = -1;
+      end else begin
+        flush_after_accept = delay;
+        send(first, 0);
+      end
+      wait_idle();
+      send(first);
+      wait_idle();
+      send(first);
+      wait_idle();
+    end
+    close_gap = 0;
+    beat_max = 4;
+
+    // crossing code in mixed traffic
+    random_traffic();
+    close_gap = 2;
+    follow(random_block(7), 100000);
+    cycles(1500);
+    close_gap = 0;
+  endtask
+
   task automatic run_test();
     if (test == "workload") workload();
     else if (test == "reset_core") reset_core();
@@ -2749,6 +3022,7 @@ module uoc_tb;
     else if (test == "order") order_runs();
     else if (test == "fills") fill_runs();
     else if (test == "random") random_runs();
+    else if (test == "crossing") crossing_runs();
     else fail($sformatf("no test named '%s'", test));
   endtask
 
