@@ -114,6 +114,7 @@ module uoc
   /* verilator lint_on UNUSEDSIGNAL */
   logic [WAYS-1:0][SRAM_BITS-1:0] data_a_read;
   logic [WAYS-1:0][B_USED_BITS-1:0] data_b_used;
+  logic [WAYS-1:0] mark_read_data;
   logic sram_write;
   logic [SET_BITS-1:0] sram_write_set;
   logic sram_write_source_fill;
@@ -134,6 +135,7 @@ module uoc
   // stage c
   logic [ROW_BITS-1:0] tag_row;
   entry_t [WAYS-1:0] entry;
+  logic [WAYS-1:0] entry_last;
   slot_t [WAYS-1:0][SLOTS-1:0] slot;
   logic [WAYS-1:0][LINE_UOPS-1:0] uop_error;
   logic [WAYS-1:0][SLOTS-1:0] slot_error;
@@ -300,6 +302,7 @@ module uoc
     );
 
     assign data_b_used[w] = data_b_read[w][B_USED_BITS-1:0];
+    assign mark_read_data[w] = data_b_read[w][B_MARK];
   end
 
   for (genvar t = 0; t < TAG_SRAMS; t++) begin : g_tag
@@ -319,10 +322,12 @@ module uoc
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .tag_read_data(tag_read_data[ROW_BITS-1:0]),
+    .mark_read_data(mark_read_data),
     .read_arriving(read_arriving),
     .c_hold(c_hold),
     .tag_row(tag_row),
     .entry(entry),
+    .entry_last(entry_last),
     .c_next_window(c_next.window),
     .c_next_start(c_next.start),
     .way_enable(way_enable),
@@ -355,6 +360,7 @@ module uoc
     .c_load(c_load),
     .c_next(c_next),
     .entry(entry),
+    .entry_last(entry_last),
     .slot(slot),
     .uop_error(uop_error),
     .slot_error(slot_error),

@@ -40,7 +40,7 @@ module uoc_aligner
 );
 
   logic [WAYS-1:0][SRAM_BITS-1:0] data_a_q;
-  logic [WAYS-1:0][B_USED_BITS-1:0] data_b_q;
+  logic [WAYS-1:0][B_HELD_BITS-1:0] data_b_q;
   logic [WAYS-1:0][LINE_UOPS-1:0][UOP_BITS-1:0] uop;
   logic [WAYS-1:0] clock_a;
   logic [WAYS-1:0] clock_b;
@@ -76,9 +76,14 @@ module uoc_aligner
     logic [LINE_UOPS-1:0] uop_error_read;
     logic [SLOTS-1:0] slot_error_read;
     logic [SRAM_BITS-1:0] read_a;
-    logic [B_USED_BITS-1:0] read_b;
+    logic [B_HELD_BITS-1:0] read_b;
 
-    for (genvar i = 0; i < 4; i++) begin : g_uop_a
+    // the end mark and its parity bit share the error bit of micro-op 0,
+    // which every line holds
+    assign uop_error_read[0] = ^data_a_read[w][UOP_BITS-1:0] ^ data_b_read[w][B_UOP_PARITY]
+      ^ data_b_read[w][B_MARK] ^ data_b_read[w][B_MARK_PARITY];
+
+    for (genvar i = 1; i < 4; i++) begin : g_uop_a
       assign uop_error_read[i] = ^data_a_read[w][UOP_BITS*i +: UOP_BITS] ^ data_b_read[w][B_UOP_PARITY + i];
     end
     assign uop_error_read[4] = ^data_b_read[w][B_UOP4 +: UOP_BITS] ^ data_b_read[w][B_UOP_PARITY + 4];

@@ -60,6 +60,7 @@ module uoc_line_builder
     logic [4:0] end_offset;
     logic [2:0] count;
     logic [1:0] slot_valid;
+    logic mark;
     logic [WAYS-1:0] enables;
     logic [LINE_UOPS-1:0][UOP_WIDTH-1:0] uops;
     logic [SLOTS-1:0][SLOT_WIDTH-1:0] slots;
@@ -136,19 +137,25 @@ module uoc_line_builder
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= fill_valid[0];
+      beat_valid <= fill_valid[0] || fill_last;
+    end
+  end
+
+  // an empty beat carries only the end of its stream
+  always_ff @(posedge clk) begin
+    if (fill_valid[0] || fill_last) begin
+      uop_valid <= fill_valid;
+      beat_last <= fill_last;
+      beat_id <= fill_id;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fill_valid[0]) begin
-      uop_valid <= fill_valid;
       beat_uop <= fill_uop;
       beat_offset <= fill_offset;
       beat_kind <= fill_kind;
       beat_target <= fill_target;
-      beat_last <= fill_last;
-      beat_id <= fill_id;
       for (int i = 0; i < 4; i++) begin
         beat_branch[i] <= fill_kind[2*i +: 2] != KIND_NONE;
       end
@@ -513,6 +520,7 @@ module uoc_line_builder
     offer_first.end_offset = cut_end[0];
     offer_first.count = cut_count[0];
     offer_first.slot_valid = {cut_branches[0] == 2'd2, cut_branches[0] != 2'd0};
+    offer_first.mark = !uop_valid[0];
     offer_first.enables = first_enables;
     offer_first.uops = line_and_beat[LINE_UOPS-1:0];
     offer_first.slots = keep_slots(built_slots[0], cut_branches[0]);
@@ -525,6 +533,7 @@ module uoc_line_builder
     offer_second.end_offset = cut_end[1];
     offer_second.count = cut_count[1];
     offer_second.slot_valid = {cut_branches[1] == 2'd2, cut_branches[1] != 2'd0};
+    offer_second.mark = 1'b0;
     offer_second.enables = cfg_enables;
     offer_second.uops = second_uops;
     offer_second.slots = keep_slots(built_slots[1], cut_branches[1]);
@@ -727,6 +736,7 @@ module uoc_line_builder
   logic [ROW_BITS-1:0] write_row;
   logic [LINE_UOPS-1:0][UOP_WIDTH-1:0] write_uops;
   logic [SLOTS-1:0][SLOT_WIDTH-1:0] write_slots;
+  logic write_mark;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -745,6 +755,7 @@ module uoc_line_builder
       write_row <= merged_row;
       write_uops <= head_line.uops;
       write_slots <= head_line.slots;
+      write_mark <= head_line.mark;
     end
   end
 
@@ -798,9 +809,15 @@ module uoc_line_builder
     for (int b = 0; b < SLOTS; b++) begin
       wr_data_b[B_SLOT_PARITY + b] = 1'(write_slots[b] >> SLOT_BITS);
     end
+    wr_data_b[B_MARK] = write_mark;
+    wr_data_b[B_MARK_PARITY] = write_mark;
   end
 
   always_ff @(posedge clk) begin
+    if (rst_n && used && !uop_valid[0]) begin
+      assert (beat_last);
+      assert (!cut[1] && !cut[2]);
+    end
     if (rst_n && merge_take) begin
       assert ((victim & ~head_line.enables) == '0);
       assert (victim != '0 && (victim & (victim - 1'b1)) == '0);

@@ -34,7 +34,10 @@ package uoc_pkg;
   localparam int B_SLOT1 = 186;
   localparam int B_UOP_PARITY = 244;
   localparam int B_SLOT_PARITY = 250;
-  localparam int B_USED_BITS = 252;
+  localparam int B_HELD_BITS = 252;
+  localparam int B_MARK = 252;
+  localparam int B_MARK_PARITY = 253;
+  localparam int B_USED_BITS = 254;
 
   typedef struct packed {
     logic parity;

@@ -10,10 +10,12 @@ module uoc_tag_compare
 
   // tag read registers
   input  logic [ROW_BITS-1:0] tag_read_data,
+  input  logic [WAYS-1:0] mark_read_data,
   input  logic read_arriving,
   input  logic c_hold,
   output logic [ROW_BITS-1:0] tag_row,
   output entry_t [WAYS-1:0] entry,
+  output logic [WAYS-1:0] entry_last,
 
   // compare
   input  logic c_load,
@@ -39,6 +41,7 @@ module uoc_tag_compare
 
   logic read_clock;
   logic [WAYS-1:0] entry_error_read;
+  logic [WAYS-1:0] entry_last_read;
   logic [WAYS-1:0] entry_fail;
   logic [WINDOW_BITS-1:0] c_window;
   logic [OFFSET_BITS-1:0] c_start;
@@ -56,6 +59,18 @@ module uoc_tag_compare
     assign entry_error_read[w] = ^tag_read_data[ENTRY_BITS*w +: ENTRY_BITS];
   end
 
+  // a line ends its window's stream at offset 31 or by its end mark in sram b;
+  // this depends on the way alone, so it is formed here and held with the row
+  // rather than compared in stage c
+  for (genvar w = 0; w < WAYS; w++) begin : g_entry_last
+    /* verilator lint_off UNUSEDSIGNAL */
+    entry_t read_entry;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign read_entry = tag_read_data[ENTRY_BITS*w +: ENTRY_BITS];
+    assign entry_last_read[w] = read_entry.end_offset == 5'd31 || mark_read_data[w];
+  end
+
   uoc_clock_gate u_read_gate (
     .clk(clk),
     .enable(read_arriving && !c_hold),
@@ -66,6 +81,7 @@ module uoc_tag_compare
   always_ff @(posedge read_clock) begin
     tag_row <= tag_read_data;
     entry_fail <= entry_error_read;
+    entry_last <= entry_last_read;
   end
 
   // window copy

@@ -19,6 +19,7 @@ module uoc_target_check
   input  logic c_load,
   input  window_t c_next,
   input  entry_t [WAYS-1:0] entry,
+  input  logic [WAYS-1:0] entry_last,
   input  slot_t [WAYS-1:0][SLOTS-1:0] slot,
   input  logic [WAYS-1:0][LINE_UOPS-1:0] uop_error,
   input  logic [WAYS-1:0][SLOTS-1:0] slot_error,
@@ -154,6 +155,7 @@ module uoc_target_check
     logic unpredicted;
     logic predicted;
     logic chosen;
+    logic in_range;
     logic in_line;
     logic ends_window;
     logic wrong_target;
@@ -211,7 +213,7 @@ module uoc_target_check
       assign case_chosen = case_unpredicted ? !case_jump[0] : !case_at_end[0];
       assign case_wrong_target = case_predicted && !redirect_disable && target_differs[case_chosen];
       assign case_redirect[e] = case_unpredicted || case_wrong_target || (!case_predicted && in_line && !redirect_disable);
-      assign case_proceed[e] = !case_unpredicted && !case_predicted && !in_line && !ends_window
+      assign case_proceed[e] = !case_unpredicted && !case_predicted && !in_range && !ends_window
         && (!c_window.taken || c_window.end_offset > entry[w].end_offset);
       assign case_set[e] = (case_unpredicted || case_predicted) ? slot[w][case_chosen].target[OFFSET_BITS +: SET_BITS]
         : ends_window ? next_window[SET_BITS-1:0] : c_window.window[SET_BITS-1:0];
@@ -224,8 +226,12 @@ module uoc_target_check
     assign chosen = unpredicted ? !jump[0] : !at_end[0];
     assign chosen_target = chosen ? slot[w][1].target : slot[w][0].target;
     assign chosen_index = chosen ? slot[w][1].index : slot[w][0].index;
-    assign in_line = c_window.taken && c_window.end_offset >= entry[w].start && c_window.end_offset <= entry[w].end_offset;
-    assign ends_window = entry[w].end_offset == 5'd31;
+    assign ends_window = entry_last[w];
+
+    // past the end of a line that ends its window's stream no instruction
+    // ends, so a predicted end there is treated as one inside the line
+    assign in_range = c_window.taken && c_window.end_offset >= entry[w].start && c_window.end_offset <= entry[w].end_offset;
+    assign in_line = in_range || (c_window.taken && c_window.end_offset >= entry[w].start && ends_window);
     assign wrong_target = predicted && !redirect_disable && target_differs[chosen];
 
     assign way_result[w].redirect = case_redirect[slot_fails];
