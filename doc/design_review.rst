@@ -244,10 +244,12 @@ found six more cases. Each was then tried on the design as it stood.
      - An instruction that crosses the window end leaves the rest of the
        window without an instruction of its own. A cause 0 redirect or a
        partial hit then asks legacy decode for an empty stream.
-     - Open. The bytes are handled as the *Micro-op cache specification*,
-       section "Known limitations", describes, and DR-25 shows the result.
-     - None. The model and the testbench use windows whose instructions end
-       at offset 31.
+     - Fixed. A stream that stops before offset 31 at a crossing instruction
+       ends with an empty beat, and its last line carries an end mark, so no
+       further line is sought (*Micro-op cache interface*, section
+       "Instructions that cross a window's end").
+     - None yet. The model and the testbench use windows whose instructions
+       end at offset 31.
    * - DR-21
      - moderate
      - A fill write that beats a lookup delays a window that meets the
@@ -306,9 +308,9 @@ reviewer who saw only the requirements and the changed plan.
        Its line ends before offset 31, the rest goes to legacy decode as a
        miss with an empty stream, which legacy decode cannot close, and every
        younger hit waits for it until a flush.
-     - Open, and listed under known limitations. The fix needs a mark in the
-       way entry for a line that ends its stream and a stream that may end
-       with no micro-ops.
+     - Fixed as for DR-20. The end mark is kept in SRAM B, an empty stream
+       is one empty beat that retires its miss, and a cause 0 redirect after
+       a marked line goes to the next window's offset 0.
      - None yet.
    * - DR-26
      - minor

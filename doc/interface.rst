@@ -365,7 +365,7 @@ its micro-ops reach the micro-op queue once, in that window.
    * - ``W`` misses, and its stream ends with the instruction that ends at ``e`` (not predicted taken, or ``pw_end`` at or past ``e``)
      - The stream ends with an empty beat. Its last line ends at ``e`` and carries the end mark.
    * - ``W`` later hits that line, not predicted taken
-     - The line is the window's last: no miss and no redirect. The predictor's next window, ``W+1`` from offset 0, delivers ``X``.
+     - The line is the window's last, and no miss or redirect follows. The predictor's next window, ``W+1`` from offset 0, delivers ``X``.
    * - ``pw_end`` within that line, no slot ends there, and rule 1 does not apply
      - Cause 0 redirect to ``W+1`` offset 0 (``redir_addr`` is ``{W+1, 5'd0}``), not to ``W`` offset ``e+1``.
    * - ``pw_end`` past ``e`` (no instruction ends there), and rule 1 does not apply

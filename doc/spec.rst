@@ -516,10 +516,9 @@ increments address bits ``[47:5]`` and sets the offset to 0.
 
 Whether a way's line ends its window's stream (end offset 31 or end mark) is
 formed in stage R from the tag SRAM and the way's SRAM B, and registered with
-the tag read registers, one bit per way. Stage C uses this bit where it used
-to compare the end offset with 31: a line that ends its window's stream never
-asks for another line, and its cause 0 redirect goes to the next window's
-offset 0. The bit depends on the way alone and not on the window, so it stays
+the tag read registers, one bit per way. In stage C a line with this bit set
+never asks for another line, and its cause 0 redirect goes to the next
+window's offset 0. The bit depends on the way alone and not on the window, so it stays
 correct for a window that uses a held pre-read. A ``pw_end`` at or past the
 start of such a line with no slot ending there redirects with cause 0 as one
 within the line does; this adds one OR gate to the per-way cause 0 term, which
@@ -879,7 +878,9 @@ bracketed budgets. The modes are ``func`` and ``shift``, the clocks ``clk`` and
 ``clk_ring``. Setup is closed at SS, and hold at SS and FF, with 5% derate and
 10% on the SRAMs, which have only a typical view.
 
-The RTL is frozen at commit 08b1084. Its outline, from run r12, is a die of
+The RTL was frozen at commit 08b1084 and has changed once since, for
+instructions that cross a window's end. It is frozen again at commit (to be
+filled in). Its outline, from run r12, is a die of
 258.93 um by 163.35 um and a core of 254.61 um by 159.03 um, at 56.7%
 utilization after routing. A later RTL change needs a reason from a report, a
 review or a failing test.
@@ -1009,6 +1010,11 @@ Some behaviour is checked weakly or not at all:
 * Because ``line_dropped`` is set in ordinary branch-dense traffic (section
   "Known limitations"), the bench requires the flag clear only in the
   ``fills`` run.
+* The reference model and the testbench still use only windows whose
+  instructions end exactly at offset 31, so empty beats, the end mark, its
+  parity and the cause 0 redirect after a marked line are not yet covered by
+  any run. The cases to cover are listed in the *Micro-op cache interface*,
+  section "Instructions that cross a window's end".
 * Mutant 101 of the sign-off mutation run (``!pipe_busy`` held at 1 in
   array control's ``quiet_issue``) survives and cannot be killed. Its only
   effect left is on the use of a held pre-read, and stages R and C are always
@@ -1062,23 +1068,14 @@ Known limitations
 * Only one last-merged row is kept. When fills to two sets are interleaved,
   a line whose own row copy is stale must read its row again, which costs one
   more SRAM cycle and three more cycles of latency.
-* An instruction that crosses the end of a 32-byte window is not handled,
-  and on variable-length code this stops the unit. A stream holds the
-  instructions that end in its window, so the bytes after a window's last
-  such instruction begin an instruction that ends in the next window. When
-  such a window hits again, its last line ends before offset 31, the window
-  needs another line, and the rest is sent to legacy decode as a miss whose
-  stream would be empty. Legacy decode cannot end a stream without a beat, so
-  the miss stays outstanding, every younger hit waits for it, and only a
-  flush or a reset ends the wait. A cause 0 redirect to the line's end plus
-  one, or a branch to a crossing instruction, leads to the same miss. Had
-  legacy decode closed the stream with the crossing instruction instead, its
-  micro-ops would reach the micro-op queue twice. The reference model and the
-  testbench use only windows whose instructions end exactly at offset 31.
-  The rule that fixes it, an end mark in SRAM B for a line that ends its
-  window's stream and an empty last beat at the fill port, is given in the
-  *Micro-op cache interface* (sections "Fills", "Storage" and "Instructions
-  that cross a window's end") and in this specification, and is not yet in
-  the RTL.
+* A window fetched from an offset inside the bytes that an instruction
+  crossing the window's end occupies in that window (a branch to that
+  instruction) always misses. Legacy decode answers with an empty stream, so
+  nothing is stored for that offset, and the instruction is delivered by the
+  next window from offset 0.
+* Offset 0 of a window names the stream entered in sequence, which begins
+  with an instruction that crosses into the window. A branch to offset 0 of
+  such a window is served the same stream, so code that expects that byte to
+  start an instruction is not supported.
 * Dropped lines are not counted. ``line_dropped`` only shows that at least
   one line was dropped since the flag was last cleared.
