@@ -587,13 +587,15 @@ module uoc_tb;
 
   // slot faults of the injected line: kind 1 flips a target bit of slot 0, kind 3 the parity bit of slot 1,
   // kind 4 a target bit of slot 1 and kind 5 a target bit of each slot. Under ignore the flipped targets are
-  // used, and under report the slots are treated as holding no branch.
+  // used, and under report the slots are treated as holding no branch. Kind 6 flips the end mark, which is
+  // used as read under ignore and report.
   function automatic line_t slot_faults(input int key, input logic [9:0] setting, input line_t line,
                                         output logic [1:0] bad);
     bit first;
     bit second;
     bad = 2'b00;
     if (!corrupt_valid || key != corrupt_key) return line;
+    if (corrupt_kind == 6 && parity_action(setting) != 2) line.mark = !line.mark;
     first = corrupt_kind == 1 || corrupt_kind == 5;
     second = corrupt_kind == 3 || corrupt_kind == 4 || corrupt_kind == 5;
     if (parity_action(setting) == 1) begin
@@ -687,6 +689,11 @@ module uoc_tb;
     if (corrupt_valid && corrupt_key == key && sram_flip_count > 0 && !sram_flip_armed)
       corrupt_valid = 1'b0;
   endtask
+
+  // a setting applied after the window's acceptance voids the line count expected then
+  function automatic bit setting_after(input entry_t entry);
+    return config_before != config_now && config_cycle + config_window + 40 > int'(entry.accepted) && !entry.scripted;
+  endfunction
 
   function automatic bit agrees(input result_t result, input entry_t entry);
     if (result.delivered != ones(uq_valid)) return 1'b0;
@@ -839,7 +846,8 @@ module uoc_tb;
         fail($sformatf("window %h: redirect cause %0d to %h with none expected", entry.fetch.address,
                        entry.redirect_cause, entry.redirect_address));
       end
-      if (entry.expect_lines != 8'hff && entry.lines != entry.expect_lines && !chain_changed(entry))
+      if (entry.expect_lines != 8'hff && entry.lines != entry.expect_lines && !chain_changed(entry) &&
+          !setting_after(entry))
         fail($sformatf("window %h hit %0d lines, expected %0d", entry.fetch.address, entry.lines,
                        entry.expect_lines));
       entry.state = DONE;
@@ -871,7 +879,8 @@ module uoc_tb;
                      entry.fetch.last, entry.fetch.taken, entry.fetch.target));
     if (entry.redirect_seen)
       fail($sformatf("window %h raised a redirect and then missed", entry.fetch.address));
-    if (entry.expect_lines != 8'hff && entry.lines != entry.expect_lines && !chain_changed(entry)) begin
+    if (entry.expect_lines != 8'hff && entry.lines != entry.expect_lines && !chain_changed(entry) &&
+        !setting_after(entry)) begin
       if (entry.lines < entry.expect_lines && !strict_presence && !entry.scripted)
         lost_lines++;
       else
@@ -1749,6 +1758,7 @@ module uoc_tb;
     for (int round = 0; round < 3; round++) begin
       follow(random_block(round + 1), 100000);
       cycles(140 + 41 * round);
+      account_losses();
       stray_fill = 1'b1;
       core_reset(2 + round);
       wait_ready();
@@ -2309,6 +2319,36 @@ module uoc_tb;
         for (int action = 0; action < 3; action++)
           for (int disable_redirect = 0; disable_redirect < 2; disable_redirect++)
             jump_fault(second[0], fault, action, disable_redirect[0], (fault + action + second) % WAYS);
+
+    // DR-25 the end mark and its parity bit, a micro-op error of the marked line
+    address = case_address("cross_0");
+    for (int action = 0; action < 3; action++)
+      for (int fault = 14; fault < 16; fault++) begin
+        setting = {2'b00, 2'(action), 6'd0};
+        fresh_unit();
+        ring_write(setting);
+        cycles(20);
+        count = sram_flip_count;
+        sram_flip_care = fault_table[fault][767:512];
+        sram_flip_match = fault_table[fault][511:256];
+        sram_flip_mask = fault_table[fault][255:0];
+        sram_flip_armed = 1'b1;
+        send(address, 0);
+        wait_idle();
+        if (sram_flip_count != count + 1)
+          fail($sformatf("the SRAM model made no injection for end mark fault %0d", fault));
+        sram_flip_armed = 1'b0;
+        corrupt_valid = 1'b1;
+        corrupt_key = window_number(address) * 32;
+        corrupt_kind = fault == 14 ? 6 : 0;
+        send(address);
+        wait_idle();
+        send(address);
+        wait_idle();
+        ring_status(setting, flags);
+        if (flags !== {1'b0, action != 0})
+          fail($sformatf("parity action %0d: status flags %b after end mark fault %0d", action, flags, fault));
+      end
 
     // micro-op 5 of line 1
     address = case_address("parity");

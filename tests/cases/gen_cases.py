@@ -246,6 +246,7 @@ cases["to_cross"] = add(single(34), [Instruction(5, 1), Instruction(9, 1, KIND_U
 cases["jump_to_cross"] = add(single(35), [Instruction(5, 1),
                                           Instruction(9, 1, KIND_UNCONDITIONAL, single(24) + 29),
                                           Instruction(31, 1)])
+loop_window(single(36))
 
 
 # outputs
@@ -382,6 +383,12 @@ for name in ("jump_first", "jump_second"):
     row_b = data_rows(line)[1]
     for flip in (1 << (138 + 5), 1 << (196 + 5), 1 << (138 + 5) | 1 << (196 + 5)):
         faults.append((slot_bits | slot_one_bits, row_b, flip))
+
+# the end mark and its parity bit in the line of cross_0 (faults 14 and 15)
+line, = cut_lines(windows[cases["cross_0"]], 0, 31)
+assert line.mark
+for flip in (1 << 252, 1 << 253):
+    faults.append((slot_bits, data_rows(line)[1], flip))
 
 with open(HERE / "faults.hex", "w") as out:
     out.write(BANNER)
