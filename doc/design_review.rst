@@ -248,8 +248,11 @@ found six more cases. Each was then tried on the design as it stood.
        ends with an empty beat, and its last line carries an end mark, so no
        further line is sought (*Micro-op cache interface*, section
        "Instructions that cross a window's end").
-     - None yet. The model and the testbench use windows whose instructions
-       end at offset 31.
+     - Run ``crossing``: crossing instructions that end at offsets 0 to 4 of
+       the next window, empty streams, branches to a crossing instruction,
+       cause 0 redirects past a marked line, flushes during an empty stream,
+       a core reset in the middle of each, and crossing code in the workload
+       and random runs.
    * - DR-21
      - moderate
      - A fill write that beats a lookup delays a window that meets the
@@ -311,7 +314,9 @@ reviewer who saw only the requirements and the changed plan.
      - Fixed as for DR-20. The end mark is kept in SRAM B, an empty stream
        is one empty beat that retires its miss, and a cause 0 redirect after
        a marked line goes to the next window's offset 0.
-     - None yet.
+     - Run ``crossing`` (a marked line hit with no miss, cause 0 from it to
+       the next window, redirects off), and run ``parity`` (errors in the end
+       mark and its parity bit).
    * - DR-26
      - minor
      - The requests table named internal stages, so the outcome of a lookup

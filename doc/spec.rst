@@ -916,8 +916,11 @@ Verification
 The self-checking testbench drives the unit with models of the predictor,
 legacy decode and the micro-op queue, and checks every beat, redirect and
 miss. Before a run it checks its own expected outcomes against a table
-written by the reference model. It has 11 runs, selected by name (``+test=``), and the random run also takes a seed
-(``+seed=``). Directed cases carry the id of the review finding that they
+written by the reference model. It has 12 runs, selected by name (``+test=``), and the random run also takes a seed
+(``+seed=``). The program is variable-length code in which instructions cross
+window ends, in the workload chain (each jump lands on a line that starts
+with an instruction crossing in from the window before) and in the random
+blocks, each of which is one run of code over 8 windows. Directed cases carry the id of the review finding that they
 cover (``DR-n``). The workload run prints the three figures of section
 "Sign-off", and ``activity_from_ns`` and ``activity_to_ns`` around its mixed
 stream, which bound the window used for power.
@@ -937,11 +940,16 @@ Run                 Coverage                                                    
 ``reset_core``      three core resets in traffic with stray fill beats and a      DR-8, DR-13
                     window taken in the first ready cycle, a reset during the
                     sweep, a ring update during a core reset, flags cleared by
-                    the core reset
-``reset_ring``      ring reset after an odd and an even number of updates,        DR-8
-                    shift and update ignored during the reset, a read at the
-                    first accepted edge, a ring reset in traffic with windows
-                    accepted during it
+                    the core reset, a core reset with a miss held at the port
+                    and the credits spent, with ``miss_ready`` first high around
+                    the first cycle after the reset, the first ``miss_id`` 0 and
+                    one credit returned after the first beat
+``reset_ring``      ring reset after an odd and an even number of updates, shift  DR-8
+                    and update ignored during the reset, a read at the first
+                    accepted edge, a ring reset in traffic with windows accepted
+                    during it, a held miss taken and one credit returned in a
+                    single cycle, 1 to 14 cycles from the cycle in which a ring
+                    reset ends
 ``flush``           hits flushed 0 to 8 cycles after acceptance, misses flushed   DR-9, DR-18
                     1 to 14 cycles after, two misses outstanding, a flush in a
                     miss transfer cycle, stale beats, random flushes, eight
@@ -949,16 +957,18 @@ Run                 Coverage                                                    
                     8 cycles later and a new miss on a reused id (DR-18)
 ``config``          ring changes in traffic, every way disabled, disable bits     DR-10 (4 ways),
                     above ``WAYS``                                                DR-14
-``parity``          errors in line 1, line 2, a stored target and a tag entry     DR-7, DR-19
+``parity``          errors in line 1, line 2, a stored target and a tag entry     DR-7, DR-19, DR-25
                     under all three parity actions, redirects on and off,
                     ``parity_seen`` cleared by ``status_clear`` and by core
-                    reset, a flush in the cycle that decides a line clear
-                    (the clear is not made, so the next lookup sets
-                    ``parity_seen``), slot 0 errors in a line held in each
-                    way (steered there by way disable) under a wrong and a
-                    right prediction of slot 1, slot 1 errors in each way, an
-                    error in micro-op 5, a bad line whose way a fill replaces
-                    while the window waits (DR-19)
+                    reset, a flush in the cycle that decides a line clear (the
+                    clear is not made, so the next lookup sets ``parity_seen``),
+                    slot 0 errors in a line held in each way (steered there by
+                    way disable) under a wrong and a right prediction of slot 1,
+                    slot 1 errors in each way, errors in slot 0, slot 1 and both
+                    slots of lines with an unconditional jump in either slot,
+                    unpredicted and predicted, an error in micro-op 5, in the
+                    end mark and in its parity bit, a bad line whose way a fill
+                    replaces while the window waits (DR-19)
 ``lines``           every hit rule with redirects on and off, a wrong-target      DR-1, DR-3
                     redirect from way 2, the cut before a third branch, single
                     beats that close lines 1 and 2 and open line 3 (at
@@ -979,8 +989,20 @@ Run                 Coverage                                                    
                     outstanding misses with wrong-id beats, fast fills in
                     mixed traffic, a three-line window 1 to 5 cycles after a
                     ``fill_last`` that left two lines in the buffers (DR-21)
-``random`` seed 1   random windows, fills, credits, flushes and ring changes      none
+``random`` seed 1   random windows, fills, credits, flushes and ring changes,     none
+                    empty beats and streams ending at 31 closed by an empty beat
 ``random`` seed 2   as seed 1                                                     none
+``crossing``        every crossing pair (ends 0 to 4 in the next window, marked   DR-18, DR-20, DR-25
+                    lines of six micro-ops, a marked line 2, a jump in a marked
+                    line) missed, hit with no miss, fetched into the crossing
+                    bytes (an empty stream), with cause 0 to the next window
+                    from within and past the marked line, redirects on and off,
+                    and again with a core reset at four points, predicted and
+                    cause 1 branches to a crossing instruction, flushes and
+                    resets during an empty stream with its beat sent again under
+                    the retired id (for all eight ids), flushes and resets
+                    before the empty beat that closes a line, and crossing code
+                    in mixed traffic
 ==================  ============================================================  ==================
 
 The RTL carries assertions as well. They check that no two ways hit one line
@@ -1018,6 +1040,9 @@ Some behaviour is checked weakly or not at all:
   low in that cycle, because the micro-op queue, reset as well, holds no
   beat to return, and its first credit comes in the cycle after the first
   beat.
+* A window fetched from inside a crossing instruction's bytes in the window
+  that it ends in (offsets 1 up to its end offset) is not run, since every
+  branch target of the program is an instruction's start or offset 0.
 * Mutant 101 of the sign-off mutation run (``!pipe_busy`` held at 1 in
   array control's ``quiet_issue``) survives and cannot be killed. Its only
   effect left is on the use of a held pre-read, and stages R and C are always
