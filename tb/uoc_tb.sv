@@ -1574,6 +1574,8 @@ module uoc_tb;
     if (name == "cross_5") index = 123;
     if (name == "to_cross") index = 124;
     if (name == "jump_to_cross") index = 125;
+    if (name == "cut_after_branch") index = 126;
+    if (name == "cut_after_single") index = 127;
     if (index < 0) begin
       fail($sformatf("no case %s", name));
       return '0;
@@ -2483,6 +2485,20 @@ module uoc_tb;
     send(case_address("third_at_four"), 3);
     wait_idle();
     beat_first = 0;
+    beat_min = 1;
+    beat_max = 4;
+
+    // cut before the first micro-op of a beat when the beat before ended on a branch
+    beat_min = 4;
+    beat_max = 4;
+    send(case_address("cut_after_branch"), 0);
+    wait_idle();
+    send(case_address("cut_after_branch"), 2);
+    wait_idle();
+    send(case_address("cut_after_single"), 0);
+    wait_idle();
+    send(case_address("cut_after_single"), 2);
+    wait_idle();
     beat_min = 1;
     beat_max = 4;
 

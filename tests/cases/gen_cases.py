@@ -248,6 +248,13 @@ cases["jump_to_cross"] = add(single(35), [Instruction(5, 1),
                                           Instruction(31, 1)])
 loop_window(single(36))
 
+# in beats of four, a beat that ends on a branch and a cut in the next beat, by size and before a third branch
+cases["cut_after_branch"] = add(single(37), [Instruction(3, 3), Instruction(5, 1, KIND_CONDITIONAL, single(0)),
+                                             Instruction(12, 3), Instruction(31, 1)])
+cases["cut_after_single"] = add(single(38), [Instruction(2, 2), Instruction(5, 1, KIND_CONDITIONAL, single(0)),
+                                             Instruction(8, 1, KIND_CONDITIONAL, single(1)),
+                                             Instruction(12, 1, KIND_CONDITIONAL, single(2)), Instruction(31, 1)])
+
 
 # outputs
 def fetch_at(address, alternate=False):
@@ -345,6 +352,8 @@ slots.update({name: 111 + number for number, name in
 slots.update({f"cross_{k}": 118 + k for k in range(len(cross_layouts))})
 slots["to_cross"] = 124
 slots["jump_to_cross"] = 125
+slots["cut_after_branch"] = 126
+slots["cut_after_single"] = 127
 assert set(slots) == set(cases) and list(cases)[14] == "work_entry"
 
 with open(HERE / "cases.hex", "w") as out:
