@@ -302,7 +302,10 @@ module uoc
     );
 
     assign data_b_used[w] = data_b_read[w][B_USED_BITS-1:0];
-    assign mark_read_data[w] = data_b_read[w][B_MARK];
+
+    // the mark counts only with its parity copy set as well, so a single
+    // flipped bit reads as no mark, which at worst costs a partial hit
+    assign mark_read_data[w] = data_b_read[w][B_MARK] && data_b_read[w][B_MARK_PARITY];
   end
 
   for (genvar t = 0; t < TAG_SRAMS; t++) begin : g_tag

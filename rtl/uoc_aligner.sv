@@ -78,10 +78,10 @@ module uoc_aligner
     logic [SRAM_BITS-1:0] read_a;
     logic [B_HELD_BITS-1:0] read_b;
 
-    // the end mark and its parity bit share the error bit of micro-op 0,
-    // which every line holds
-    assign uop_error_read[0] = ^data_a_read[w][UOP_BITS-1:0] ^ data_b_read[w][B_UOP_PARITY]
-      ^ data_b_read[w][B_MARK] ^ data_b_read[w][B_MARK_PARITY];
+    // the end mark check is ORed into the error bit of micro-op 0, which every
+    // line holds, rather than folded into its tree, so two errors cannot cancel
+    assign uop_error_read[0] = (^data_a_read[w][UOP_BITS-1:0] ^ data_b_read[w][B_UOP_PARITY])
+      || (data_b_read[w][B_MARK] ^ data_b_read[w][B_MARK_PARITY]);
 
     for (genvar i = 1; i < 4; i++) begin : g_uop_a
       assign uop_error_read[i] = ^data_a_read[w][UOP_BITS*i +: UOP_BITS] ^ data_b_read[w][B_UOP_PARITY + i];
