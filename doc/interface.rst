@@ -135,12 +135,15 @@ is sent in one of two ways:
 A stream with no instruction, because no instruction ends in the window at or
 after ``miss_start``, is one empty beat alone. The end mark of section
 "Storage" records the second way in the stored line, and section "Instructions
-that cross a window's end" gives the cases at the ports. An empty beat sent
-after a last instruction that ends at offset 31 is taken as the same end and
-changes no behaviour at the ports. Legacy decode must have written a window's
-micro-ops into the micro-op queue no later than the cycle of that window's
-``fill_last`` beat. A beat, empty or not, whose ``fill_id`` is not the oldest
-outstanding miss is dropped.
+that cross a window's end" gives the cases at the ports.
+
+A stream carries ``fill_last`` on one beat only. An empty beat is sent in
+place of ``fill_last`` on the last micro-op's beat, never in addition to it,
+and only in the second case above. After a last instruction that ends at
+offset 31, ``fill_last`` must be on the beat of its last micro-op. Legacy
+decode must have written a window's micro-ops into the micro-op queue no later
+than the cycle of that window's ``fill_last`` beat. A beat, empty or not,
+whose ``fill_id`` is not the oldest outstanding miss is dropped.
 
 Misses (``miss_``)
 ~~~~~~~~~~~~~~~~~~
@@ -165,6 +168,16 @@ cycles. The first ``miss_id`` after a core reset is 0. Legacy decode delivers
 the window's micro-ops from ``miss_start`` to the micro-op queue itself, and
 returns the same micro-ops as fills.
 
+A miss from offset 0 is often the first that legacy decode sees of a path,
+because the window before it hit, or raised the cause 0 redirect that leads
+to it. When an instruction crosses into the window, the stream begins with
+that instruction, whose first byte lies in the window before (section
+"Instructions that cross a window's end"). The miss fields carry no offset in
+that window, so legacy decode must find the instruction's first byte itself.
+It must keep the instruction boundaries of the code that it has decoded, for
+example as instruction-end bits held with the instruction bytes, and start
+decoding one byte past the last instruction end in the window before.
+
 Micro-op queue (``uq_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -173,13 +186,22 @@ Port                Dir   Width  Meaning
 ==================  ====  =====  ==================================================
 ``uq_valid``        out   6      micro-op slot ``i`` is valid; contiguous from bit 0; a beat is a cycle with ``uq_valid[0]``
 ``uq_uop``          out   384    six 64-bit micro-ops
-``uq_addr``         out   48     fetch address of the beat's first instruction
+``uq_addr``         out   48     fetch address of the beat: its window and the start offset of its line
 ``uq_br_valid``     out   2      branch ``j`` of the beat is delivered
 ``uq_br_slot``      out   6      per branch, the slot of its micro-op (3 bits)
 ``uq_br_taken``     out   2      per branch, the front end follows it (predicted taken, or redirected by cause 1 or 2)
 ``uq_br_target``    out   96     per branch, the stored direct target, or ``pw_target`` for a predicted-taken indirect branch
 ``uq_credit``       in    1      one beat's credit returned
 ==================  ====  =====  ==================================================
+
+``uq_addr`` is the address of the beat's first instruction, with one
+exception. A beat from offset 0 of a window into which an instruction crosses
+begins with that instruction, whose first byte lies in the window before, and
+its ``uq_addr`` is still the window with offset 0. The unit holds only end
+offsets and passes micro-ops through unchanged, so a consumer that needs the
+address of that instruction must take it from what legacy decode writes into
+its micro-ops. Legacy decode must write the same address, the window with
+offset 0, for such a stream, so both writers of the micro-op queue agree.
 
 Each beat is one line (or the delivered part of one) and costs one credit. The
 credit counter resets to ``UQ_DEPTH`` with ``rst_n``, and the micro-op queue
@@ -260,9 +282,11 @@ parity at 253, and zero at ``[255:254]``. Every parity bit is the XOR of its
 field, so bit 253 equals bit 252 in a written line.
 
 The end mark is 1 in a line that the line builder closed at an empty beat
-(section "Fills"): no instruction that ends in the window follows the line.
-Every other line is written with the mark 0; a line that ends at offset 31
-needs no mark, since its end offset says the same.
+(section "Fills"), which means that no instruction that ends in the window
+follows the line. Every other line is written with the mark 0. A line that
+ends at offset 31 needs no mark, since its end offset says the same. A line is
+taken as marked only when bits 252 and 253 are both 1 (section "Lookup of a
+window").
 
 Behavior
 --------
@@ -271,10 +295,12 @@ Lines
 ~~~~~
 
 A line holds the micro-ops of whole instructions of one window, in order, from
-its start offset. The line builder ends a line after six micro-ops, before a
-third branch, before an instruction whose micro-ops do not fit in the six
-slots, and at the end of the window's stream (``fill_last``, on a beat with
-micro-ops or on an empty beat). A line ended by an empty beat *ends its
+its start offset. The line builder ends a line before a seventh micro-op,
+before a third branch, before an instruction whose micro-ops do not fit in the
+six slots, and at the end of the window's stream (``fill_last``, on a beat
+with micro-ops or on an empty beat). A line of six micro-ops therefore stays
+open until the next micro-op or the end of the stream arrives, and an empty
+beat that follows it ends it. A line ended by an empty beat *ends its
 window's stream* and is stored with the end mark set. So is, without a mark,
 every line whose end offset is 31. An empty stream builds no line. The next
 line of the same window starts one byte past the previous line's end offset.
@@ -329,10 +355,18 @@ Parity is checked, when the parity action is not ignore, on the tag entry of
 every enabled way in each lookup, valid or not, and, in each line that the
 window reaches, on its micro-ops below the count, on its end mark (bits 252
 and 253 of SRAM B must be equal) and on its slots whose ``slot_valid`` is set.
-An end mark that fails parity is a micro-op error of the line. A failing tag entry does not match. The victim choice
+An end mark that fails parity is a micro-op error of the line, and an error
+in the mark and one in micro-op 0 are both seen. A failing tag entry does not
+match. The victim choice
 of a fill reads entries as stored, without a parity check. ``parity_seen`` is
 set when the window finishes with its last beat or its miss, so a window
 removed by a flush before then sets nothing.
+
+Under every parity action a line counts as marked only when bits 252 and 253
+are both 1. A single flipped bit therefore reads as no mark. Under ignore or
+report the window then seeks a line from the marked line's end plus one, and
+when none matches it is a partial hit whose stream is one empty beat. One
+flip can never create a mark, so no instruction of the window is skipped.
 
 A window whose line 1 does not match is a miss and is sent whole on the
 ``miss_`` port. A window whose line ``k+1`` (``k`` of 1 or 2) does not match,
@@ -371,21 +405,32 @@ its micro-ops reach the micro-op queue once, in that window.
    * - ``pw_end`` past ``e`` (no instruction ends there), and rule 1 does not apply
      - The whole line is delivered, with a cause 0 redirect to ``W+1`` offset 0. Under ``redirect_disable`` the line is delivered and the window stops with no redirect.
    * - A line of ``W`` that ends at ``e`` without the end mark
-     - It came from a stream that ended with ``fill_last`` on a beat with micro-ops, against the rule above. The window needs another line, and a partial hit sends the miss from ``e+1``, whose stream is one empty beat. No line is stored from it.
-   * - ``W`` fetched from an offset from ``e+1`` to 31 (a branch to ``X``, or into its bytes in ``W``), with no instruction ending in ``W`` at or after that offset
-     - The window misses, legacy decode sends one empty beat, the miss is retired, nothing is stored and no beat is sent. ``X`` comes with ``W+1`` from offset 0. Every such fetch misses.
-   * - ``W+1`` from offset 0
-     - Its line 1 starts at offset 0 and begins with ``X``. ``uq_addr`` of its beat is ``{W+1, 5'd0}``.
+     - It came from a stream that ended with ``fill_last`` on a beat with micro-ops, against the rule above, or one of its bits 252 and 253 has flipped. The window needs another line, and a partial hit sends the miss from ``e+1``, whose stream is one empty beat. No line is stored from it.
+   * - ``W`` fetched from offset ``e+1`` (a branch to ``X``)
+     - The window misses, legacy decode sends one empty beat, the miss is retired, nothing is stored and no beat is sent. ``X`` comes with ``W+1`` from offset 0. Every such fetch misses, and younger hits wait for its empty beat as for any miss.
+   * - ``W`` fetched from an offset after ``e+1`` that lies inside ``X``
+     - The offset is handled as any start offset. The stream is the one that legacy decode decodes from that byte, and it is one empty beat when no instruction decoded from there ends in ``W``. The path is not supported when it goes on to ``W+1`` (see below).
+   * - ``W+1`` from offset 0, a hit
+     - Its line 1 starts at offset 0 and begins with ``X``. ``uq_addr`` of its beat is ``{W+1, 5'd0}``, not ``X``'s first byte (section "Micro-op queue").
+   * - ``W+1`` from offset 0, a miss after ``W`` hit
+     - ``miss_addr`` is ``{W+1, 5'd0}`` and ``miss_start`` is 0. Legacy decode finds ``X`` from its own record of the boundaries (section "Misses") and returns it first.
    * - ``W+1`` from an offset inside ``X``'s bytes there (1 up to ``X``'s end offset)
      - The stream and the lines are those decoded from that byte, found by that start offset, as for any start offset.
 
 Offset 0 of a window always names the stream as entered in sequence, which
-begins with the instruction that crosses into the window, if any. A branch
-whose target is offset 0 of ``W+1`` lies inside ``X`` and is served that
-stream too: legacy decode returns ``X`` first for a miss from offset 0, and
-the unit delivers any line stored from offset 0. Code that branches to such a
-byte and expects it to be decoded as an instruction's first byte is not
-supported.
+begins with the instruction that crosses into the window, if any. That stream
+does not depend on where decoding of the window before began. Two kinds of
+code are therefore not supported, because the unit and legacy decode serve
+them the stream that begins with ``X``:
+
+* a branch to offset 0 of ``W+1``, which lies inside ``X``, by code that
+  expects that byte to begin an instruction;
+* a path that enters ``X`` at a byte after its first (for example a branch
+  past a prefix) and goes on into ``W+1``, where it needs the instructions
+  decoded from that byte rather than ``X`` and those after it.
+
+The testbench must not check the program's outcome in these cases, only the
+behaviour at the ports given above.
 
 Order and latency
 ~~~~~~~~~~~~~~~~~
