@@ -92,7 +92,11 @@ because the instruction after it crosses the window's end (section "Lines and
 fills"). It is kept in B rather than in the tag row, because B's spare bits
 cost nothing, while a bit per way in the row would widen every copy of the row
 in the miss queue, the line buffers and the write register. The mark is read
-in stage R with the rest of the way, as every SRAM of a set is.
+in stage R with the rest of the way, as every SRAM of a set is, and a line
+counts as marked only when bits 252 and 253 are both set. A single flipped bit
+then reads as no mark, which at worst costs a partial hit, whereas a mark
+created by a flip would end the window early and lose the rest of its
+instructions.
 
 A tag way entry takes 54 bits:
 
@@ -153,9 +157,9 @@ The rules by which a stream of fills is cut into lines are those of the
 beat into the fill input registers and collects micro-ops into the line being
 built. An instruction is complete when the next micro-op carries a different
 end offset, when the micro-op carries a branch kind, or at ``fill_last``. A
-line that holds fewer than six micro-ops is therefore closed only when the
-first micro-op of the next instruction, or the end of the stream, has been
-seen.
+line is therefore closed only when the first micro-op of the next
+instruction, or the end of the stream, has been seen, and this holds for a
+line of six micro-ops as well.
 
 The line is cut before a micro-op when it already holds six micro-ops, or when
 the micro-op is a branch and the line already holds two. The cut is made at
@@ -423,6 +427,18 @@ because legacy decode may still send beats of flushed windows in that time.
 The id counter advances only on a transfer, so a miss dropped by a flush
 leaves its id to the next one.
 
+A miss from offset 0 carries no start offset for an instruction that crosses
+into its window, and legacy decode finds that instruction from its own record
+of instruction boundaries (*Micro-op cache interface*, section "Misses").
+Carrying the offset would need six more miss port pins on the north edge, six
+bits in each of the eight miss queue entries, and a register in stage C that
+every window updates, set by a window that ends with a marked line and
+cleared by any window that does not follow it in sequence. Legacy decode must
+read the window's bytes before offset 0 to decode that instruction anyway, so
+it reads their boundaries with them. For the same reason ``uq_addr`` of a beat
+that begins with such an instruction is the window with offset 0, not the
+instruction's first byte.
+
 Redirect pre-read
 ~~~~~~~~~~~~~~~~~
 
@@ -514,9 +530,9 @@ The redirect cause and address are taken from the first line, in order, whose
 result stops the window. For a cause 0 redirect to the next window, stage C
 increments address bits ``[47:5]`` and sets the offset to 0.
 
-Whether a way's line ends its window's stream (end offset 31 or end mark) is
-formed in stage R from the tag SRAM and the way's SRAM B, and registered with
-the tag read registers, one bit per way. In stage C a line with this bit set
+Whether a way's line ends its window's stream (end offset 31, or B bits 252
+and 253 both set) is formed in stage R from the tag SRAM and the way's SRAM B,
+and registered with the tag read registers, one bit per way. In stage C a line with this bit set
 never asks for another line, and its cause 0 redirect goes to the next
 window's offset 0. The bit depends on the way alone and not on the window, so it stays
 correct for a window that uses a held pre-read. A ``pw_end`` at or past the
@@ -550,9 +566,11 @@ read data in the same held registers, in place of the field's stored parity
 bit (the tag row keeps its own parity bits, since a line clear writes the row
 back). Stage C applies the parity action to these error bits, and the hit
 vectors select them as they select the slot checks. A window that uses a
-held pre-read uses the error bits held with it. The end mark and its parity
-bit are XORed into the error bit of micro-op 0, which every line holds, so a
-failing mark is a micro-op error of its line and adds no term in stage C. Checked in stage C, the XOR
+held pre-read uses the error bits held with it. The mark check (bit 252 XOR
+bit 253) is ORed into the error bit of micro-op 0, which every line holds, so
+a failing mark is a micro-op error of its line and adds no term in stage C.
+It is ORed rather than fed into micro-op 0's tree because two independent
+errors, one in each, would otherwise cancel. Checked in stage C, the XOR
 trees of up to 65 inputs took about 270 ps from the hold decision and from
 the redirect loop. The
 action on a line with a micro-op or slot parity error (ignore, report or
@@ -878,9 +896,12 @@ bracketed budgets. The modes are ``func`` and ``shift``, the clocks ``clk`` and
 ``clk_ring``. Setup is closed at SS, and hold at SS and FF, with 5% derate and
 10% on the SRAMs, which have only a typical view.
 
-The RTL was frozen at commit 08b1084 and has changed once since, for
-instructions that cross a window's end. It is frozen again at commit (to be
-filled in). Its outline, from run r12, is a die of
+The RTL was frozen at commit 08b1084 and has changed since for instructions
+that cross a window's end. It is not frozen again until the directed cases for
+that rule pass in the bench (DR-20, DR-25 and DR-34 to DR-42 of the *Design
+review*), and until synthesis and a placed timing run have checked the line
+builder, whose path from the line count to the head line is about 30 ps short
+at SS. The outline, from run r12, is a die of
 258.93 um by 163.35 um and a core of 254.61 um by 159.03 um, at 56.7%
 utilization after routing. A later RTL change needs a reason from a report, a
 review or a failing test.
@@ -1013,8 +1034,9 @@ Some behaviour is checked weakly or not at all:
 * The reference model and the testbench still use only windows whose
   instructions end exactly at offset 31, so empty beats, the end mark, its
   parity and the cause 0 redirect after a marked line are not yet covered by
-  any run. The cases to cover are listed in the *Micro-op cache interface*,
-  section "Instructions that cross a window's end".
+  any run. The cases to cover are those of the *Micro-op cache interface*,
+  section "Instructions that cross a window's end", and the directed cases
+  DR-34 to DR-42 of the *Design review*, none of which is written yet.
 * Mutant 101 of the sign-off mutation run (``!pipe_busy`` held at 1 in
   array control's ``quiet_issue``) survives and cannot be killed. Its only
   effect left is on the use of a held pre-read, and stages R and C are always
@@ -1068,14 +1090,26 @@ Known limitations
 * Only one last-merged row is kept. When fills to two sets are interleaved,
   a line whose own row copy is stale must read its row again, which costs one
   more SRAM cycle and three more cycles of latency.
-* A window fetched from an offset inside the bytes that an instruction
-  crossing the window's end occupies in that window (a branch to that
-  instruction) always misses. Legacy decode answers with an empty stream, so
-  nothing is stored for that offset, and the instruction is delivered by the
-  next window from offset 0.
+* A window fetched from the first byte of an instruction that crosses the
+  window's end (a branch to that instruction) always misses. Legacy decode
+  answers with one empty beat, so nothing is stored for that offset, and the
+  instruction is delivered by the next window from offset 0. That window's
+  hit waits in stage C for the empty beat. With legacy decode sending the
+  empty beat ``L`` cycles after the miss transfer, the next window's beat
+  reaches the pins ``L+2`` cycles later than if both windows hit, and each
+  younger window ``L+3`` cycles later, because the hold costs one more empty
+  stage C cycle. At ``L`` of 4 and 8 this is 7 and 11 cycles for the stream
+  behind, on every such fetch. An entry stored for the empty stream, with no
+  micro-op and the end mark, would remove the cost, but the line builder
+  would have to build a line from an empty beat on its path from the line
+  count to the head line, which is already short of time, and a hit that
+  sends no beat and takes no credit would add a term to the stage C hold
+  decision.
 * Offset 0 of a window names the stream entered in sequence, which begins
   with an instruction that crosses into the window. A branch to offset 0 of
   such a window is served the same stream, so code that expects that byte to
-  start an instruction is not supported.
+  start an instruction is not supported. Nor is a path that enters such an
+  instruction after its first byte and runs on into the next window, which is
+  served the crossing instruction and the instructions after it.
 * Dropped lines are not counted. ``line_dropped`` only shows that at least
   one line was dropped since the flag was last cleared.
