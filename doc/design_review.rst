@@ -249,7 +249,7 @@ found six more cases. Each was then tried on the design as it stood.
        further line is sought (*Micro-op cache interface*, section
        "Instructions that cross a window's end").
      - None yet. The model and the testbench use windows whose instructions
-       end at offset 31.
+       end at offset 31. Directed case DR-20 (run ``lines``) is to cover it.
    * - DR-21
      - moderate
      - A fill write that beats a lookup delays a window that meets the
@@ -311,7 +311,7 @@ reviewer who saw only the requirements and the changed plan.
      - Fixed as for DR-20. The end mark is kept in SRAM B, an empty stream
        is one empty beat that retires its miss, and a cause 0 redirect after
        a marked line goes to the next window's offset 0.
-     - None yet.
+     - None yet. Directed case DR-25 (run ``lines``) is to cover it.
    * - DR-26
      - minor
      - The requests table named internal stages, so the outcome of a lookup
@@ -404,3 +404,111 @@ with its derate, about 15 ps of wire, seven levels of XOR for the 65 inputs
 of a micro-op check (about 245 ps) and 50 ps of setup, about 550 ps against
 1,061 ps once 80 ps of clock skew is taken. The redirect loop keeps about
 165 ps of margin against its 800 ps estimate.
+
+Review of the crossing rule
+---------------------------
+
+The rule for instructions that cross a window's end, which fixed DR-20 and
+DR-25, was reviewed in the same way, by a reviewer who saw only the
+requirements and the changed plan. Two findings were fixed in the RTL, in
+stage R, and the others in the *Micro-op cache interface* and the
+*Micro-op cache specification*. In the cases below ``W`` is a window whose
+last instruction ends at offset ``e`` before 31, and ``X`` is the instruction
+from ``e+1`` that ends in ``W+1``. None of the directed cases has been written
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-34
+     - moderate
+     - A branch into a byte of ``X`` after its first was said to be served
+       ``X`` from ``W+1`` offset 0, which is a different instruction from
+       the one that the program decodes at that byte.
+     - The case row is limited to a fetch from ``e+1``. A fetch into a later
+       byte of ``X`` is handled as any start offset, and a path that enters
+       ``X`` after its first byte and goes on into ``W+1`` is listed as not
+       supported, so the testbench checks only the outcome at the ports.
+     - None yet. Directed case DR-34 (run ``lines``) is to cover it.
+   * - DR-35
+     - moderate
+     - ``W`` hits a marked line and ``W+1`` misses from offset 0. The miss
+       fields name only ``W+1`` and offset 0, and x86 code cannot be decoded
+       backwards, so legacy decode has nothing from which to find ``X``.
+     - Legacy decode must find ``X`` from its own record of instruction
+       boundaries (*Micro-op cache interface*, section "Misses"). It reads
+       the bytes of ``W`` to decode ``X`` in any case, and carrying the
+       offset would cost six pins, a field in every miss queue entry and a
+       register in stage C.
+     - None yet. Directed case DR-35 (run ``order``) is to cover it.
+   * - DR-36
+     - moderate
+     - A beat of ``W+1`` from offset 0 begins with ``X``, yet ``uq_addr`` was
+       defined as the address of the beat's first instruction, which lies in
+       ``W``. The unit holds no record of ``X``'s first byte.
+     - ``uq_addr`` is defined as the beat's window and line start, and is
+       ``{W+1, 5'd0}`` for such a beat. A consumer takes ``X``'s address from
+       its micro-ops, and legacy decode writes the same ``uq_addr``.
+     - None yet. Directed case DR-36 (run ``lines``) is to cover it.
+   * - DR-37
+     - moderate
+     - Under report or ignore, bit 252 of an unmarked line 1 flips to 1.
+       Line 1 then ends the window, no line 2 is sought, and the rest of the
+       window is never delivered.
+     - Fixed in the RTL. Stage R takes the mark as bit 252 AND bit 253, so
+       one flip reads as no mark under every parity action and costs at most
+       a partial hit. One gate per way, off stage C.
+     - None yet. Directed case DR-37 (run ``parity``) is to cover it.
+   * - DR-38
+     - moderate
+     - A loop whose head is ``X`` fetches ``W`` from ``e+1`` on every
+       iteration. The fetch always misses, and the hit of ``W+1`` behind it
+       waits a whole legacy decode round trip although every line is stored.
+     - Not fixed. The cost is stated as a known limitation: ``L+2`` cycles
+       for ``W+1`` and ``L+3`` for younger windows, with ``L`` the legacy
+       decode latency to the empty beat. An entry with no micro-op would add
+       logic to the line builder's short path and to the stage C hold
+       decision.
+     - None yet. Directed case DR-38 (run ``order``) is to measure it.
+   * - DR-39
+     - moderate
+     - The RTL was called frozen again although no run covers empty beats,
+       the end mark, its parity or the cause 0 redirect after a marked line.
+     - The specification no longer calls the RTL frozen. It is frozen again
+       once the directed cases DR-20, DR-25 and DR-34 to DR-42 pass and the
+       line builder's timing has been checked after synthesis and placement.
+     - None yet. Directed case DR-39 (runs ``fills``, ``flush`` and
+       ``reset_core``) is to cover flushes and a core reset around an empty
+       beat.
+   * - DR-40
+     - minor
+     - A marked line reads with a flipped bit in micro-op 0 and bit 253
+       flipped to 0. The two checks were XORed into one error bit and
+       cancelled, so a corrupt micro-op was delivered with no error.
+     - Fixed in the RTL. The mark check is ORed into micro-op 0's error bit.
+     - None yet. Directed case DR-40 (run ``parity``) is to cover it.
+   * - DR-41
+     - minor
+     - A stream from offset 8 fills a line with six micro-ops and is then
+       closed by an empty beat. The interface said that a line ends after six
+       micro-ops, which leaves it unclear whether the line gets the mark.
+     - The line builder ends a line before a seventh micro-op, so a line of
+       six stays open and the empty beat marks it. The RTL already worked so.
+     - None yet. Directed case DR-41 (run ``fills``) is to cover it.
+   * - DR-42
+     - minor
+     - A last beat that completes three lines at offset 31 could be sent
+       without ``fill_last`` and followed by an empty beat. Its third line
+       is then stored and ``line_dropped`` stays clear, against the claim
+       that the form changes nothing at the ports.
+     - The form is not allowed. A stream carries ``fill_last`` once, and an
+       empty beat replaces it only when the next instruction crosses the
+       window's end.
+     - None needed. Legacy decode may not send the form, so the ports have
+       no outcome to check.
