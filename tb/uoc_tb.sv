@@ -98,7 +98,7 @@ module uoc_tb;
   logic [49:0]  predict_table [KEYS];
   logic [191:0] outcome_table [KEYS];
   logic [47:0]  case_table    [128];
-  logic [767:0] fault_table   [16];
+  logic [767:0] fault_table   [32];
   int           set_windows   [64][16];
   int           set_count     [64];
   bit           alternate_on  [WINDOWS_MAX];
@@ -492,7 +492,6 @@ module uoc_tb;
   int          legacy_marked = 0;
   int          legacy_final = -1;
   bit          legacy_closing = 1'b0;
-  int          empty_close_percent = 0;
   int          close_gap = 0;
   int          legacy_close_at = 0;
   int          stale_left = 0;
@@ -587,15 +586,15 @@ module uoc_tb;
 
   // slot faults of the injected line: kind 1 flips a target bit of slot 0, kind 3 the parity bit of slot 1,
   // kind 4 a target bit of slot 1 and kind 5 a target bit of each slot. Under ignore the flipped targets are
-  // used, and under report the slots are treated as holding no branch. Kind 6 flips the end mark, which is
-  // used as read under ignore and report.
+  // used, and under report the slots are treated as holding no branch. Kind 6 breaks one bit of a set end
+  // mark, which then reads as no mark under ignore and report.
   function automatic line_t slot_faults(input int key, input logic [9:0] setting, input line_t line,
                                         output logic [1:0] bad);
     bit first;
     bit second;
     bad = 2'b00;
     if (!corrupt_valid || key != corrupt_key) return line;
-    if (corrupt_kind == 6 && parity_action(setting) != 2) line.mark = !line.mark;
+    if (corrupt_kind == 6 && parity_action(setting) != 2) line.mark = 1'b0;
     first = corrupt_kind == 1 || corrupt_kind == 5;
     second = corrupt_kind == 3 || corrupt_kind == 4 || corrupt_kind == 5;
     if (parity_action(setting) == 1) begin
@@ -1129,8 +1128,7 @@ module uoc_tb;
         legacy_index = 0;
         // fill_last on this beat only when an instruction of the window follows or the stream ends at 31
         if (instruction_end == legacy_final) begin
-          if (instruction_end < 31 ? find_instruction_end(number, instruction_end + 1) < 32 :
-              $urandom_range(99) >= empty_close_percent)
+          if (instruction_end == 31 || find_instruction_end(number, instruction_end + 1) < 32)
             last = 1'b1;
           else begin
             legacy_closing = 1'b1;
@@ -1608,7 +1606,6 @@ module uoc_tb;
 
   task automatic random_traffic();
     strict_presence = 1'b0;
-    empty_close_percent = 20;
     junk_percent = 5;
     bubble_percent = 10;
     drain_percent = 80;
@@ -1622,7 +1619,6 @@ module uoc_tb;
 
   task automatic quiet_traffic();
     strict_presence = 1'b1;
-    empty_close_percent = 0;
     junk_percent = 0;
     bubble_percent = 0;
     drain_percent = 100;
@@ -2322,10 +2318,11 @@ module uoc_tb;
           for (int disable_redirect = 0; disable_redirect < 2; disable_redirect++)
             jump_fault(second[0], fault, action, disable_redirect[0], (fault + action + second) % WAYS);
 
-    // DR-25 the end mark and its parity bit, a micro-op error of the marked line
-    address = case_address("cross_0");
+    // DR-25, DR-37, DR-40 a mark bit flipped in a marked line, bit 253 and micro-op 0's parity bit flipped
+    // together, and bit 252 set in an unmarked line 1, which must not end the window
     for (int action = 0; action < 3; action++)
-      for (int fault = 14; fault < 16; fault++) begin
+      for (int fault = 14; fault < 17; fault++) begin
+        address = case_address(fault == 16 ? "cross_1" : "cross_0");
         setting = {2'b00, 2'(action), 6'd0};
         fresh_unit();
         ring_write(setting);
@@ -2342,7 +2339,7 @@ module uoc_tb;
         sram_flip_armed = 1'b0;
         corrupt_valid = 1'b1;
         corrupt_key = window_number(address) * 32;
-        corrupt_kind = fault == 14 ? 6 : 0;
+        corrupt_kind = fault == 16 ? 0 : 6;
         send(address);
         wait_idle();
         send(address);
@@ -2889,9 +2886,10 @@ module uoc_tb;
     return window + 48'(window_last[window_number(window)] + 1);
   endfunction
 
-  // DR-20 and DR-25 a window whose last instruction is followed by one that crosses its end: the miss
-  // closed by an empty beat, the marked line hit with no miss, the next window from offset 0, fetches into the
-  // crossing bytes, cause 0 past the marked line with redirects on and off, and the predictor following
+  // DR-20, DR-25 and DR-34 to DR-36, DR-41 a window whose last instruction is followed by one that crosses its
+  // end: the miss closed by an empty beat (after a line of six micro-ops in cross_1 and cross_2), the marked line
+  // hit with no miss, the next window missed and hit from offset 0, fetches into the crossing bytes, cause 0
+  // past the marked line with redirects on and off, and the predictor following
   task automatic crossing_pair(input int k);
     logic [47:0] first;
     logic [47:0] second;
@@ -2910,6 +2908,8 @@ module uoc_tb;
     send(crossing_bytes(first), 0);
     reset_here(3);
     send(crossing_bytes(first), 0);
+    if (window_last[number] < 30)
+      send(crossing_bytes(first) + 48'd1, 0);
     wait_idle();
     alternate_on[number] = 1'b1;
     send(first);
@@ -2929,8 +2929,8 @@ module uoc_tb;
     wait_idle();
   endtask
 
-  // DR-20 a flush during a stream that is one empty beat, with that beat sent again under the retired id
-  // up to 8 cycles after the flush, and a new miss afterwards
+  // DR-20, DR-39 a flush during a stream that is one empty beat, with that beat sent again under the retired
+  // id up to 8 cycles after the flush, and a new miss afterwards
   task automatic empty_flush(input logic [47:0] address, input int delay, input logic [47:0] fresh);
     int waited;
     logic [2:0] retired;
@@ -3007,7 +3007,7 @@ module uoc_tb;
         reset_point = -1;
       end
 
-    // DR-20 branches to a crossing instruction, predicted and as a cause 1 redirect
+    // DR-20, DR-38 branches to a crossing instruction, predicted and as a cause 1 redirect
     fresh_unit();
     for (int round = 0; round < 2; round++) begin
       follow(case_address("to_cross"), 12);
@@ -3020,7 +3020,7 @@ module uoc_tb;
     end
     reset_point = -1;
 
-    // DR-20 a flush during an empty stream, and a flush or reset before the empty beat that closes a line
+    // DR-39 a flush during an empty stream, and a flush or reset before the empty beat that closes a line
     for (int delay = 0; delay <= 8; delay++) begin
       fresh_unit();
       empty_flush(crossing_bytes(case_address($sformatf("cross_%0d", delay % 6))), delay, alias_base(delay));

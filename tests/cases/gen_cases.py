@@ -39,18 +39,18 @@ def region(tag, first_set=0):
 
 # workload chain
 # Window n ends its last instruction at 26 to 30 and the next one crosses into window n+1, ending there at
-# offset 0 to 4, so every jump of the chain lands on a line that starts with a crossing instruction.
+# offset 0 to 4. Every jump of the chain lands on the instruction after the crossing one.
 work_base = region(0x0FC2A, 0)
 order = list(range(64))
 rng.shuffle(order)
 work_next = {order[i]: order[(i + 1) % 64] for i in range(64)}
+work_first = {number: 3 if number == 0 else number % 5 for number in range(64)}
 for number in range(64):
-    target = work_base + 32 * work_next[number]
-    first = Instruction(number % 5, 2) if number > 0 else Instruction(3, 2)
+    target = work_base + 32 * work_next[number] + work_first[work_next[number]] + 1
     last = 31 if number == 63 else 26 + number % 5
     add(work_base + 32 * number,
-        [first, Instruction(9, 1), Instruction(14, 3, KIND_UNCONDITIONAL, target), Instruction(20, 1),
-         Instruction(last, 2)],
+        [Instruction(work_first[number], 1), Instruction(7, 2), Instruction(9, 1),
+         Instruction(14, 3, KIND_UNCONDITIONAL, target), Instruction(20, 1), Instruction(last, 2)],
         {14: target})
 
 # random blocks
@@ -71,8 +71,10 @@ for base in random_bases:
     for number in range(8):
         layouts[base + 32 * number] = [end % 32 for end in ends if end // 32 == number]
 
-# branch targets are instruction starts, among them those of crossing instructions
-random_starts = [address + end + 1 for address, ends in layouts.items() for end in [-1] + ends if end < 31]
+# branch targets are instruction starts, among them those of crossing instructions, but never offset 0 of a
+# window that an instruction crosses into, which lies inside that instruction
+random_starts = [address + end + 1 for address, ends in layouts.items() for end in [-1] + ends
+                 if end < 31 and not (end == -1 and address - 32 in layouts and layouts[address - 32][-1] < 31)]
 
 
 def random_window(address, ends, last_in_block):
@@ -156,7 +158,7 @@ cases["pair_exit"] = loop_window(single(12))
 cases["preread_miss"] = add(single(13), [Instruction(4, 6), Instruction(9, 6),
                                          Instruction(31, 6, KIND_UNCONDITIONAL, cases["wrong_target"])],
                             {31: cases["wrong_target"]})
-cases["work_entry"] = work_base
+cases["work_entry"] = work_base + work_first[0] + 1
 
 alias_tag = 0x0A5C3E1F2
 for bit in range(37):
@@ -393,11 +395,16 @@ for name in ("jump_first", "jump_second"):
     for flip in (1 << (138 + 5), 1 << (196 + 5), 1 << (138 + 5) | 1 << (196 + 5)):
         faults.append((slot_bits | slot_one_bits, row_b, flip))
 
-# the end mark and its parity bit in the line of cross_0 (faults 14 and 15)
+# the end mark of cross_0's line (fault 14), its parity bit with micro-op 0's (fault 15), and bit 252 of the
+# unmarked line 1 of cross_1 (fault 16)
 line, = cut_lines(windows[cases["cross_0"]], 0, 31)
 assert line.mark
-for flip in (1 << 252, 1 << 253):
+for flip in (1 << 252, 1 << 253 | 1 << 244):
     faults.append((slot_bits, data_rows(line)[1], flip))
+
+first, second = cut_lines(windows[cases["cross_1"]], 0, 31)
+assert not first.mark and second.mark
+faults.append((slot_bits, data_rows(first)[1], 1 << 252))
 
 with open(HERE / "faults.hex", "w") as out:
     out.write(BANNER)
