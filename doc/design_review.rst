@@ -419,8 +419,7 @@ requirements and the changed plan. Two findings were fixed in the RTL, in
 stage R, and the others in the *Micro-op cache interface* and the
 *Micro-op cache specification*. In the cases below ``W`` is a window whose
 last instruction ends at offset ``e`` before 31, and ``X`` is the instruction
-from ``e+1`` that ends in ``W+1``. None of the directed cases has been written
-yet.
+from ``e+1`` that ends in ``W+1``.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +439,8 @@ yet.
        byte of ``X`` is handled as any start offset, and a path that enters
        ``X`` after its first byte and goes on into ``W+1`` is listed as not
        supported, so the testbench checks only the outcome at the ports.
-     - None yet. Directed case DR-34 (run ``lines``) is to cover it.
+     - Run ``crossing``: fetches into a later byte of ``X`` in ``W``, each
+       answered by one empty beat.
    * - DR-35
      - moderate
      - ``W`` hits a marked line and ``W+1`` misses from offset 0. The miss
@@ -451,7 +451,8 @@ yet.
        the bytes of ``W`` to decode ``X`` in any case, and carrying the
        offset would cost six pins, a field in every miss queue entry and a
        register in stage C.
-     - None yet. Directed case DR-35 (run ``order``) is to cover it.
+     - Run ``crossing``: ``W`` hits its marked line, then ``W+1`` misses from
+       offset 0 and its stream begins with ``X``.
    * - DR-36
      - moderate
      - A beat of ``W+1`` from offset 0 begins with ``X``, yet ``uq_addr`` was
@@ -460,7 +461,8 @@ yet.
      - ``uq_addr`` is defined as the beat's window and line start, and is
        ``{W+1, 5'd0}`` for such a beat. A consumer takes ``X``'s address from
        its micro-ops, and legacy decode writes the same ``uq_addr``.
-     - None yet. Directed case DR-36 (run ``lines``) is to cover it.
+     - Run ``crossing``, where ``uq_addr`` of every beat of ``W+1`` from
+       offset 0 is checked as ``{W+1, 5'd0}``.
    * - DR-37
      - moderate
      - Under report or ignore, bit 252 of an unmarked line 1 flips to 1.
@@ -469,7 +471,8 @@ yet.
      - Fixed in the RTL. Stage R takes the mark as bit 252 AND bit 253, so
        one flip reads as no mark under every parity action and costs at most
        a partial hit. One gate per way, off stage C.
-     - None yet. Directed case DR-37 (run ``parity``) is to cover it.
+     - Run ``parity``: bit 252 set in the unmarked line 1 of a two-line
+       window under all three parity actions.
    * - DR-38
      - moderate
      - A loop whose head is ``X`` fetches ``W`` from ``e+1`` on every
@@ -480,7 +483,8 @@ yet.
        decode latency to the empty beat. An entry with no micro-op would add
        logic to the line builder's short path and to the stage C hold
        decision.
-     - None yet. Directed case DR-38 (run ``order``) is to measure it.
+     - Run ``crossing`` follows a loop through ``X``'s first byte, but the
+       cost is not measured.
    * - DR-39
      - moderate
      - The RTL was called frozen again although no run covers empty beats,
@@ -488,16 +492,18 @@ yet.
      - The specification no longer calls the RTL frozen. It is frozen again
        once the directed cases DR-20, DR-25 and DR-34 to DR-42 pass and the
        line builder's timing has been checked after synthesis and placement.
-     - None yet. Directed case DR-39 (runs ``fills``, ``flush`` and
-       ``reset_core``) is to cover flushes and a core reset around an empty
-       beat.
+     - Run ``crossing``: flushes 0 to 8 cycles into a stream of one empty
+       beat, with that beat sent again under the retired id, core resets in
+       such a stream, and flushes and core resets before the empty beat
+       that closes a line.
    * - DR-40
      - minor
      - A marked line reads with a flipped bit in micro-op 0 and bit 253
        flipped to 0. The two checks were XORed into one error bit and
        cancelled, so a corrupt micro-op was delivered with no error.
      - Fixed in the RTL. The mark check is ORed into micro-op 0's error bit.
-     - None yet. Directed case DR-40 (run ``parity``) is to cover it.
+     - Run ``parity``: bit 253 and the parity bit of micro-op 0 flipped
+       together in a marked line, under all three parity actions.
    * - DR-41
      - minor
      - A stream from offset 8 fills a line with six micro-ops and is then
@@ -505,7 +511,8 @@ yet.
        micro-ops, which leaves it unclear whether the line gets the mark.
      - The line builder ends a line before a seventh micro-op, so a line of
        six stays open and the empty beat marks it. The RTL already worked so.
-     - None yet. Directed case DR-41 (run ``fills``) is to cover it.
+     - Run ``crossing``: marked lines of six micro-ops from offsets 10 and
+       13.
    * - DR-42
      - minor
      - A last beat that completes three lines at offset 31 could be sent

@@ -978,9 +978,9 @@ Run                 Coverage                                                    
                     8 cycles later and a new miss on a reused id (DR-18)
 ``config``          ring changes in traffic, every way disabled, disable bits     DR-10 (4 ways),
                     above ``WAYS``                                                DR-14
-``parity``          errors in line 1, line 2, a stored target and a tag entry     DR-7, DR-19, DR-25
-                    under all three parity actions, redirects on and off,
-                    ``parity_seen`` cleared by ``status_clear`` and by core
+``parity``          errors in line 1, line 2, a stored target and a tag entry     DR-7, DR-19,
+                    under all three parity actions, redirects on and off,         DR-25, DR-37,
+                    ``parity_seen`` cleared by ``status_clear`` and by core       DR-40
                     reset, a flush in the cycle that decides a line clear (the
                     clear is not made, so the next lookup sets ``parity_seen``),
                     slot 0 errors in a line held in each way (steered there by
@@ -992,10 +992,11 @@ Run                 Coverage                                                    
                     replaces while the window waits (DR-19)
 ``lines``           every hit rule with redirects on and off, a wrong-target      DR-1, DR-3
                     redirect from way 2, the cut before a third branch, single
-                    beats that close lines 1 and 2 and open line 3 (at
-                    micro-op 2 of a beat of three, and at micro-op 3 of a beat
-                    of four), an instruction of seven micro-ops that ends
-                    storage, tags that differ in one bit
+                    beats that close lines 1 and 2 and open line 3 (at micro-op
+                    2 of a beat of three, and at micro-op 3 of a beat of four),
+                    an instruction of seven micro-ops that ends storage, tags
+                    that differ in one bit, line cuts in the beat after one that
+                    ended on a branch
 ``order``           miss and hit order across both writers of the micro-op        DR-4 to DR-6,
                                                                                   DR-16, DR-17
                     queue, a redirect while stage C holds, fills against the
@@ -1011,19 +1012,20 @@ Run                 Coverage                                                    
                     mixed traffic, a three-line window 1 to 5 cycles after a
                     ``fill_last`` that left two lines in the buffers (DR-21)
 ``random`` seed 1   random windows, fills, credits, flushes and ring changes,     none
-                    empty beats and streams ending at 31 closed by an empty beat
+                    empty beats
 ``random`` seed 2   as seed 1                                                     none
-``crossing``        every crossing pair (ends 0 to 4 in the next window, marked   DR-18, DR-20, DR-25
-                    lines of six micro-ops, a marked line 2, a jump in a marked
-                    line) missed, hit with no miss, fetched into the crossing
-                    bytes (an empty stream), with cause 0 to the next window
-                    from within and past the marked line, redirects on and off,
-                    and again with a core reset at four points, predicted and
-                    cause 1 branches to a crossing instruction, flushes and
-                    resets during an empty stream with its beat sent again under
-                    the retired id (for all eight ids), flushes and resets
-                    before the empty beat that closes a line, and crossing code
-                    in mixed traffic
+``crossing``        every crossing pair (ends 0 to 4 in the next window, marked   DR-18, DR-20,
+                    lines of six micro-ops, a marked line 2, a jump in a marked   DR-25, DR-34 to
+                    line) missed, hit with no miss, the next window missed and    DR-36, DR-38,
+                    hit from offset 0, fetched at and after the crossing          DR-39, DR-41
+                    instruction's first byte (empty streams), with cause 0 to
+                    the next window from within and past the marked line,
+                    redirects on and off, and again with a core reset at four
+                    points, predicted and cause 1 branches to a crossing
+                    instruction, flushes and resets during an empty stream with
+                    its beat sent again under the retired id (for all eight
+                    ids), flushes and resets before the empty beat that closes a
+                    line, and crossing code in mixed traffic
 ==================  ============================================================  ==================
 
 The RTL carries assertions as well. They check that no two ways hit one line
@@ -1062,8 +1064,11 @@ Some behaviour is checked weakly or not at all:
   beat to return, and its first credit comes in the cycle after the first
   beat.
 * A window fetched from inside a crossing instruction's bytes in the window
-  that it ends in (offsets 1 up to its end offset) is not run, since every
-  branch target of the program is an instruction's start or offset 0.
+  that it ends in (offsets 1 up to its end offset) is not run, and no branch
+  of the program targets offset 0 of such a window. Both are paths that the
+  *Micro-op cache interface* does not support.
+* The cost of a loop whose head is a crossing instruction (DR-38) is not
+  measured.
 * Mutant 101 of the sign-off mutation run (``!pipe_busy`` held at 1 in
   array control's ``quiet_issue``) survives and cannot be killed. Its only
   effect left is on the use of a held pre-read, and stages R and C are always
