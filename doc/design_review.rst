@@ -244,10 +244,15 @@ found six more cases. Each was then tried on the design as it stood.
      - An instruction that crosses the window end leaves the rest of the
        window without an instruction of its own. A cause 0 redirect or a
        partial hit then asks legacy decode for an empty stream.
-     - Open. The bytes are handled as the *Micro-op cache specification*,
-       section "Known limitations", describes, and DR-25 shows the result.
-     - None. The model and the testbench use windows whose instructions end
-       at offset 31.
+     - Fixed. A stream that stops before offset 31 at a crossing instruction
+       ends with an empty beat, and its last line carries an end mark, so no
+       further line is sought (*Micro-op cache interface*, section
+       "Instructions that cross a window's end").
+     - Run ``crossing``: crossing instructions that end at offsets 0 to 4 of
+       the next window, empty streams, branches to a crossing instruction,
+       cause 0 redirects past a marked line, flushes during an empty stream,
+       a core reset in the middle of each, and crossing code in the workload
+       and random runs.
    * - DR-21
      - moderate
      - A fill write that beats a lookup delays a window that meets the
@@ -306,10 +311,12 @@ reviewer who saw only the requirements and the changed plan.
        Its line ends before offset 31, the rest goes to legacy decode as a
        miss with an empty stream, which legacy decode cannot close, and every
        younger hit waits for it until a flush.
-     - Open, and listed under known limitations. The fix needs a mark in the
-       way entry for a line that ends its stream and a stream that may end
-       with no micro-ops.
-     - None yet.
+     - Fixed as for DR-20. The end mark is kept in SRAM B, an empty stream
+       is one empty beat that retires its miss, and a cause 0 redirect after
+       a marked line goes to the next window's offset 0.
+     - Run ``crossing`` (a marked line hit with no miss, cause 0 from it to
+       the next window, redirects off), and run ``parity`` (errors in the end
+       mark and its parity bit).
    * - DR-26
      - minor
      - The requests table named internal stages, so the outcome of a lookup
@@ -402,3 +409,118 @@ with its derate, about 15 ps of wire, seven levels of XOR for the 65 inputs
 of a micro-op check (about 245 ps) and 50 ps of setup, about 550 ps against
 1,061 ps once 80 ps of clock skew is taken. The redirect loop keeps about
 165 ps of margin against its 800 ps estimate.
+
+Review of the crossing rule
+---------------------------
+
+The rule for instructions that cross a window's end, which fixed DR-20 and
+DR-25, was reviewed in the same way, by a reviewer who saw only the
+requirements and the changed plan. Two findings were fixed in the RTL, in
+stage R, and the others in the *Micro-op cache interface* and the
+*Micro-op cache specification*. In the cases below ``W`` is a window whose
+last instruction ends at offset ``e`` before 31, and ``X`` is the instruction
+from ``e+1`` that ends in ``W+1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-34
+     - moderate
+     - A branch into a byte of ``X`` after its first was said to be served
+       ``X`` from ``W+1`` offset 0, which is a different instruction from
+       the one that the program decodes at that byte.
+     - The case row is limited to a fetch from ``e+1``. A fetch into a later
+       byte of ``X`` is handled as any start offset, and a path that enters
+       ``X`` after its first byte and goes on into ``W+1`` is listed as not
+       supported, so the testbench checks only the outcome at the ports.
+     - Run ``crossing``: fetches into a later byte of ``X`` in ``W``, each
+       answered by one empty beat.
+   * - DR-35
+     - moderate
+     - ``W`` hits a marked line and ``W+1`` misses from offset 0. The miss
+       fields name only ``W+1`` and offset 0, and x86 code cannot be decoded
+       backwards, so legacy decode has nothing from which to find ``X``.
+     - Legacy decode must find ``X`` from its own record of instruction
+       boundaries (*Micro-op cache interface*, section "Misses"). It reads
+       the bytes of ``W`` to decode ``X`` in any case, and carrying the
+       offset would cost six pins, a field in every miss queue entry and a
+       register in stage C.
+     - Run ``crossing``: ``W`` hits its marked line, then ``W+1`` misses from
+       offset 0 and its stream begins with ``X``.
+   * - DR-36
+     - moderate
+     - A beat of ``W+1`` from offset 0 begins with ``X``, yet ``uq_addr`` was
+       defined as the address of the beat's first instruction, which lies in
+       ``W``. The unit holds no record of ``X``'s first byte.
+     - ``uq_addr`` is defined as the beat's window and line start, and is
+       ``{W+1, 5'd0}`` for such a beat. A consumer takes ``X``'s address from
+       its micro-ops, and legacy decode writes the same ``uq_addr``.
+     - Run ``crossing``, where ``uq_addr`` of every beat of ``W+1`` from
+       offset 0 is checked as ``{W+1, 5'd0}``.
+   * - DR-37
+     - moderate
+     - Under report or ignore, bit 252 of an unmarked line 1 flips to 1.
+       Line 1 then ends the window, no line 2 is sought, and the rest of the
+       window is never delivered.
+     - Fixed in the RTL. Stage R takes the mark as bit 252 AND bit 253, so
+       one flip reads as no mark under every parity action and costs at most
+       a partial hit. One gate per way, off stage C.
+     - Run ``parity``: bit 252 set in the unmarked line 1 of a two-line
+       window under all three parity actions.
+   * - DR-38
+     - moderate
+     - A loop whose head is ``X`` fetches ``W`` from ``e+1`` on every
+       iteration. The fetch always misses, and the hit of ``W+1`` behind it
+       waits a whole legacy decode round trip although every line is stored.
+     - Not fixed. The cost is stated as a known limitation: ``L+2`` cycles
+       for ``W+1`` and ``L+3`` for younger windows, with ``L`` the legacy
+       decode latency to the empty beat. An entry with no micro-op would add
+       logic to the line builder's short path and to the stage C hold
+       decision.
+     - Run ``crossing`` follows a loop through ``X``'s first byte, but the
+       cost is not measured.
+   * - DR-39
+     - moderate
+     - The RTL was called frozen again although no run covers empty beats,
+       the end mark, its parity or the cause 0 redirect after a marked line.
+     - The specification no longer calls the RTL frozen. It is frozen again
+       once the directed cases DR-20, DR-25 and DR-34 to DR-42 pass and the
+       line builder's timing has been checked after synthesis and placement.
+     - Run ``crossing``: flushes 0 to 8 cycles into a stream of one empty
+       beat, with that beat sent again under the retired id, core resets in
+       such a stream, and flushes and core resets before the empty beat
+       that closes a line.
+   * - DR-40
+     - minor
+     - A marked line reads with a flipped bit in micro-op 0 and bit 253
+       flipped to 0. The two checks were XORed into one error bit and
+       cancelled, so a corrupt micro-op was delivered with no error.
+     - Fixed in the RTL. The mark check is ORed into micro-op 0's error bit.
+     - Run ``parity``: bit 253 and the parity bit of micro-op 0 flipped
+       together in a marked line, under all three parity actions.
+   * - DR-41
+     - minor
+     - A stream from offset 8 fills a line with six micro-ops and is then
+       closed by an empty beat. The interface said that a line ends after six
+       micro-ops, which leaves it unclear whether the line gets the mark.
+     - The line builder ends a line before a seventh micro-op, so a line of
+       six stays open and the empty beat marks it. The RTL already worked so.
+     - Run ``crossing``: marked lines of six micro-ops from offsets 10 and
+       13.
+   * - DR-42
+     - minor
+     - A last beat that completes three lines at offset 31 could be sent
+       without ``fill_last`` and followed by an empty beat. Its third line
+       is then stored and ``line_dropped`` stays clear, against the claim
+       that the form changes nothing at the ports.
+     - The form is not allowed. A stream carries ``fill_last`` once, and an
+       empty beat replaces it only when the next instruction crosses the
+       window's end.
+     - None needed. Legacy decode may not send the form, so the ports have
+       no outcome to check.

@@ -97,24 +97,52 @@ Fills (``fill_``)
 ==================  ====  =====  ==================================================
 Port                Dir   Width  Meaning
 ==================  ====  =====  ==================================================
-``fill_valid``      in    4      micro-op ``i`` of the beat is valid; contiguous from bit 0
+``fill_valid``      in    4      micro-op ``i`` of the beat is valid; contiguous from bit 0; all low in an empty beat
 ``fill_uop``        in    256    four 64-bit micro-ops
 ``fill_offset``     in    20     per micro-op, the end offset of its instruction (offset of the instruction's last byte)
 ``fill_kind``       in    8      per micro-op: 0 none, 1 conditional direct, 2 unconditional direct, 3 indirect
 ``fill_target``     in    192    per micro-op, the direct target computed at decode
-``fill_last``       in    1      this beat ends the window's stream
+``fill_last``       in    1      this beat ends the window's stream; low in every cycle that carries no beat
 ``fill_id``         in    3      the ``miss_id`` of the window that the beat belongs to
 ==================  ====  =====  ==================================================
 
-A beat is a cycle with ``fill_valid[0]`` high; ``fill_last`` and ``fill_id`` are
-read only in a beat. There is no back-pressure. An instruction has one to six
-micro-ops, which may span beats; only its last micro-op may carry a branch
-kind. Streams arrive in ``miss_id`` order, one at a time, and each ends with
-``fill_last``. Every stream therefore holds at least one micro-op. A stream
-holds the instructions that end in the window, from the miss's start offset;
-an instruction that crosses the window's end belongs to the next window's
-stream. Legacy decode must have written a window's micro-ops into the
-micro-op queue no later than the cycle of that window's ``fill_last`` beat. A beat
+A beat is a cycle with ``fill_valid[0]`` high or ``fill_last`` high. A beat
+with ``fill_valid`` all low and ``fill_last`` high is an *empty beat*: it
+carries no micro-op, and ``fill_uop``, ``fill_offset``, ``fill_kind`` and
+``fill_target`` are not read. ``fill_last`` is read in every cycle and must be
+low in a cycle without a beat; ``fill_id`` is read only in a beat. There is no
+back-pressure. An instruction has one to six micro-ops, which may span beats;
+only its last micro-op may carry a branch kind. Streams arrive in ``miss_id``
+order, one at a time, and each ends with ``fill_last``.
+
+A stream holds, in order, the instructions that end in the window (whose last
+byte lies in it), from the miss's start offset. An instruction that crosses
+the window's end belongs to the next window's stream, where it is the first
+instruction from offset 0. When ``miss_taken`` is high, the stream ends with
+the first of these instructions whose end offset is at or past ``miss_end``;
+otherwise, or when no instruction of the window ends at or past ``miss_end``,
+it ends with the last instruction that ends in the window. The stream's end
+is sent in one of two ways:
+
+* ``fill_last`` on the beat of the stream's last micro-op, when the stream's
+  last instruction ends at offset 31, or when an instruction that ends in the
+  window follows it (the stream stopped at ``miss_end``);
+* an empty beat after the beat of the stream's last micro-op, when the
+  stream's last instruction ends before offset 31 and no instruction that
+  ends in the window follows it, that is when the byte after it begins an
+  instruction that crosses the window's end.
+
+A stream with no instruction, because no instruction ends in the window at or
+after ``miss_start``, is one empty beat alone. The end mark of section
+"Storage" records the second way in the stored line, and section "Instructions
+that cross a window's end" gives the cases at the ports.
+
+A stream carries ``fill_last`` on one beat only. An empty beat is sent in
+place of ``fill_last`` on the last micro-op's beat, never in addition to it,
+and only in the second case above. After a last instruction that ends at
+offset 31, ``fill_last`` must be on the beat of its last micro-op. Legacy
+decode must have written a window's micro-ops into the micro-op queue no later
+than the cycle of that window's ``fill_last`` beat. A beat, empty or not,
 whose ``fill_id`` is not the oldest outstanding miss is dropped.
 
 Misses (``miss_``)
@@ -140,6 +168,16 @@ cycles. The first ``miss_id`` after a core reset is 0. Legacy decode delivers
 the window's micro-ops from ``miss_start`` to the micro-op queue itself, and
 returns the same micro-ops as fills.
 
+A miss from offset 0 is often the first that legacy decode sees of a path,
+because the window before it hit, or raised the cause 0 redirect that leads
+to it. When an instruction crosses into the window, the stream begins with
+that instruction, whose first byte lies in the window before (section
+"Instructions that cross a window's end"). The miss fields carry no offset in
+that window, so legacy decode must find the instruction's first byte itself.
+It must keep the instruction boundaries of the code that it has decoded, for
+example as instruction-end bits held with the instruction bytes, and start
+decoding one byte past the last instruction end in the window before.
+
 Micro-op queue (``uq_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -148,13 +186,22 @@ Port                Dir   Width  Meaning
 ==================  ====  =====  ==================================================
 ``uq_valid``        out   6      micro-op slot ``i`` is valid; contiguous from bit 0; a beat is a cycle with ``uq_valid[0]``
 ``uq_uop``          out   384    six 64-bit micro-ops
-``uq_addr``         out   48     fetch address of the beat's first instruction
+``uq_addr``         out   48     fetch address of the beat: its window and the start offset of its line
 ``uq_br_valid``     out   2      branch ``j`` of the beat is delivered
 ``uq_br_slot``      out   6      per branch, the slot of its micro-op (3 bits)
 ``uq_br_taken``     out   2      per branch, the front end follows it (predicted taken, or redirected by cause 1 or 2)
 ``uq_br_target``    out   96     per branch, the stored direct target, or ``pw_target`` for a predicted-taken indirect branch
 ``uq_credit``       in    1      one beat's credit returned
 ==================  ====  =====  ==================================================
+
+``uq_addr`` is the address of the beat's first instruction, with one
+exception. A beat from offset 0 of a window into which an instruction crosses
+begins with that instruction, whose first byte lies in the window before, and
+its ``uq_addr`` is still the window with offset 0. The unit holds only end
+offsets and passes micro-ops through unchanged, so a consumer that needs the
+address of that instruction must take it from what legacy decode writes into
+its micro-ops. Legacy decode must write the same address, the window with
+offset 0, for such a stream, so both writers of the micro-op queue agree.
 
 Each beat is one line (or the delivered part of one) and costs one credit. The
 credit counter resets to ``UQ_DEPTH`` with ``rst_n``, and the micro-op queue
@@ -230,8 +277,16 @@ micro-op index ``[9:7]``, target ``[57:10]``.
 Data SRAM A of a way: micro-op ``i`` at ``[64*i +: 64]`` for ``i`` 0 to 3.
 Data SRAM B of a way: micro-op 4 at ``[63:0]``, micro-op 5 at ``[127:64]``,
 slot 0 at ``[185:128]``, slot 1 at ``[243:186]``, parity of micro-op ``i`` at
-bit ``244+i``, of slot 0 at 250 and slot 1 at 251, and zero at ``[255:252]``.
-Every parity bit is the XOR of its field.
+bit ``244+i``, of slot 0 at 250 and slot 1 at 251, the end mark at 252, its
+parity at 253, and zero at ``[255:254]``. Every parity bit is the XOR of its
+field, so bit 253 equals bit 252 in a written line.
+
+The end mark is 1 in a line that the line builder closed at an empty beat
+(section "Fills"), which means that no instruction that ends in the window
+follows the line. Every other line is written with the mark 0. A line that
+ends at offset 31 needs no mark, since its end offset says the same. A line is
+taken as marked only when bits 252 and 253 are both 1 (section "Lookup of a
+window").
 
 Behavior
 --------
@@ -240,11 +295,16 @@ Lines
 ~~~~~
 
 A line holds the micro-ops of whole instructions of one window, in order, from
-its start offset. The line builder ends a line after six micro-ops, before a
-third branch, before an instruction whose micro-ops do not fit in the six
-slots, and at the end of the window's stream. The next line of the same window
-starts one byte past the previous line's end offset. At most three lines are
-built from one stream. The rest of the stream is not stored, and this does not
+its start offset. The line builder ends a line before a seventh micro-op,
+before a third branch, before an instruction whose micro-ops do not fit in the
+six slots, and at the end of the window's stream (``fill_last``, on a beat
+with micro-ops or on an empty beat). A line of six micro-ops therefore stays
+open until the next micro-op or the end of the stream arrives, and an empty
+beat that follows it ends it. A line ended by an empty beat *ends its
+window's stream* and is stored with the end mark set. So is, without a mark,
+every line whose end offset is 31. An empty stream builds no line. The next
+line of the same window starts one byte past the previous line's end offset.
+At most three lines are built from one stream. The rest of the stream is not stored, and this does not
 set ``line_dropped``. An instruction of more than six micro-ops, which legacy
 decode must not send, stops storage of its stream at that instruction. A line
 is found by its set, tag and start offset, so its micro-ops always begin in
@@ -257,8 +317,10 @@ Line 1 of a window is the way whose valid entry matches the window's tag and
 ``pw_start``; line ``k+1`` is the way whose entry matches the tag and starts at
 line ``k``'s end plus one. A way that is disabled, or whose entry fails parity
 (parity action other than ignore), does not match. The window needs another
-line while its last delivered line ends before offset 31, no redirect was
-raised and, when ``pw_taken``, ``pw_end`` lies past that line's end.
+line while its last delivered line does not end its window's stream (it ends
+before offset 31 and its end mark is 0), no redirect was raised and, when
+``pw_taken``, ``pw_end`` lies past that line's end. No line is sought after a
+line that ends its window's stream.
 
 For each line, in this order of precedence (with ``redirect_disable`` low):
 
@@ -271,10 +333,12 @@ For each line, in this order of precedence (with ``redirect_disable`` low):
    through that branch and the window stops. When the branch is direct and its
    stored target differs from ``pw_target``, redirect cause 2 to the stored
    target; an indirect branch is not checked.
-3. ``pw_end`` lies within the line (``start <= pw_end <= end``) and no slot ends
-   there: the whole line is delivered and the window stops. Redirect cause 0 to
-   the line's end plus one in the same window, or the next window's offset 0
-   when the line ends at 31.
+3. ``pw_end`` lies within the line (``start <= pw_end <= end``), or at or past
+   its start in a line that ends its window's stream, and no slot ends there:
+   the whole line is delivered and the window stops. Redirect cause 0 to the
+   line's end plus one in the same window, or to the next window's offset 0
+   when the line ends its window's stream (it ends at 31 or carries the end
+   mark).
 4. Otherwise the whole line is delivered and the window continues.
 
 With ``redirect_disable`` high no redirect is raised, rule 1 does not apply,
@@ -289,11 +353,20 @@ of its first beat, miss or line clear, and keeps it for all its lines.
 
 Parity is checked, when the parity action is not ignore, on the tag entry of
 every enabled way in each lookup, valid or not, and, in each line that the
-window reaches, on its micro-ops below the count and on its slots whose
-``slot_valid`` is set. A failing tag entry does not match. The victim choice
+window reaches, on its micro-ops below the count, on its end mark (bits 252
+and 253 of SRAM B must be equal) and on its slots whose ``slot_valid`` is set.
+An end mark that fails parity is a micro-op error of the line, and an error
+in the mark and one in micro-op 0 are both seen. A failing tag entry does not
+match. The victim choice
 of a fill reads entries as stored, without a parity check. ``parity_seen`` is
 set when the window finishes with its last beat or its miss, so a window
 removed by a flush before then sets nothing.
+
+Under every parity action a line counts as marked only when bits 252 and 253
+are both 1. A single flipped bit therefore reads as no mark. Under ignore or
+report the window then seeks a line from the marked line's end plus one, and
+when none matches it is a partial hit whose stream is one empty beat. One
+flip can never create a mark, so no instruction of the window is skipped.
 
 A window whose line 1 does not match is a miss and is sent whole on the
 ``miss_`` port. A window whose line ``k+1`` (``k`` of 1 or 2) does not match,
@@ -308,6 +381,56 @@ dropped when any write has reached that set since the read, so a stale row is
 never written back. Under report, the line is delivered and ``parity_seen`` is
 set. Any parity error
 seen under report or invalidate sets ``parity_seen``.
+
+Instructions that cross a window's end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Window ``W`` below has its last instruction that ends in it ending at offset
+``e`` < 31, and the instruction ``X`` from ``W`` offset ``e+1`` ends in the
+next window ``W+1``. ``X`` belongs to the stream of ``W+1`` from offset 0, and
+its micro-ops reach the micro-op queue once, in that window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome at the ports
+   * - ``W`` misses, and its stream ends with the instruction that ends at ``e`` (not predicted taken, or ``pw_end`` at or past ``e``)
+     - The stream ends with an empty beat. Its last line ends at ``e`` and carries the end mark.
+   * - ``W`` later hits that line, not predicted taken
+     - The line is the window's last, and no miss or redirect follows. The predictor's next window, ``W+1`` from offset 0, delivers ``X``.
+   * - ``pw_end`` within that line, no slot ends there, and rule 1 does not apply
+     - Cause 0 redirect to ``W+1`` offset 0 (``redir_addr`` is ``{W+1, 5'd0}``), not to ``W`` offset ``e+1``.
+   * - ``pw_end`` past ``e`` (no instruction ends there), and rule 1 does not apply
+     - The whole line is delivered, with a cause 0 redirect to ``W+1`` offset 0. Under ``redirect_disable`` the line is delivered and the window stops with no redirect.
+   * - A line of ``W`` that ends at ``e`` without the end mark
+     - It came from a stream that ended with ``fill_last`` on a beat with micro-ops, against the rule above, or one of its bits 252 and 253 has flipped. The window needs another line, and a partial hit sends the miss from ``e+1``, whose stream is one empty beat. No line is stored from it.
+   * - ``W`` fetched from offset ``e+1`` (a branch to ``X``)
+     - The window misses, legacy decode sends one empty beat, the miss is retired, nothing is stored and no beat is sent. ``X`` comes with ``W+1`` from offset 0. Every such fetch misses, and younger hits wait for its empty beat as for any miss.
+   * - ``W`` fetched from an offset after ``e+1`` that lies inside ``X``
+     - The offset is handled as any start offset. The stream is the one that legacy decode decodes from that byte, and it is one empty beat when no instruction decoded from there ends in ``W``. The path is not supported when it goes on to ``W+1`` (see below).
+   * - ``W+1`` from offset 0, a hit
+     - Its line 1 starts at offset 0 and begins with ``X``. ``uq_addr`` of its beat is ``{W+1, 5'd0}``, not ``X``'s first byte (section "Micro-op queue").
+   * - ``W+1`` from offset 0, a miss after ``W`` hit
+     - ``miss_addr`` is ``{W+1, 5'd0}`` and ``miss_start`` is 0. Legacy decode finds ``X`` from its own record of the boundaries (section "Misses") and returns it first.
+   * - ``W+1`` from an offset inside ``X``'s bytes there (1 up to ``X``'s end offset)
+     - The stream and the lines are those decoded from that byte, found by that start offset, as for any start offset.
+
+Offset 0 of a window always names the stream as entered in sequence, which
+begins with the instruction that crosses into the window, if any. That stream
+does not depend on where decoding of the window before began. Two kinds of
+code are therefore not supported, because the unit and legacy decode serve
+them the stream that begins with ``X``:
+
+* a branch to offset 0 of ``W+1``, which lies inside ``X``, by code that
+  expects that byte to begin an instruction;
+* a path that enters ``X`` at a byte after its first (for example a branch
+  past a prefix) and goes on into ``W+1``, where it needs the instructions
+  decoded from that byte rather than ``X`` and those after it.
+
+The testbench must not check the program's outcome in these cases, only the
+behaviour at the ports given above.
 
 Order and latency
 ~~~~~~~~~~~~~~~~~
@@ -386,7 +509,7 @@ flush and window acceptance                no window is accepted in a flush cycl
 flush and miss transfer                    a transfer in the flush cycle completes and its id is retired, and an untaken miss is withdrawn
 flush and redirect                         a redirect not yet at the pins is voided
 ``redir_valid`` in a flush cycle           the redirect stands, since it is already at the pins
-flush and fills                            beats of retired ids are dropped, a beat in the flush cycle too; a partly built line is dropped
+flush and fills                            beats of retired ids are dropped, empty beats too, a beat in the flush cycle too; a partly built line is dropped
 flush and lines in the line buffers        the built lines are still written
 configuration change and lookups           a window takes the configuration at its first beat, miss or clear
 configuration change and fills             a line being built keeps the way enables sampled at its start

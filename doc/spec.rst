@@ -77,13 +77,26 @@ micro-ops 4 and 5     2      64          128
 branch slots          2      58          116
 micro-op parity       6      1           6
 slot parity           2      1           2
-total                                    252
+end mark              1      1           1
+end mark parity       1      1           1
+total                                    254
 ====================  =====  ==========  ======
 
 A branch slot holds the end offset (5 bits), the kind (2), the index of the
-branch's micro-op (3) and the stored target (48), 58 bits. The 4 spare bits of
+branch's micro-op (3) and the stored target (48), 58 bits. The 2 spare bits of
 B are written 0. The parity bits of micro-ops 0 to 3 are kept in B, so the
 parity check of a line reads both SRAMs of its way.
+
+The end mark is set in a line that ends its window's stream before offset 31,
+because the instruction after it crosses the window's end (section "Lines and
+fills"). It is kept in B rather than in the tag row, because B's spare bits
+cost nothing, while a bit per way in the row would widen every copy of the row
+in the miss queue, the line buffers and the write register. The mark is read
+in stage R with the rest of the way, as every SRAM of a set is, and a line
+counts as marked only when bits 252 and 253 are both set. A single flipped bit
+then reads as no mark, which at worst costs a partial hit, whereas a mark
+created by a flip would end the window early and lose the rest of its
+instructions.
 
 A tag way entry takes 54 bits:
 
@@ -144,9 +157,9 @@ The rules by which a stream of fills is cut into lines are those of the
 beat into the fill input registers and collects micro-ops into the line being
 built. An instruction is complete when the next micro-op carries a different
 end offset, when the micro-op carries a branch kind, or at ``fill_last``. A
-line that holds fewer than six micro-ops is therefore closed only when the
-first micro-op of the next instruction, or the end of the stream, has been
-seen.
+line is therefore closed only when the first micro-op of the next
+instruction, or the end of the stream, has been seen, and this holds for a
+line of six micro-ops as well.
 
 The line is cut before a micro-op when it already holds six micro-ops, or when
 the micro-op is a branch and the line already holds two. The cut is made at
@@ -154,6 +167,19 @@ the last complete instruction, and the instruction in progress starts the next
 line. An instruction of more than six micro-ops cannot be placed, and the rest
 of its stream is not stored. After the third line of a stream the rest of the
 stream is not stored either, which is not counted as a drop.
+
+A stream whose instructions stop before offset 31 because the next
+instruction crosses the window's end is closed by an *empty beat*,
+``fill_last`` with no valid micro-op, after its last micro-op (*Micro-op cache
+interface*, section "Fills"). A stream with no instruction at all is that
+empty beat alone. The fill input registers take ``fill_valid``, ``fill_last``
+and ``fill_id`` in every beat, empty or not, and the micro-op fields only in a
+beat with micro-ops. An empty beat places no micro-op and cuts nothing by
+size, so the only line that it can end is the open line, closed as at any
+``fill_last``, and that line is always the first line offered in the cycle.
+It is offered with its end mark set, taken directly from the registered
+``fill_valid[0]``, so the mark adds no logic to the cut. An empty stream
+closes no line and only retires its miss.
 
 A beat that arrives at the fill port in cycle ``t`` is cut in cycle ``t+1``.
 A line that it completes has its tag row merged in cycle ``t+2`` and is
@@ -175,8 +201,8 @@ Line buffers
 ~~~~~~~~~~~~
 
 A closed line waits in one of two line buffers for its SRAM cycle. Each buffer
-holds the A and B words with their parity, the new way entry, the set and the
-way enables sampled for the line. Branch slots that the line does not use are
+holds the A and B words with their parity, the new way entry, the end mark,
+the set and the way enables sampled for the line. Branch slots that the line does not use are
 written as zero. Micro-op positions at and above the count keep whatever the
 builder held there, with correct parity, because only positions below the
 count are checked.
@@ -401,6 +427,18 @@ because legacy decode may still send beats of flushed windows in that time.
 The id counter advances only on a transfer, so a miss dropped by a flush
 leaves its id to the next one.
 
+A miss from offset 0 carries no start offset for an instruction that crosses
+into its window, and legacy decode finds that instruction from its own record
+of instruction boundaries (*Micro-op cache interface*, section "Misses").
+Carrying the offset would need six more miss port pins on the north edge, six
+bits in each of the eight miss queue entries, and a register in stage C that
+every window updates, set by a window that ends with a marked line and
+cleared by any window that does not follow it in sequence. Legacy decode must
+read the window's bytes before offset 0 to decode that instruction anyway, so
+it reads their boundaries with them. For the same reason ``uq_addr`` of a beat
+that begins with such an instruction is the window with offset 0, not the
+instruction's first byte.
+
 Redirect pre-read
 ~~~~~~~~~~~~~~~~~
 
@@ -492,6 +530,16 @@ The redirect cause and address are taken from the first line, in order, whose
 result stops the window. For a cause 0 redirect to the next window, stage C
 increments address bits ``[47:5]`` and sets the offset to 0.
 
+Whether a way's line ends its window's stream (end offset 31, or B bits 252
+and 253 both set) is formed in stage R from the tag SRAM and the way's SRAM B,
+and registered with the tag read registers, one bit per way. In stage C a line with this bit set
+never asks for another line, and its cause 0 redirect goes to the next
+window's offset 0. The bit depends on the way alone and not on the window, so it stays
+correct for a window that uses a held pre-read. A ``pw_end`` at or past the
+start of such a line with no slot ending there redirects with cause 0 as one
+within the line does; this adds one OR gate to the per-way cause 0 term, which
+lies beside the slot target compare, not after the hit vectors.
+
 Order and latency
 -----------------
 
@@ -518,7 +566,11 @@ read data in the same held registers, in place of the field's stored parity
 bit (the tag row keeps its own parity bits, since a line clear writes the row
 back). Stage C applies the parity action to these error bits, and the hit
 vectors select them as they select the slot checks. A window that uses a
-held pre-read uses the error bits held with it. Checked in stage C, the XOR
+held pre-read uses the error bits held with it. The mark check (bit 252 XOR
+bit 253) is ORed into the error bit of micro-op 0, which every line holds, so
+a failing mark is a micro-op error of its line and adds no term in stage C.
+It is ORed rather than fed into micro-op 0's tree because two independent
+errors, one in each, would otherwise cancel. Checked in stage C, the XOR
 trees of up to 65 inputs took about 270 ps from the hold decision and from
 the redirect loop. The
 action on a line with a micro-op or slot parity error (ignore, report or
@@ -844,7 +896,12 @@ bracketed budgets. The modes are ``func`` and ``shift``, the clocks ``clk`` and
 ``clk_ring``. Setup is closed at SS, and hold at SS and FF, with 5% derate and
 10% on the SRAMs, which have only a typical view.
 
-The RTL is frozen at commit 08b1084. Its outline, from run r12, is a die of
+The RTL was frozen at commit 08b1084 and has changed since for instructions
+that cross a window's end. It is not frozen again until the directed cases for
+that rule pass in the bench (DR-20, DR-25 and DR-34 to DR-42 of the *Design
+review*), and until synthesis and a placed timing run have checked the line
+builder, whose path from the line count to the head line is about 30 ps short
+at SS. The outline, from run r12, is a die of
 258.93 um by 163.35 um and a core of 254.61 um by 159.03 um, at 56.7%
 utilization after routing. A later RTL change needs a reason from a report, a
 review or a failing test.
@@ -880,8 +937,11 @@ Verification
 The self-checking testbench drives the unit with models of the predictor,
 legacy decode and the micro-op queue, and checks every beat, redirect and
 miss. Before a run it checks its own expected outcomes against a table
-written by the reference model. It has 11 runs, selected by name (``+test=``), and the random run also takes a seed
-(``+seed=``). Directed cases carry the id of the review finding that they
+written by the reference model. It has 12 runs, selected by name (``+test=``), and the random run also takes a seed
+(``+seed=``). The program is variable-length code in which instructions cross
+window ends, in the workload chain (each jump lands on a line that starts
+with an instruction crossing in from the window before) and in the random
+blocks, each of which is one run of code over 8 windows. Directed cases carry the id of the review finding that they
 cover (``DR-n``). The workload run prints the three figures of section
 "Sign-off", and ``activity_from_ns`` and ``activity_to_ns`` around its mixed
 stream, which bound the window used for power.
@@ -901,11 +961,16 @@ Run                 Coverage                                                    
 ``reset_core``      three core resets in traffic with stray fill beats and a      DR-8, DR-13
                     window taken in the first ready cycle, a reset during the
                     sweep, a ring update during a core reset, flags cleared by
-                    the core reset
-``reset_ring``      ring reset after an odd and an even number of updates,        DR-8
-                    shift and update ignored during the reset, a read at the
-                    first accepted edge, a ring reset in traffic with windows
-                    accepted during it
+                    the core reset, a core reset with a miss held at the port
+                    and the credits spent, with ``miss_ready`` first high around
+                    the first cycle after the reset, the first ``miss_id`` 0 and
+                    one credit returned after the first beat
+``reset_ring``      ring reset after an odd and an even number of updates, shift  DR-8
+                    and update ignored during the reset, a read at the first
+                    accepted edge, a ring reset in traffic with windows accepted
+                    during it, a held miss taken and one credit returned in a
+                    single cycle, 1 to 14 cycles from the cycle in which a ring
+                    reset ends
 ``flush``           hits flushed 0 to 8 cycles after acceptance, misses flushed   DR-9, DR-18
                     1 to 14 cycles after, two misses outstanding, a flush in a
                     miss transfer cycle, stale beats, random flushes, eight
@@ -913,22 +978,25 @@ Run                 Coverage                                                    
                     8 cycles later and a new miss on a reused id (DR-18)
 ``config``          ring changes in traffic, every way disabled, disable bits     DR-10 (4 ways),
                     above ``WAYS``                                                DR-14
-``parity``          errors in line 1, line 2, a stored target and a tag entry     DR-7, DR-19
-                    under all three parity actions, redirects on and off,
-                    ``parity_seen`` cleared by ``status_clear`` and by core
-                    reset, a flush in the cycle that decides a line clear
-                    (the clear is not made, so the next lookup sets
-                    ``parity_seen``), slot 0 errors in a line held in each
-                    way (steered there by way disable) under a wrong and a
-                    right prediction of slot 1, slot 1 errors in each way, an
-                    error in micro-op 5, a bad line whose way a fill replaces
-                    while the window waits (DR-19)
+``parity``          errors in line 1, line 2, a stored target and a tag entry     DR-7, DR-19,
+                    under all three parity actions, redirects on and off,         DR-25, DR-37,
+                    ``parity_seen`` cleared by ``status_clear`` and by core       DR-40
+                    reset, a flush in the cycle that decides a line clear (the
+                    clear is not made, so the next lookup sets ``parity_seen``),
+                    slot 0 errors in a line held in each way (steered there by
+                    way disable) under a wrong and a right prediction of slot 1,
+                    slot 1 errors in each way, errors in slot 0, slot 1 and both
+                    slots of lines with an unconditional jump in either slot,
+                    unpredicted and predicted, an error in micro-op 5, in the
+                    end mark and in its parity bit, a bad line whose way a fill
+                    replaces while the window waits (DR-19)
 ``lines``           every hit rule with redirects on and off, a wrong-target      DR-1, DR-3
                     redirect from way 2, the cut before a third branch, single
-                    beats that close lines 1 and 2 and open line 3 (at
-                    micro-op 2 of a beat of three, and at micro-op 3 of a beat
-                    of four), an instruction of seven micro-ops that ends
-                    storage, tags that differ in one bit
+                    beats that close lines 1 and 2 and open line 3 (at micro-op
+                    2 of a beat of three, and at micro-op 3 of a beat of four),
+                    an instruction of seven micro-ops that ends storage, tags
+                    that differ in one bit, line cuts in the beat after one that
+                    ended on a branch
 ``order``           miss and hit order across both writers of the micro-op        DR-4 to DR-6,
                                                                                   DR-16, DR-17
                     queue, a redirect while stage C holds, fills against the
@@ -943,8 +1011,21 @@ Run                 Coverage                                                    
                     outstanding misses with wrong-id beats, fast fills in
                     mixed traffic, a three-line window 1 to 5 cycles after a
                     ``fill_last`` that left two lines in the buffers (DR-21)
-``random`` seed 1   random windows, fills, credits, flushes and ring changes      none
+``random`` seed 1   random windows, fills, credits, flushes and ring changes,     none
+                    empty beats
 ``random`` seed 2   as seed 1                                                     none
+``crossing``        every crossing pair (ends 0 to 4 in the next window, marked   DR-18, DR-20,
+                    lines of six micro-ops, a marked line 2, a jump in a marked   DR-25, DR-34 to
+                    line) missed, hit with no miss, the next window missed and    DR-36, DR-38,
+                    hit from offset 0, fetched at and after the crossing          DR-39, DR-41
+                    instruction's first byte (empty streams), with cause 0 to
+                    the next window from within and past the marked line,
+                    redirects on and off, and again with a core reset at four
+                    points, predicted and cause 1 branches to a crossing
+                    instruction, flushes and resets during an empty stream with
+                    its beat sent again under the retired id (for all eight
+                    ids), flushes and resets before the empty beat that closes a
+                    line, and crossing code in mixed traffic
 ==================  ============================================================  ==================
 
 The RTL carries assertions as well. They check that no two ways hit one line
@@ -974,6 +1055,20 @@ Some behaviour is checked weakly or not at all:
 * Because ``line_dropped`` is set in ordinary branch-dense traffic (section
   "Known limitations"), the bench requires the flag clear only in the
   ``fills`` run.
+* A slot that fails parity is checked for ``uq_br_valid`` and its micro-op
+  index only, not for ``uq_br_taken`` and ``uq_br_target``.
+* The transfers on ``miss_ready`` and ``uq_credit`` in the first cycles
+  after a ring reset are run at the phases of ``clk_ring`` against ``clk``
+  that the bench's two clocks give. After a core reset ``uq_credit`` stays
+  low in that cycle, because the micro-op queue, reset as well, holds no
+  beat to return, and its first credit comes in the cycle after the first
+  beat.
+* A window fetched from inside a crossing instruction's bytes in the window
+  that it ends in (offsets 1 up to its end offset) is not run, and no branch
+  of the program targets offset 0 of such a window. Both are paths that the
+  *Micro-op cache interface* does not support.
+* The cost of a loop whose head is a crossing instruction (DR-38) is not
+  measured.
 * Mutant 101 of the sign-off mutation run (``!pipe_busy`` held at 1 in
   array control's ``quiet_issue``) survives and cannot be killed. Its only
   effect left is on the use of a held pre-read, and stages R and C are always
@@ -1027,22 +1122,26 @@ Known limitations
 * Only one last-merged row is kept. When fills to two sets are interleaved,
   a line whose own row copy is stale must read its row again, which costs one
   more SRAM cycle and three more cycles of latency.
-* An instruction that crosses the end of a 32-byte window is not handled,
-  and on variable-length code this stops the unit. A stream holds the
-  instructions that end in its window, so the bytes after a window's last
-  such instruction begin an instruction that ends in the next window. When
-  such a window hits again, its last line ends before offset 31, the window
-  needs another line, and the rest is sent to legacy decode as a miss whose
-  stream would be empty. Legacy decode cannot end a stream without a beat, so
-  the miss stays outstanding, every younger hit waits for it, and only a
-  flush or a reset ends the wait. A cause 0 redirect to the line's end plus
-  one, or a branch to a crossing instruction, leads to the same miss. Had
-  legacy decode closed the stream with the crossing instruction instead, its
-  micro-ops would reach the micro-op queue twice. The reference model and the
-  testbench use only windows whose instructions end exactly at offset 31.
-  The fix needs a mark in the way entry for a line that ends its window's
-  stream, so that no further line is sought after it, and a stream that may
-  end with no micro-ops. It changes the fill port and the way entry and has
-  not been made.
+* A window fetched from the first byte of an instruction that crosses the
+  window's end (a branch to that instruction) always misses. Legacy decode
+  answers with one empty beat, so nothing is stored for that offset, and the
+  instruction is delivered by the next window from offset 0. That window's
+  hit waits in stage C for the empty beat. With legacy decode sending the
+  empty beat ``L`` cycles after the miss transfer, the next window's beat
+  reaches the pins ``L+2`` cycles later than if both windows hit, and each
+  younger window ``L+3`` cycles later, because the hold costs one more empty
+  stage C cycle. At ``L`` of 4 and 8 this is 7 and 11 cycles for the stream
+  behind, on every such fetch. An entry stored for the empty stream, with no
+  micro-op and the end mark, would remove the cost, but the line builder
+  would have to build a line from an empty beat on its path from the line
+  count to the head line, which is already short of time, and a hit that
+  sends no beat and takes no credit would add a term to the stage C hold
+  decision.
+* Offset 0 of a window names the stream entered in sequence, which begins
+  with an instruction that crosses into the window. A branch to offset 0 of
+  such a window is served the same stream, so code that expects that byte to
+  start an instruction is not supported. Nor is a path that enters such an
+  instruction after its first byte and runs on into the next window, which is
+  served the crossing instruction and the instructions after it.
 * Dropped lines are not counted. ``line_dropped`` only shows that at least
   one line was dropped since the flag was last cleared.

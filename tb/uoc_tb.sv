@@ -12,7 +12,7 @@ module uoc_tb;
   localparam int JOBS = 16;
   localparam int SCRIPT = 256;
   localparam int SETTLE = 24;
-  localparam int CYCLE_LIMIT = 40000;
+  localparam int CYCLE_LIMIT = 100000;
 
   localparam int PENDING = 0;
   localparam int HITTING = 1;
@@ -98,10 +98,11 @@ module uoc_tb;
   logic [49:0]  predict_table [KEYS];
   logic [191:0] outcome_table [KEYS];
   logic [47:0]  case_table    [128];
-  logic [767:0] fault_table   [8];
+  logic [767:0] fault_table   [32];
   int           set_windows   [64][16];
   int           set_count     [64];
   bit           alternate_on  [WINDOWS_MAX];
+  int           window_last   [WINDOWS_MAX];
 
   typedef struct packed {
     logic [47:0] address;
@@ -124,6 +125,7 @@ module uoc_tb;
     logic [2:0] count;
     slot_t      first;
     slot_t      second;
+    logic       mark;
   } line_t;
 
   typedef struct packed {
@@ -233,11 +235,17 @@ module uoc_tb;
         if (kind != 0 && slots == 0) line.first = slot;
         if (kind != 0 && slots == 1) line.second = slot;
         if (kind != 0) slots++;
-        ended = count == 6 || offset == last_offset;
+        ended = count == 6 || offset >= last_offset;
       end
     end
     line.count = count;
+    // closed by an empty beat, since the next instruction crosses the window's end
+    line.mark = count != 0 && int'(line.last) == window_last[number] && line.last != 5'd31;
     return line;
+  endfunction
+
+  function automatic bit ends_stream(input line_t line);
+    return line.last == 5'd31 || line.mark;
   endfunction
 
   function automatic slot_t slot_of(input line_t line, input int j);
@@ -287,16 +295,16 @@ module uoc_tb;
     end
 
     result.delivered = line.count;
-    if (fetch.taken && line.start <= fetch.last && fetch.last <= line.last) begin
+    if (fetch.taken && line.start <= fetch.last && (fetch.last <= line.last || ends_stream(line))) begin
       result.stop = 1'b1;
       if (!redirect_disable) begin
         result.redirect = 1'b1;
         result.cause = 2'd0;
-        result.address = {fetch.address[47:5], 5'd0} + 48'(line.last) + 48'd1;
+        result.address = {fetch.address[47:5], 5'd0} + (ends_stream(line) ? 48'd32 : 48'(line.last) + 48'd1);
       end
       return result;
     end
-    result.stop = !(line.last < 31 && (!fetch.taken || fetch.last > line.last));
+    result.stop = !(!ends_stream(line) && (!fetch.taken || fetch.last > line.last));
     return result;
   endfunction
 
@@ -383,6 +391,12 @@ module uoc_tb;
       end
     if (count == 0)
       fail("no program windows loaded");
+    for (int number = 0; number < WINDOWS_MAX; number++) begin
+      window_last[number] = -1;
+      for (int offset = 0; offset < 32; offset++)
+        if (program_table[number * 32 + offset][53] === 1'b1)
+          window_last[number] = offset;
+    end
 
     // check against the model
     count = 0;
@@ -434,6 +448,14 @@ module uoc_tb;
   int script_open_at = 0;
   int release_delay = -1;
 
+  // one chosen cycle with miss_ready high (low before it) and a uq_credit pulse when a beat is held
+  int transfer_at = -1;
+  int miss_taken_at = -1;
+  int core_release_transfer = -1;
+  bit credit_after_beat = 1'b0;
+  bit id_from_zero = 1'b1;
+  realtime edge_time = 0.0;
+
   logic [47:0] script_address [SCRIPT];
   int          script_expect  [SCRIPT];
   int          script_head = 0;
@@ -468,6 +490,10 @@ module uoc_tb;
   int          legacy_index = 0;
   int          legacy_lines [3];
   int          legacy_marked = 0;
+  int          legacy_final = -1;
+  bit          legacy_closing = 1'b0;
+  int          close_gap = 0;
+  int          legacy_close_at = 0;
   int          stale_left = 0;
   bit          junk_on_pins = 1'b0;
   int          stale_id = 0;
@@ -528,11 +554,12 @@ module uoc_tb;
     return count;
   endfunction
 
+  // 32 when no instruction ends in the window at or after start
   function automatic int find_instruction_end(input int number, input int start);
     for (int offset = start; offset < 32; offset++)
       if (program_table[number * 32 + offset][53])
         return offset;
-    return 31;
+    return 32;
   endfunction
 
   // configuration in stage c
@@ -557,6 +584,29 @@ module uoc_tb;
     return corrupt_kind == 2 && parity_action(setting) == 1;
   endfunction
 
+  // slot faults of the injected line: kind 1 flips a target bit of slot 0, kind 3 the parity bit of slot 1,
+  // kind 4 a target bit of slot 1 and kind 5 a target bit of each slot. Under ignore the flipped targets are
+  // used, and under report the slots are treated as holding no branch. Kind 6 breaks one bit of a set end
+  // mark, which then reads as no mark under ignore and report.
+  function automatic line_t slot_faults(input int key, input logic [9:0] setting, input line_t line,
+                                        output logic [1:0] bad);
+    bit first;
+    bit second;
+    bad = 2'b00;
+    if (!corrupt_valid || key != corrupt_key) return line;
+    if (corrupt_kind == 6 && parity_action(setting) != 2) line.mark = 1'b0;
+    first = corrupt_kind == 1 || corrupt_kind == 5;
+    second = corrupt_kind == 3 || corrupt_kind == 4 || corrupt_kind == 5;
+    if (parity_action(setting) == 1) begin
+      bad[0] = first;
+      bad[1] = second;
+    end else if (parity_action(setting) == 0) begin
+      if (first) line.first.target ^= corrupt_flip;
+      if (second && corrupt_kind != 3) line.second.target ^= corrupt_flip;
+    end
+    return line;
+  endfunction
+
   // expected hit lines
   function automatic int expected_lines(input int number, input fetch_t fetch);
     int offset;
@@ -572,14 +622,7 @@ module uoc_tb;
       if (key_state[key] == ABSENT) return k;
       if (key_state[key] == MAYBE || cycle < key_cycle[key] + SETTLE) return -1;
       if (set_keys[window_table[number][10:5]] > WAYS) return -1;
-      line = cut_line(number, offset, key_end[key]);
-      bad = 2'b00;
-      if (corrupt_valid && key == corrupt_key && corrupt_kind == 1 && parity_action(config_now) == 1)
-        bad[0] = 1'b1;
-      if (corrupt_valid && key == corrupt_key && corrupt_kind == 3 && parity_action(config_now) == 1)
-        bad[1] = 1'b1;
-      if (corrupt_valid && key == corrupt_key && corrupt_kind == 1 && parity_action(config_now) == 0)
-        line.first.target ^= corrupt_flip;
+      line = slot_faults(key, config_now, cut_line(number, offset, key_end[key]), bad);
       result = line_rule(line, fetch, config_now[8], bad);
       if (result.stop) return k + 1;
       offset = line.last + 1;
@@ -646,6 +689,11 @@ module uoc_tb;
       corrupt_valid = 1'b0;
   endtask
 
+  // a setting applied after the window's acceptance voids the line count expected then
+  function automatic bit setting_after(input entry_t entry);
+    return config_before != config_now && config_cycle + config_window + 40 > int'(entry.accepted) && !entry.scripted;
+  endfunction
+
   function automatic bit agrees(input result_t result, input entry_t entry);
     if (result.delivered != ones(uq_valid)) return 1'b0;
     return !result.stop || result.redirect == entry.redirect_seen;
@@ -704,14 +752,8 @@ module uoc_tb;
     if (corrupt_hides(key, setting) && !mixed)
       fail($sformatf("hit at %h on a line with a parity error", uq_addr));
 
-    line = cut_line(number, entry.next_start, key_state[key] == ABSENT ? stream_end(entry.fetch) : key_end[key]);
-    bad = 2'b00;
-    if (corrupt_valid && key == corrupt_key && corrupt_kind == 1) begin
-      if (parity_action(setting) == 1) bad[0] = 1'b1;
-      if (parity_action(setting) == 0) line.first.target ^= corrupt_flip;
-    end
-    if (corrupt_valid && key == corrupt_key && corrupt_kind == 3 && parity_action(setting) == 1)
-      bad[1] = 1'b1;
+    line = slot_faults(key, setting, cut_line(number, entry.next_start,
+                                              key_state[key] == ABSENT ? stream_end(entry.fetch) : key_end[key]), bad);
     result = line_rule(line, entry.fetch, setting[8], bad);
     if (mixed) begin
       logic [9:0] earlier;
@@ -751,7 +793,13 @@ module uoc_tb;
       slot = slot_of(line, j);
       followed = result.followed >> j;
       delivered = slot.valid && slot.index < count;
-      if (bad[j]) continue;
+      // a slot that fails parity holds no branch for the rules but is still delivered as a branch
+      if (bad[j]) begin
+        if (uq_br_valid[j] !== delivered || (delivered && uq_br_slot[3 * j +: 3] !== slot.index))
+          fail($sformatf("beat at %h: slot %0d with a parity error has uq_br_valid %b slot %0d, expected %b %0d",
+                         uq_addr, j, uq_br_valid[j], uq_br_slot[3 * j +: 3], delivered, slot.index));
+        continue;
+      end
       if (uq_br_valid[j] !== delivered)
         fail($sformatf("beat at %h: uq_br_valid[%0d] is %b", uq_addr, j, uq_br_valid[j]));
       if (!delivered) continue;
@@ -797,7 +845,8 @@ module uoc_tb;
         fail($sformatf("window %h: redirect cause %0d to %h with none expected", entry.fetch.address,
                        entry.redirect_cause, entry.redirect_address));
       end
-      if (entry.expect_lines != 8'hff && entry.lines != entry.expect_lines && !chain_changed(entry))
+      if (entry.expect_lines != 8'hff && entry.lines != entry.expect_lines && !chain_changed(entry) &&
+          !setting_after(entry))
         fail($sformatf("window %h hit %0d lines, expected %0d", entry.fetch.address, entry.lines,
                        entry.expect_lines));
       entry.state = DONE;
@@ -829,7 +878,8 @@ module uoc_tb;
                      entry.fetch.last, entry.fetch.taken, entry.fetch.target));
     if (entry.redirect_seen)
       fail($sformatf("window %h raised a redirect and then missed", entry.fetch.address));
-    if (entry.expect_lines != 8'hff && entry.lines != entry.expect_lines && !chain_changed(entry)) begin
+    if (entry.expect_lines != 8'hff && entry.lines != entry.expect_lines && !chain_changed(entry) &&
+        !setting_after(entry)) begin
       if (entry.lines < entry.expect_lines && !strict_presence && !entry.scripted)
         lost_lines++;
       else
@@ -838,6 +888,10 @@ module uoc_tb;
     end
     if (id_known && miss_id !== id_next)
       fail($sformatf("miss_id %0d, expected %0d", miss_id, id_next));
+    if (id_from_zero && miss_id !== 3'd0)
+      fail($sformatf("first miss_id after a core reset is %0d, expected 0", miss_id));
+    id_from_zero = 1'b0;
+    miss_taken_at = cycle;
     id_known = 1'b1;
     id_next = miss_id + 3'd1;
     if (outstanding >= MISS_IDS)
@@ -896,11 +950,12 @@ module uoc_tb;
   task automatic fill_cycle_end();
     int number;
     entry_t finished;
-    if (fill_valid[0] !== 1'b1) return;
+    if (fill_valid[0] !== 1'b1 && fill_last !== 1'b1) return;
     if (junk_on_pins || !legacy_busy || job_head == job_tail) return;
     number = window_number(job_address[job_head % JOBS]);
+    // the stream's last line stays open until fill_last, which may come on an empty beat
     for (int k = legacy_marked; k < 3; k++)
-      if (legacy_lines[k] >= 0 && (legacy_offset > legacy_lines[k] || fill_last)) begin
+      if (legacy_lines[k] >= 0 && ((legacy_offset > legacy_lines[k] && legacy_lines[k] < legacy_final) || fill_last)) begin
         mark_built(number, k == 0 ? job_address[job_head % JOBS][4:0] : legacy_lines[k - 1] + 1,
                    job_end[job_head % JOBS]);
         legacy_marked = k + 1;
@@ -977,12 +1032,14 @@ module uoc_tb;
       return;
     end
     if (stray_fill || stale_left > 0 || (legacy_busy && $urandom_range(99) < junk_percent)) begin
-      fill_valid <= 4'b0011;
+      bit empty;
+      empty = $urandom_range(3) == 0;
+      fill_valid <= empty ? 4'b0000 : 4'b0011;
       fill_uop <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
       fill_offset <= {15'd0, 5'($urandom)};
       fill_kind <= '0;
       fill_target <= '0;
-      fill_last <= $urandom_range(1);
+      fill_last <= empty ? 1'b1 : 1'($urandom_range(1));
       if (stray_fill)
         fill_id <= 3'($urandom);
       else if (stale_left > 0)
@@ -1023,12 +1080,39 @@ module uoc_tb;
           end
         end
       end
+
+      // last instruction of the stream, none for a stream that is one empty beat
+      legacy_final = -1;
+      offset = legacy_offset;
+      while (offset < 32) begin
+        int instruction_end;
+        instruction_end = find_instruction_end(number, offset);
+        if (instruction_end > 31) break;
+        legacy_final = instruction_end;
+        if (instruction_end >= job_end[job_head % JOBS]) break;
+        offset = instruction_end + 1;
+      end
+      legacy_closing = legacy_final < 0;
+      legacy_close_at = 0;
+    end
+
+    if (legacy_closing) begin
+      if (cycle + 1 < legacy_close_at) begin
+        fill_valid <= '0;
+        fill_last <= 1'b0;
+        return;
+      end
+      fill_valid <= '0;
+      fill_uop <= {8{$urandom}};
+      fill_last <= 1'b1;
+      fill_id <= job_id[job_head % JOBS];
+      return;
     end
 
     size = beat_min + $urandom_range(beat_max - beat_min);
     if (legacy_index == 0 && legacy_offset == job_address[job_head % JOBS][4:0] && beat_first > 0)
       size = beat_first;
-    for (int i = 0; i < size && !last; i++) begin
+    for (int i = 0; i < size && !last && !legacy_closing; i++) begin
       int instruction_end;
       logic [53:0] entry;
       instruction_end = find_instruction_end(number, legacy_offset);
@@ -1042,7 +1126,15 @@ module uoc_tb;
         targets[48 * i +: 48] = entry[49:48] != 0 ? entry[47:0] : 48'd0;
         legacy_offset = instruction_end + 1;
         legacy_index = 0;
-        if (instruction_end >= job_end[job_head % JOBS]) last = 1'b1;
+        // fill_last on this beat only when an instruction of the window follows or the stream ends at 31
+        if (instruction_end == legacy_final) begin
+          if (instruction_end == 31 || find_instruction_end(number, instruction_end + 1) < 32)
+            last = 1'b1;
+          else begin
+            legacy_closing = 1'b1;
+            legacy_close_at = cycle + 2 + close_gap;
+          end
+        end
       end
     end
     fill_valid <= valid;
@@ -1072,15 +1164,22 @@ module uoc_tb;
     int number;
     int offset;
     int index;
+    int final_end;
+    bit closing;
     fetch = fetch_at(address);
     number = window_number(address);
     offset = address[4:0];
     index = 0;
+    final_end = -1;
+    for (int at = offset; at < 32; at++)
+      if (program_table[number * 32 + at][53] && final_end < int'(stream_end(fetch))) final_end = at;
+    closing = final_end < 0;
     beat = '0;
     while (!beat.last) begin
       beat = '0;
       beat.id = id;
-      for (int i = 0; i < size && !beat.last; i++) begin
+      beat.last = closing;
+      for (int i = 0; i < size && !beat.last && !closing; i++) begin
         int instruction_end;
         logic [53:0] entry;
         instruction_end = find_instruction_end(number, offset);
@@ -1094,7 +1193,10 @@ module uoc_tb;
           beat.target[48 * i +: 48] = entry[49:48] != 0 ? entry[47:0] : 48'd0;
           offset = instruction_end + 1;
           index = 0;
-          beat.last = instruction_end >= stream_end(fetch);
+          if (instruction_end == final_end) begin
+            beat.last = instruction_end == 31 || find_instruction_end(number, instruction_end + 1) < 32;
+            closing = !beat.last;
+          end
         end
       end
       plan[plan_tail % PLAN] = beat;
@@ -1160,11 +1262,17 @@ module uoc_tb;
       fail("micro-op queue fields unknown");
   endtask
 
+  // miss_ready for the cycle numbered next: low before the chosen cycle, high in it and after it
+  function automatic logic ready_in(input int next);
+    return next >= transfer_at;
+  endfunction
+
   // outputs are sampled at the edge that ends their cycle, and inputs change by nonblocking writes
   always @(posedge clk) begin
     bit accepted;
     bit flushed;
     cycle++;
+    edge_time = $realtime;
     if (cycle > CYCLE_LIMIT) begin
       fail("watchdog: run too long");
       $display("BENCH FAIL");
@@ -1182,6 +1290,7 @@ module uoc_tb;
         outstanding = 0;
         occupancy = 0;
         id_known = 1'b0;
+        id_from_zero = 1'b1;
         miss_held = 1'b0;
         preread_armed = 1'b0;
         clear_keys();
@@ -1192,7 +1301,7 @@ module uoc_tb;
       waiting_ready = 1'b1;
       ready_wait = 0;
       uq_credit <= 1'b0;
-      miss_ready <= 1'b1;
+      miss_ready <= transfer_at >= 0 ? ready_in(cycle + 1) : core_release_transfer < 0;
       credit_pulses = '0;
       plan_head = plan_tail;
       next_legacy_beat();
@@ -1215,6 +1324,7 @@ module uoc_tb;
         ready_wait++;
       end
       uq_credit <= 1'b0;
+      if (transfer_at >= 0) miss_ready <= ready_in(cycle + 1);
       next_legacy_beat();
       if (predictor_mode == SCRIPTED) begin
         if (script_head != script_tail && cycle >= script_open_at) present(script_address[script_head % SCRIPT]);
@@ -1257,7 +1367,9 @@ module uoc_tb;
 
       // micro-op queue drain
       credit_pulses = credit_pulses << 1;
-      if (occupancy > 0 && $urandom_range(99) < drain_percent) begin
+      if (occupancy > 0 && (credit_after_beat && uq_valid[0] === 1'b1 ? 1'b1 :
+                            transfer_at >= 0 ? cycle + 1 == transfer_at : $urandom_range(99) < drain_percent)) begin
+        if (uq_valid[0] === 1'b1) credit_after_beat = 1'b0;
         occupancy--;
         uq_credit <= 1'b1;
         credit_pulses[0] = 1'b1;
@@ -1291,7 +1403,7 @@ module uoc_tb;
         flush_at = -1;
       end else begin
         pw_flush <= 1'b0;
-        miss_ready <= $urandom_range(99) < ready_percent;
+        miss_ready <= transfer_at >= 0 ? ready_in(cycle + 1) : $urandom_range(99) < ready_percent;
       end
       next_window(accepted, flushed);
       next_legacy_beat();
@@ -1397,6 +1509,9 @@ module uoc_tb;
     cycles(length);
     #(period_ns * 0.57);
     rst_n = 1'b1;
+    // the logic leaves reset at the second edge from here, so cycle + 3 is the first cycle after it
+    if (core_release_transfer >= 0) transfer_at = cycle + core_release_transfer;
+    core_release_transfer = -1;
     cycles(1);
   endtask
 
@@ -1447,6 +1562,18 @@ module uoc_tb;
     if (name == "clear_victim") index = 113;
     if (name == "clear_miss") index = 114;
     if (name == "two_waiting") index = 115;
+    if (name == "jump_first") index = 116;
+    if (name == "jump_second") index = 117;
+    if (name == "cross_0") index = 118;
+    if (name == "cross_1") index = 119;
+    if (name == "cross_2") index = 120;
+    if (name == "cross_3") index = 121;
+    if (name == "cross_4") index = 122;
+    if (name == "cross_5") index = 123;
+    if (name == "to_cross") index = 124;
+    if (name == "jump_to_cross") index = 125;
+    if (name == "cut_after_branch") index = 126;
+    if (name == "cut_after_single") index = 127;
     if (index < 0) begin
       fail($sformatf("no case %s", name));
       return '0;
@@ -1562,6 +1689,64 @@ module uoc_tb;
     $display("FIGURE activity_to_ns %0d", int'(activity_to));
   endtask
 
+  // seven beats on the credits, a miss held at the port and three hits waiting behind it
+  task automatic transfer_setup(input logic [47:0] miss);
+    int beats;
+    int waited;
+    quiet_traffic();
+    send(case_address("latency_one"));
+    wait_idle();
+    drain_percent = 0;
+    beats = beat_count;
+    repeat (7) send(case_address("latency_one"), 1);
+    cycles(40);
+    if (beat_count - beats != 7)
+      fail($sformatf("%0d of 7 beats sent before the transfer", beat_count - beats));
+    ready_percent = 0;
+    send(miss, 0);
+    repeat (3) send(case_address("latency_one"), 1);
+    waited = 0;
+    while (miss_valid !== 1'b1 && waited < 40) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (miss_valid !== 1'b1)
+      fail("no miss at the port before the transfer");
+    cycles(6);
+  endtask
+
+  // DR-13 a core reset in mid-traffic with miss_ready high in its first cycle after the reset ends (offset 3)
+  // or a cycle either side. No miss is at the port then, and the micro-op queue, reset too, returns no
+  // credit. The first miss afterwards takes id 0 in its first cycle, and the first beat's credit comes back
+  // in the next cycle: eight beats on the reset count and one on that credit.
+  task automatic core_reset_transfer(input int offset, input logic [47:0] miss);
+    int beats;
+    transfer_setup(miss);
+    stop_traffic();
+    core_release_transfer = offset;
+    core_reset(3);
+    wait_ready();
+    if (transfer_at < 0 || cycle <= transfer_at)
+      fail("the transfer cycle after the core reset was not reached");
+    if (miss_taken_at >= transfer_at)
+      fail($sformatf("a miss transfer in cycle %0d, after the core reset", miss_taken_at));
+    transfer_at = -1;
+    ready_percent = 100;
+    drain_percent = 0;
+    credit_after_beat = 1'b1;
+    send(case_address("latency_one"), 0);
+    cycles(40);
+    beats = beat_count;
+    repeat (10) send(case_address("latency_one"), 1);
+    cycles(80);
+    if (beat_count - beats != UQ_DEPTH + 1)
+      fail($sformatf("%0d beats after a core reset with one credit returned, expected %0d", beat_count - beats,
+                     UQ_DEPTH + 1));
+    credit_after_beat = 1'b0;
+    drain_percent = 100;
+    wait_idle();
+  endtask
+
   task automatic reset_core();
     int beats;
     logic [1:0] flags;
@@ -1571,6 +1756,7 @@ module uoc_tb;
     for (int round = 0; round < 3; round++) begin
       follow(random_block(round + 1), 100000);
       cycles(140 + 41 * round);
+      account_losses();
       stray_fill = 1'b1;
       core_reset(2 + round);
       wait_ready();
@@ -1628,10 +1814,15 @@ module uoc_tb;
     ring_status(CONFIG_DEFAULT, flags);
     if (flags !== 2'b00)
       fail($sformatf("status flags %b after core reset", flags));
+
+    // DR-13 transfers on miss_ready and uq_credit at the first cycle after a core reset
+    for (int offset = 2; offset <= 4; offset++)
+      core_reset_transfer(offset, alias_base(10 + offset));
   endtask
 
-  // ring reset and readback
-  task automatic ring_reset();
+  // ring reset and readback; with transfer_offset set, the transfer cycle counts from the clk cycle in
+  // which the reset ends (the second clk_ring edge after rst_ring_n rises) as 1
+  task automatic ring_reset(input int transfer_offset = -1);
     logic [11:0] seen;
     @(posedge clk_ring);
     #1.3;
@@ -1650,6 +1841,8 @@ module uoc_tb;
     @(negedge clk_ring);
     ring_shift = 1'b1;
     @(posedge clk_ring);
+    if (transfer_offset >= 0)
+      transfer_at = cycle + int'($floor(($realtime + 10.0 - edge_time) / period_ns)) + transfer_offset;
     @(posedge clk_ring);
     config_before = config_now;
     config_now = CONFIG_DEFAULT;
@@ -1681,6 +1874,30 @@ module uoc_tb;
       prime_and_check(case_address("jump_line_three"));
       random_traffic();
     end
+
+    // DR-8 a ring reset alone in mid-traffic, with the held miss taken and one credit returned in one cycle
+    // from the cycle in which the reset ends (1) to past the core's use of the defaults it sends (14)
+    for (int offset = 1; offset <= 14; offset++) begin
+      int beats;
+      int misses;
+      fresh_unit();
+      transfer_setup(alias_base(offset));
+      beats = beat_count;
+      misses = job_tail;
+      ring_reset(offset);
+      cycles(60);
+      if (miss_taken_at != transfer_at)
+        fail($sformatf("offset %0d: miss taken in cycle %0d, miss_ready was high only in %0d", offset, miss_taken_at,
+                       transfer_at));
+      if (job_tail - misses != 1 || beat_count - beats != 2)
+        fail($sformatf("offset %0d: %0d misses and %0d beats after a transfer in the ring reset, expected 1 and 2",
+                       offset, job_tail - misses, beat_count - beats));
+      transfer_at = -1;
+      ready_percent = 100;
+      drain_percent = 100;
+      wait_idle();
+    end
+    random_traffic();
 
     // ring reset in traffic
     follow(random_block(3), 100000);
@@ -1949,6 +2166,50 @@ module uoc_tb;
       fail($sformatf("way %0d action %0d fault %0d: status flags %b", way, action, fault, flags));
   endtask
 
+  // DR-7 slot errors under the jump rule: fault 0 breaks slot 0, 1 slot 1 and 2 both. The window is
+  // looked up unpredicted, where the jump in either slot stops it, and with the conditional branch
+  // predicted, where a jump in slot 0 lies before it and a jump in slot 1 counts once slot 0 fails.
+  task automatic jump_fault(input bit second, input int fault, input int action, input bit disable_redirect,
+                            input int way);
+    logic [1:0] flags;
+    logic [9:0] setting;
+    logic [47:0] address;
+    int number;
+    int count;
+    address = case_address(second ? "jump_second" : "jump_first");
+    number = window_number(address);
+    setting = {1'b0, disable_redirect, 2'(action), 2'b00, 4'hf & ~(4'b1 << way)};
+    fresh_unit();
+    ring_write(setting);
+    cycles(20);
+    count = sram_flip_count;
+    sram_flip_care = fault_table[8 + 3 * second + fault][767:512];
+    sram_flip_match = fault_table[8 + 3 * second + fault][511:256];
+    sram_flip_mask = fault_table[8 + 3 * second + fault][255:0];
+    sram_flip_armed = 1'b1;
+    send(address, 0);
+    wait_idle();
+    if (sram_flip_count != count + 1)
+      fail($sformatf("the SRAM model made no injection for slot fault %0d of %s", fault,
+                     second ? "jump_second" : "jump_first"));
+    sram_flip_armed = 1'b0;
+    corrupt_valid = 1'b1;
+    corrupt_key = number * 32;
+    corrupt_kind = fault == 0 ? 1 : fault == 1 ? 4 : 5;
+    corrupt_flip = 48'h20;
+    // under invalidate the first lookup clears the line, so the order of the two alternates
+    for (int pass = 0; pass < 2; pass++) begin
+      alternate_on[number] = pass[0] ^ way[0];
+      send(address);
+      wait_idle();
+    end
+    alternate_on[number] = 1'b0;
+    ring_status(setting, flags);
+    if (flags !== {1'b0, action != 0})
+      fail($sformatf("%s slot fault %0d action %0d: status flags %b", second ? "jump_second" : "jump_first",
+                     fault, action, flags));
+  endtask
+
   // DR-7 parity errors
   task automatic parity_runs();
     logic [1:0] flags;
@@ -2049,6 +2310,44 @@ module uoc_tb;
       for (int variant = 0; variant < 7; variant++)
         slot_fault(variant == 6 ? 2 : 1, variant[0], variant < 4 && variant[1],
                    variant < 4 ? 4 + variant[1] : variant < 6 ? 6 : 4, way);
+
+    // DR-7 slot errors with the unpredicted-jump rule, and errors in both slots at once
+    for (int second = 0; second < 2; second++)
+      for (int fault = 0; fault < 3; fault++)
+        for (int action = 0; action < 3; action++)
+          for (int disable_redirect = 0; disable_redirect < 2; disable_redirect++)
+            jump_fault(second[0], fault, action, disable_redirect[0], (fault + action + second) % WAYS);
+
+    // DR-25, DR-37, DR-40 a mark bit flipped in a marked line, bit 253 and micro-op 0's parity bit flipped
+    // together, and bit 252 set in an unmarked line 1, which must not end the window
+    for (int action = 0; action < 3; action++)
+      for (int fault = 14; fault < 17; fault++) begin
+        address = case_address(fault == 16 ? "cross_1" : "cross_0");
+        setting = {2'b00, 2'(action), 6'd0};
+        fresh_unit();
+        ring_write(setting);
+        cycles(20);
+        count = sram_flip_count;
+        sram_flip_care = fault_table[fault][767:512];
+        sram_flip_match = fault_table[fault][511:256];
+        sram_flip_mask = fault_table[fault][255:0];
+        sram_flip_armed = 1'b1;
+        send(address, 0);
+        wait_idle();
+        if (sram_flip_count != count + 1)
+          fail($sformatf("the SRAM model made no injection for end mark fault %0d", fault));
+        sram_flip_armed = 1'b0;
+        corrupt_valid = 1'b1;
+        corrupt_key = window_number(address) * 32;
+        corrupt_kind = fault == 16 ? 0 : 6;
+        send(address);
+        wait_idle();
+        send(address);
+        wait_idle();
+        ring_status(setting, flags);
+        if (flags !== {1'b0, action != 0})
+          fail($sformatf("parity action %0d: status flags %b after end mark fault %0d", action, flags, fault));
+      end
 
     // micro-op 5 of line 1
     address = case_address("parity");
@@ -2183,6 +2482,20 @@ module uoc_tb;
     send(case_address("third_at_four"), 3);
     wait_idle();
     beat_first = 0;
+    beat_min = 1;
+    beat_max = 4;
+
+    // cut before the first micro-op of a beat when the beat before ended on a branch
+    beat_min = 4;
+    beat_max = 4;
+    send(case_address("cut_after_branch"), 0);
+    wait_idle();
+    send(case_address("cut_after_branch"), 2);
+    wait_idle();
+    send(case_address("cut_after_single"), 0);
+    wait_idle();
+    send(case_address("cut_after_single"), 2);
+    wait_idle();
     beat_min = 1;
     beat_max = 4;
 
@@ -2557,6 +2870,203 @@ module uoc_tb;
     cycles(100);
   endtask
 
+  // crossing instructions
+  int reset_point = -1;
+  int reset_delay = 0;
+
+  task automatic reset_here(input int point);
+    if (point != reset_point) return;
+    cycles(reset_delay);
+    core_reset(3);
+    wait_ready();
+  endtask
+
+  // the bytes of the crossing instruction in the window before it
+  function automatic logic [47:0] crossing_bytes(input logic [47:0] window);
+    return window + 48'(window_last[window_number(window)] + 1);
+  endfunction
+
+  // DR-20, DR-25 and DR-34 to DR-36, DR-41 a window whose last instruction is followed by one that crosses its
+  // end: the miss closed by an empty beat (after a line of six micro-ops in cross_1 and cross_2), the marked line
+  // hit with no miss, the next window missed and hit from offset 0, fetches into the crossing bytes, cause 0
+  // past the marked line with redirects on and off, and the predictor following
+  task automatic crossing_pair(input int k);
+    logic [47:0] first;
+    logic [47:0] second;
+    int number;
+    first = case_address($sformatf("cross_%0d", k));
+    second = first + 48'd32;
+    number = window_number(first);
+    send(first, 0);
+    reset_here(1);
+    wait_idle();
+    send(first);
+    send(second);
+    reset_here(2);
+    wait_idle();
+    send(second);
+    send(crossing_bytes(first), 0);
+    reset_here(3);
+    send(crossing_bytes(first), 0);
+    if (window_last[number] < 30)
+      send(crossing_bytes(first) + 48'd1, 0);
+    wait_idle();
+    alternate_on[number] = 1'b1;
+    send(first);
+    wait_idle();
+    follow(first, 9);
+    reset_here(4);
+    wait_idle();
+    ring_write(CONFIG_DEFAULT | 10'h100);
+    cycles(20);
+    send(first);
+    send(second);
+    wait_idle();
+    ring_write(CONFIG_DEFAULT);
+    cycles(20);
+    alternate_on[number] = 1'b0;
+    follow(first, 9);
+    wait_idle();
+  endtask
+
+  // DR-20, DR-39 a flush during a stream that is one empty beat, with that beat sent again under the retired
+  // id up to 8 cycles after the flush, and a new miss afterwards
+  task automatic empty_flush(input logic [47:0] address, input int delay, input logic [47:0] fresh);
+    int waited;
+    logic [2:0] retired;
+    latency_min = 30;
+    latency_max = 30;
+    send(address, 0);
+    waited = 0;
+    while (outstanding == 0 && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    retired = id_next - 3'd1;
+    if (reset_point == 5) begin
+      reset_here(5);
+    end else begin
+      flush_request = 1'b1;
+      cycles(1 + delay);
+      plan_stream(address, retired, 4);
+    end
+    latency_min = 4;
+    latency_max = 8;
+    send(fresh, 0);
+    wait_idle();
+    send(fresh, 1);
+    send(address, 0);
+    wait_idle();
+  endtask
+
+  // DR-18 eight streams of one empty beat flushed, their beats under every retired id, and an id taken again
+  task automatic empty_flush_all();
+    logic [47:0] empties [8];
+    int waited;
+    for (int k = 0; k < 6; k++)
+      empties[k] = crossing_bytes(case_address($sformatf("cross_%0d", k)));
+    empties[6] = case_address("cross_0") + 48'd29;
+    empties[7] = case_address("cross_2") + 48'd31;
+    fresh_unit();
+    send(case_address("latency_one"));
+    wait_idle();
+    latency_min = 60;
+    latency_max = 60;
+    foreach (empties[k])
+      send(empties[k], 0);
+    waited = 0;
+    while (outstanding < MISS_IDS && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (outstanding != MISS_IDS)
+      fail($sformatf("%0d empty streams outstanding before the flush", outstanding));
+    foreach (empties[k])
+      plan_stream(empties[k], id_next + 3'(k), 1);
+    latency_min = 4;
+    latency_max = 8;
+    flush_request = 1'b1;
+    send(alias_base(30), 0);
+    send(case_address("latency_one"), 1);
+    wait_idle();
+    send(alias_base(30), 1);
+    wait_idle();
+  endtask
+
+  task automatic crossing_runs();
+    // every pair, then each again with a core reset at each point
+    quiet_traffic();
+    for (int k = 0; k < 6; k++)
+      crossing_pair(k);
+    for (int point = 1; point <= 4; point++)
+      for (int k = 0; k < 6; k += 2) begin
+        fresh_unit();
+        reset_point = point;
+        reset_delay = 1 + (3 * k + point) % 9;
+        crossing_pair(k + point % 2);
+        reset_point = -1;
+      end
+
+    // DR-20, DR-38 branches to a crossing instruction, predicted and as a cause 1 redirect
+    fresh_unit();
+    for (int round = 0; round < 2; round++) begin
+      follow(case_address("to_cross"), 12);
+      if (round == 1) reset_here(6);
+      wait_idle();
+      follow(case_address("jump_to_cross"), 12);
+      wait_idle();
+      reset_point = 6;
+      reset_delay = 7;
+    end
+    reset_point = -1;
+
+    // DR-39 a flush during an empty stream, and a flush or reset before the empty beat that closes a line
+    for (int delay = 0; delay <= 8; delay++) begin
+      fresh_unit();
+      empty_flush(crossing_bytes(case_address($sformatf("cross_%0d", delay % 6))), delay, alias_base(delay));
+    end
+    reset_point = 5;
+    for (int k = 0; k < 3; k++) begin
+      fresh_unit();
+      empty_flush(crossing_bytes(case_address($sformatf("cross_%0d", k))), 0, alias_base(10 + k));
+    end
+    reset_point = -1;
+    empty_flush_all();
+    close_gap = 6;
+    beat_max = 1;
+    for (int delay = 1; delay <= 18; delay++) begin
+      logic [47:0] first;
+      first = case_address($sformatf("cross_%0d", delay % 6));
+      fresh_unit();
+      latency_min = 4;
+      latency_max = 4;
+      if (delay % 3 == 0) begin
+        send(first, 0);
+        reset_point = 7;
+        reset_delay = delay;
+        reset_here(7);
+        reset_point = -1;
+      end else begin
+        flush_after_accept = delay;
+        send(first, 0);
+      end
+      wait_idle();
+      send(first);
+      wait_idle();
+      send(first);
+      wait_idle();
+    end
+    close_gap = 0;
+    beat_max = 4;
+
+    // crossing code in mixed traffic
+    random_traffic();
+    close_gap = 2;
+    follow(random_block(7), 100000);
+    cycles(1500);
+    close_gap = 0;
+  endtask
+
   task automatic run_test();
     if (test == "workload") workload();
     else if (test == "reset_core") reset_core();
@@ -2568,6 +3078,7 @@ module uoc_tb;
     else if (test == "order") order_runs();
     else if (test == "fills") fill_runs();
     else if (test == "random") random_runs();
+    else if (test == "crossing") crossing_runs();
     else fail($sformatf("no test named '%s'", test));
   endtask
 

@@ -18,10 +18,19 @@ windows = {}
 
 
 def add(address, instructions, predictions=None, alternates=None):
+    # a last end below 31 means that the next instruction crosses into the window at address + 32
     assert address & 31 == 0 and address not in windows
-    assert instructions[-1].end == 31
+    assert [i.end for i in instructions] == sorted({i.end for i in instructions})
     windows[address] = Window(address, instructions, predictions or {}, alternates or {})
     return address
+
+
+def fetch_starts(window):
+    # every instruction start, and the bytes of a crossing instruction before the window's end
+    starts = list(window.starts())
+    if window.last_end < 31:
+        starts.append(window.last_end + 1)
+    return starts
 
 
 def region(tag, first_set=0):
@@ -29,15 +38,19 @@ def region(tag, first_set=0):
 
 
 # workload chain
+# Window n ends its last instruction at 26 to 30 and the next one crosses into window n+1, ending there at
+# offset 0 to 4. Every jump of the chain lands on the instruction after the crossing one.
 work_base = region(0x0FC2A, 0)
 order = list(range(64))
 rng.shuffle(order)
 work_next = {order[i]: order[(i + 1) % 64] for i in range(64)}
+work_first = {number: 3 if number == 0 else number % 5 for number in range(64)}
 for number in range(64):
-    target = work_base + 32 * work_next[number]
+    target = work_base + 32 * work_next[number] + work_first[work_next[number]] + 1
+    last = 31 if number == 63 else 26 + number % 5
     add(work_base + 32 * number,
-        [Instruction(3, 2), Instruction(9, 1), Instruction(14, 3, KIND_UNCONDITIONAL, target),
-         Instruction(20, 1), Instruction(31, 2)],
+        [Instruction(work_first[number], 1), Instruction(7, 2), Instruction(9, 1),
+         Instruction(14, 3, KIND_UNCONDITIONAL, target), Instruction(20, 1), Instruction(last, 2)],
         {14: target})
 
 # random blocks
@@ -47,17 +60,21 @@ while len(random_bases) < 10:
     if all(abs(base - other) >= 8 * 32 for other in random_bases + [work_base]):
         random_bases.append(base)
 
+# each block is one run of code, so instructions cross from one window into the next
 layouts = {}
 for base in random_bases:
+    ends = []
+    offset = -1
+    while offset < 8 * 32 - 1:
+        offset = min(8 * 32 - 1, offset + rng.choice([1, 2, 2, 3, 3, 4, 5, 7]))
+        ends.append(offset)
     for number in range(8):
-        ends = []
-        offset = -1
-        while offset < 31:
-            offset = min(31, offset + rng.choice([1, 2, 2, 3, 3, 4, 5, 7]))
-            ends.append(offset)
-        layouts[base + 32 * number] = ends
+        layouts[base + 32 * number] = [end % 32 for end in ends if end // 32 == number]
 
-random_starts = [address + end + 1 for address, ends in layouts.items() for end in [-1] + ends[:-1]]
+# branch targets are instruction starts, among them those of crossing instructions, but never offset 0 of a
+# window that an instruction crosses into, which lies inside that instruction
+random_starts = [address + end + 1 for address, ends in layouts.items() for end in [-1] + ends
+                 if end < 31 and not (end == -1 and address - 32 in layouts and layouts[address - 32][-1] < 31)]
 
 
 def random_window(address, ends, last_in_block):
@@ -82,6 +99,9 @@ def random_window(address, ends, last_in_block):
             predictions[end] = wrong
         elif kind == KIND_NONE and rng.random() < 0.04:
             predictions[end] = wrong
+    # a prediction in the bytes of a crossing instruction, where no instruction ends
+    if ends[-1] < 31 and rng.random() < 0.15:
+        predictions[rng.randrange(ends[-1] + 1, 32)] = rng.choice(random_starts)
     return instructions, predictions
 
 
@@ -138,7 +158,7 @@ cases["pair_exit"] = loop_window(single(12))
 cases["preread_miss"] = add(single(13), [Instruction(4, 6), Instruction(9, 6),
                                          Instruction(31, 6, KIND_UNCONDITIONAL, cases["wrong_target"])],
                             {31: cases["wrong_target"]})
-cases["work_entry"] = work_base
+cases["work_entry"] = work_base + work_first[0] + 1
 
 alias_tag = 0x0A5C3E1F2
 for bit in range(37):
@@ -194,6 +214,50 @@ cases["two_waiting"] = add(region(clear_tag + 0x500, 28), [Instruction(3, 1, KIN
                                                            Instruction(31, 1)])
 
 
+# an unconditional jump beside a conditional branch, one in each slot, for slot errors under the jump
+# rule. Neither window is predicted when its line is built; the alternates predict the conditional branch.
+cases["jump_first"] = add(single(20), [Instruction(2, 1, KIND_UNCONDITIONAL, single(0)),
+                                       Instruction(5, 1, KIND_CONDITIONAL, single(1)), Instruction(31, 1)],
+                          {}, {5: single(1)})
+cases["jump_second"] = add(single(21), [Instruction(2, 1, KIND_CONDITIONAL, single(0)),
+                                        Instruction(5, 1, KIND_UNCONDITIONAL, single(1)), Instruction(31, 1)],
+                           {}, {2: single(0)})
+
+# DR-20 and DR-25: pairs of windows where an instruction crosses from the first into the second and ends
+# there at offset k. The first window is not predicted; its alternate predicts an end within its last
+# line or past it, where no instruction ends. The second jumps back to the first.
+cross_layouts = [
+    [Instruction(4, 2), Instruction(9, 1, KIND_CONDITIONAL, single(0)), Instruction(27, 2)],
+    [Instruction(4, 2), Instruction(9, 1, KIND_CONDITIONAL, single(0)), Instruction(28, 6)],
+    [Instruction(5, 3), Instruction(12, 1), Instruction(29, 6, KIND_CONDITIONAL, single(1))],
+    [Instruction(30, 1)],
+    one_uop_each([2, 6, 10, 14, 18, 22, 26, 30]),
+    [Instruction(6, 1), Instruction(13, 1, KIND_UNCONDITIONAL, single(0)), Instruction(25, 2)],
+]
+cross_alternates = [30, 28, 31, 31, 31, 28]
+for k, layout in enumerate(cross_layouts):
+    first = single(22 + 2 * k)
+    second = first + 32
+    cases[f"cross_{k}"] = add(first, layout, {}, {cross_alternates[k]: single(5)})
+    add(second, [Instruction(min(k, 4), 1 + k % 3), Instruction(12, 1),
+                 Instruction(31, 1, KIND_UNCONDITIONAL, first)], {31: first})
+
+# branches to the start of a crossing instruction, predicted and not
+cases["to_cross"] = add(single(34), [Instruction(5, 1), Instruction(9, 1, KIND_UNCONDITIONAL, single(22) + 28),
+                                     Instruction(31, 1)], {9: single(22) + 28})
+cases["jump_to_cross"] = add(single(35), [Instruction(5, 1),
+                                          Instruction(9, 1, KIND_UNCONDITIONAL, single(24) + 29),
+                                          Instruction(31, 1)])
+loop_window(single(36))
+
+# in beats of four, a beat that ends on a branch and a cut in the next beat, by size and before a third branch
+cases["cut_after_branch"] = add(single(37), [Instruction(3, 3), Instruction(5, 1, KIND_CONDITIONAL, single(0)),
+                                             Instruction(12, 3), Instruction(31, 1)])
+cases["cut_after_single"] = add(single(38), [Instruction(2, 2), Instruction(5, 1, KIND_CONDITIONAL, single(0)),
+                                             Instruction(8, 1, KIND_CONDITIONAL, single(1)),
+                                             Instruction(12, 1, KIND_CONDITIONAL, single(2)), Instruction(31, 1)])
+
+
 # outputs
 def fetch_at(address, alternate=False):
     window = windows[address & ~31]
@@ -237,6 +301,8 @@ def outcome_word(window, fetch, redirect_disable, built_by=None):
 
 numbers = {address: number for number, address in enumerate(sorted(windows))}
 assert len(numbers) <= WINDOWS_MAX
+for address, window in windows.items():
+    assert window.last_end == 31 or address + 32 in windows
 
 with open(HERE / "windows.hex", "w") as out:
     out.write(BANNER)
@@ -264,7 +330,7 @@ with open(HERE / "outcome.hex", "w") as out:
     out.write(BANNER)
     for address, number in numbers.items():
         window = windows[address]
-        for start in window.starts():
+        for start in fetch_starts(window):
             fetch = fetch_at(address + start)
             alternate = outcome_word(window, fetch_at(address + start, True), False, fetch)
             word = alternate << 128 | outcome_word(window, fetch, True) << 64 | outcome_word(window, fetch, False)
@@ -283,7 +349,13 @@ slots["third_at_four"] = 108
 slots["slot_wrong"] = 109
 slots["slot_right"] = 110
 slots.update({name: 111 + number for number, name in
-              enumerate(["clear_first", "clear_second", "clear_victim", "clear_miss", "two_waiting"])})
+              enumerate(["clear_first", "clear_second", "clear_victim", "clear_miss", "two_waiting",
+                         "jump_first", "jump_second"])})
+slots.update({f"cross_{k}": 118 + k for k in range(len(cross_layouts))})
+slots["to_cross"] = 124
+slots["jump_to_cross"] = 125
+slots["cut_after_branch"] = 126
+slots["cut_after_single"] = 127
 assert set(slots) == set(cases) and list(cases)[14] == "work_entry"
 
 with open(HERE / "cases.hex", "w") as out:
@@ -313,6 +385,26 @@ for name in ("slot_wrong", "slot_right"):
 line, = cut_lines(windows[cases["slot_wrong"]], 0, 8)
 faults.append((slot_bits, data_rows(line)[1], 1 << 251))
 faults.append(((1 << 128) - 1, first_b, 1 << 249))
+
+# the target of slot 0, of slot 1 and of both in the lines of jump_first and jump_second (faults 8 to 13)
+slot_one_bits = ((1 << 58) - 1) << 186
+for name in ("jump_first", "jump_second"):
+    line, = cut_lines(windows[cases[name]], 0, 31)
+    assert len(line.slots) == 2
+    row_b = data_rows(line)[1]
+    for flip in (1 << (138 + 5), 1 << (196 + 5), 1 << (138 + 5) | 1 << (196 + 5)):
+        faults.append((slot_bits | slot_one_bits, row_b, flip))
+
+# the end mark of cross_0's line (fault 14), its parity bit with micro-op 0's (fault 15), and bit 252 of the
+# unmarked line 1 of cross_1 (fault 16)
+line, = cut_lines(windows[cases["cross_0"]], 0, 31)
+assert line.mark
+for flip in (1 << 252, 1 << 253 | 1 << 244):
+    faults.append((slot_bits, data_rows(line)[1], flip))
+
+first, second = cut_lines(windows[cases["cross_1"]], 0, 31)
+assert not first.mark and second.mark
+faults.append((slot_bits, data_rows(first)[1], 1 << 252))
 
 with open(HERE / "faults.hex", "w") as out:
     out.write(BANNER)
