@@ -12,7 +12,8 @@ dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFF*_ASAP7_75t_R D
 orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(work) \
 	WAYS=$(WAYS) DONT_USE_CELLS='$(dont_use)'
 
-.PHONY: power-sources bench-assertions synth floorplan place cts route eco-timing final views clock-targets signoff ci ci-flow clean
+.PHONY: power-sources bench-assertions synth floorplan place cts route eco-timing final views view-check clock-targets signoff ci ci-flow clean
+.PHONY: eco eco-sdc eco-count eco-count-bad eco-views eco-view-check eco-clock-targets eco-check-placement eco-signoff
 
 synth floorplan place cts route:
 	mkdir -p $(work)
@@ -28,6 +29,10 @@ final:
 views:
 	$(orfs) finish
 	$(orfs) uoc-views
+
+# Liberty against the routed design at each corner, then on an altered Liberty that must fail
+view-check:
+	$(orfs) uoc-view-check uoc-view-check-bad
 
 clock-targets:
 	$(orfs) uoc-clock-targets
@@ -70,3 +75,50 @@ power-sources:
 
 clean:
 	rm -rf $(work)
+
+# ECO revision on the base's routed database
+eco_work := $(CURDIR)/build/eco
+eco_results := $(eco_work)/results/asap7/uoc/eco
+UOC_ECO_START ?= $(results)/6_final.odb
+
+orfs_eco = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/eco/config.mk WORK_HOME=$(eco_work) \
+	FLOW_VARIANT=eco WAYS=$(WAYS) DONT_USE_CELLS='$(dont_use)' UOC_ECO_START=$(UOC_ECO_START)
+
+eco: eco-sdc
+	mkdir -p $(eco_work)
+	$(orfs_eco) uoc-eco
+	$(orfs_eco) do-finish do-gds
+	$(MAKE) eco-count
+
+# the revision's constraints differ from the base's in the window budgets alone
+eco-sdc:
+	mkdir -p $(eco_work)
+	sed '/^# prediction windows/,/^$$/d' flow/sdc/uoc.sdc > $(eco_work)/uoc_rest.sdc
+	sed '/^# prediction windows/,/^$$/d' eco/uoc_eco.sdc | diff $(eco_work)/uoc_rest.sdc -
+
+eco-count:
+	openroad -python -exit eco/count_changes.py --list $(eco_results)/eco_cells.txt \
+	  $(UOC_ECO_START) $(eco_results)/6_final.odb
+
+# the count must fail on a copy of the base with 4% of its cells moved
+eco-count-bad:
+	mkdir -p $(eco_work)
+	openroad -python -exit eco/shift_cells.py $(UOC_ECO_START) $(eco_work)/shifted.odb 4
+	openroad -python -exit eco/count_changes.py $(UOC_ECO_START) $(eco_work)/shifted.odb \
+	  > $(eco_work)/shifted.log; test $$? -eq 1
+	grep 'FAIL eco changes' $(eco_work)/shifted.log
+
+eco-views:
+	$(orfs_eco) uoc-views
+
+eco-view-check:
+	$(orfs_eco) uoc-view-check uoc-view-check-bad
+
+eco-clock-targets:
+	$(orfs_eco) uoc-clock-targets
+
+eco-check-placement:
+	$(orfs_eco) eco-check-placement eco-check-placement-bad
+
+eco-signoff:
+	signoff run signoff/uoc_eco.toml

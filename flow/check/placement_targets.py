@@ -1,3 +1,4 @@
+import argparse
 import os
 import re
 import sys
@@ -94,10 +95,15 @@ def scan_loads(net):
     return found
 
 
-if len(sys.argv) != 2 or not os.path.isfile(sys.argv[1]):
-    sys.exit(f"placement targets: no database {sys.argv[1:]}")
+parser = argparse.ArgumentParser()
+parser.add_argument("database")
+parser.add_argument("--queue-half", choices=["west", "east"], default="west",
+                    help="half of the south edge that holds the uq_ pins")
+arguments = parser.parse_args(sys.argv[1:])
+if not os.path.isfile(arguments.database):
+    sys.exit(f"placement targets: no database {arguments.database}")
 database = odb.dbDatabase.create()
-database = odb.read_db(database, sys.argv[1])
+database = odb.read_db(database, arguments.database)
 block = database.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
@@ -201,8 +207,10 @@ for bterm in block.getBTerms():
             fail("pins", f"{name} is on the {where[0]} edge, planned {side}")
         if layer not in layers:
             fail("pins", f"{name} is on {layer}, planned {'/'.join(sorted(layers))}")
-        if edges["south"] and box.xMax() > middle:
+        if edges["south"] and arguments.queue_half == "west" and box.xMax() > middle:
             fail("pins", f"{name} is on the east half of the south edge")
+        if edges["south"] and arguments.queue_half == "east" and box.xMin() < middle:
+            fail("pins", f"{name} is on the west half of the south edge")
 
 # scan chains
 chains = {}

@@ -1,0 +1,461 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] port_slack.tcl]
+
+# base database with the revision's constraints
+# The database is read without its stored SDC, because OpenSTA may crash
+# once an input delay with a reference pin is replaced.
+read_db $::env(UOC_ECO_START)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+source $::env(UOC_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set routed [design_is_routed]
+puts "eco: start [file normalize $::env(UOC_ECO_START)], routed $routed"
+
+# parasitics: extracted when routed, else estimated
+proc update_parasitics {name} {
+  if {!$::routed} {
+    estimate_parasitics -placement
+    return
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $name
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $name
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+}
+update_parasitics $::env(RESULTS_DIR)/5_eco_before.spef
+report_port_slack before
+report_worst_slack -max
+report_worst_slack -min
+
+# cells as they stand
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+if {$routed} {
+  remove_fillers
+  global_route -start_incremental
+}
+set before [cell_states]
+set connections [net_pins]
+
+# micro-op queue pins to the east half of the south edge
+# Every uq_ pin moves by one distance, a whole number of tracks, so that it
+# keeps its order, its layer, its shape and its place on a track.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set queue_pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match uq_* [$bterm getName]]} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend queue_pins [list [$box xMin] $bterm $box [[$box getTechLayer] getName]]
+      }
+    }
+  }
+}
+set queue_pins [lsort -integer -index 0 $queue_pins]
+set pitches {}
+foreach entry $queue_pins {
+  set layer [[lindex $entry 2] getTechLayer]
+  set grid [$block findTrackGrid $layer]
+  set xs [$grid getGridX]
+  dict set pitches [$layer getName] [expr {[lindex $xs 1] - [lindex $xs 0]}]
+}
+set pitch [tcl::mathfunc::max {*}[dict values $pitches]]
+set shift [expr {$pitch * round(double($middle - [$core xMin]) / $pitch)}]
+puts [format "eco: %d uq_ pins on %s move east by %.3f um" \
+  [llength $queue_pins] [join [dict keys $pitches] /] [expr {double($shift) / $dbu}]]
+
+set moved_nets {}
+foreach entry $queue_pins {
+  lassign $entry x bterm box layer
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set centre_x [expr {double([$box xMin] + $width / 2.0 + $shift) / $dbu}]
+  set centre_y [expr {double([$box yMin] + $height / 2.0) / $dbu}]
+  if {[$box xMin] + $shift <= $middle || [$box xMax] + $shift > [$die xMax]} {
+    utl::error FLW 121 "[$bterm getName] would leave the east half of the south edge"
+  }
+  place_pin -pin_name [$bterm getName] -layer $layer -location [list $centre_x $centre_y] \
+    -pin_size [list [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+  # reconnected so that incremental global routing takes the net as changed
+  set net [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $net
+  lappend moved_nets $net
+}
+
+# order and layer kept
+set previous -1
+foreach entry $queue_pins {
+  set bterm [lindex $entry 1]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[$box xMin] <= $previous || [[$box getTechLayer] getName] ne [lindex $entry 3]} {
+    utl::error FLW 122 "[$bterm getName] is out of order or off its layer after the move"
+  }
+  set previous [$box xMin]
+}
+
+# cells on the port paths
+# Backwards from the outputs and forwards from the inputs, through
+# combinational cells up to the port registers.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]}]
+}
+set outputs {}
+set inputs {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^(uq_|pw_|redir_)} $name]} {
+    continue
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    lappend outputs [$bterm getNet]
+  } else {
+    lappend inputs [$bterm getNet]
+  }
+}
+set scope [dict create]
+set registers [dict create]
+set pending $outputs
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[dict exists $scope $name] || [dict exists $registers $name]} {
+      continue
+    }
+    if {[is_register $inst]} {
+      dict set registers $name $inst
+      continue
+    }
+    dict set scope $name $inst
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+}
+set captures [dict create]
+set pending $inputs
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[is_register $inst]} {
+      dict set registers $name $inst
+      dict set captures $name $inst
+      continue
+    }
+    if {[dict exists $scope $name]} {
+      continue
+    }
+    dict set scope $name $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+puts "eco: [dict size $scope] cells and [dict size $registers] registers on the port paths"
+
+# clock network
+# Forwards from the clock ports through buffers, inverters and clock gates
+# to the register and SRAM clock pins.
+set clock_cells [dict create]
+set clock_nets [dict create]
+set pending [list [[$block findBTerm clk] getNet] [[$block findBTerm clk_ring] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $clock_nets [$net getName]]} {
+    continue
+  }
+  dict set clock_nets [$net getName] $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [is_register $inst] && ![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set outputs_of [list]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend outputs_of [$output getNet]
+      }
+    }
+    if {[llength $outputs_of] == 1} {
+      dict set clock_cells [$inst getName] $inst
+      lappend pending {*}$outputs_of
+    }
+  }
+}
+puts "eco: [dict size $clock_cells] clock cells on [dict size $clock_nets] clock nets are kept"
+
+# cells that repair leaves alone
+# Clock cells, clock nets, the SRAMs and every register off the port paths
+# keep their masters, and every cell off the port paths keeps its place.
+foreach net [dict values $clock_nets] {
+  $net setDoNotTouch 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[dict exists $scope $name]} {
+    continue
+  }
+  set port_register [expr {[dict exists $registers $name] && ![string match ICG* [$master getName]]
+    && ![$master isBlock]}]
+  if {$port_register} {
+    continue
+  }
+  if {[is_register $inst] || [dict exists $clock_cells $name]} {
+    $inst setDoNotTouch 1
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# repair of the port paths, on estimated parasitics
+estimate_parasitics -placement
+report_port_slack moved
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Slew and load repair is held to the nets of the port paths, so the nets
+# elsewhere are marked for it alone.
+set open_nets [dict create]
+foreach net [concat $outputs $inputs] {
+  dict set open_nets [$net getName] 1
+}
+foreach inst [concat [dict values $scope] [dict values $registers]] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"
+        && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      dict set open_nets [$net getName] 1
+    }
+  }
+}
+set closed_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend closed_nets $net
+  }
+}
+repair_design -verbose
+foreach net $closed_nets {
+  $net setDoNotTouch 0
+}
+
+# Timing repair sees the port paths alone. Paths to every register, clock
+# gate and SRAM but the inputs' capture registers, paths to the other
+# outputs and paths from the other inputs are false for it. Each exception
+# names one list: a first version with one exception from every register to
+# every register ran out of memory at 45 GB.
+set other_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(uq_|pw_)} [get_full_name $port]]} {
+    lappend other_inputs $port
+  }
+}
+set other_ends {}
+foreach port [all_outputs] {
+  if {![regexp {^(uq_|pw_|redir_)} [get_full_name $port]]} {
+    lappend other_ends $port
+  }
+}
+set gates_and_srams [get_cells -hierarchical -filter "ref_name =~ ICG* || ref_name =~ fakeram*"]
+foreach pin [concat [all_registers -data_pins] [get_pins -of_objects $gates_and_srams -filter "direction == input"]] {
+  if {[get_property $pin name] in {CLK clk}} {
+    continue
+  }
+  if {![dict exists $captures [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+    lappend other_ends $pin
+  }
+}
+set_false_path -from $other_inputs
+set_false_path -to $other_ends
+repair_timing -setup -setup_margin $::env(UOC_ECO_SETUP_MARGIN) -max_passes $::env(UOC_ECO_PASSES) \
+  -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(UOC_ECO_HOLD_MARGIN) -max_passes $::env(UOC_ECO_PASSES) -verbose
+
+# The exceptions are not taken out again, because unset_path_exceptions
+# also dropped some of the SDC's own. The session times nothing after this,
+# and the results are timed in a fresh one.
+
+# legalize new and resized cells alone
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {[dict get $before $name] eq $now} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+check_placement -verbose
+
+# touched cells
+set after [cell_states]
+set touched {}
+dict for {name state} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    lappend touched [$block findInst $name]
+  }
+}
+set removed 0
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    incr removed
+  }
+}
+puts "eco: [llength $touched] cells added, moved or resized, $removed removed"
+
+if {!$routed} {
+  orfs_write_db $::env(RESULTS_DIR)/5_eco_placed.odb
+  puts "eco: the start database has no routing, so the ECO stops after placement"
+  exit
+}
+
+# nets to route again
+# The router keeps the wires of a net whose pin has moved, so each net on a
+# moved port or a touched cell, and each net whose pins changed, loses its
+# wires. Nets of the untouched cells
+# that abut a touched cell lose theirs too, because their old wires can
+# leave a pin with no access point (DRT-1231) once the neighbour has
+# changed.
+proc clear_wires {net} {
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    return 1
+  }
+  return 0
+}
+set cleared 0
+foreach net $moved_nets {
+  incr cleared [clear_wires $net]
+}
+dict for {name pins} [net_pins] {
+  if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
+    incr cleared [clear_wires [$block findNet $name]]
+  }
+}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    incr cleared [clear_wires [$iterm getNet]]
+  }
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+proc clear_neighbours {cells halo} {
+  upvar rows rows
+  set cleared 0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry low high neighbour
+      if {$high < [$box xMin] - $halo || $low > [$box xMax] + $halo} {
+        continue
+      }
+      foreach iterm [$neighbour getITerms] {
+        incr cleared [clear_wires [$iterm getNet]]
+      }
+    }
+  }
+  return $cleared
+}
+incr cleared [clear_neighbours $touched [expr {$dbu / 2}]]
+puts "eco: $cleared nets lose their wires"
+global_route -end_incremental
+
+# detailed route of the changed nets
+# A stop on DRT-1231 names a pin that has no access point: the nets of the
+# cells around every touched cell then lose their wires as well, and the
+# route is run again once.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message] && ![string match "*No access point*" $message]} {
+    error $message
+  }
+  puts "eco: detailed route stopped ($message), clearing around the touched cells"
+  puts "eco: [clear_neighbours $touched [expr {5 * $dbu}]] more nets lose their wires"
+  detailed_route {*}$route_args
+}
+
+# antennas, repeated because rerouted nets can break the rule again
+for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 123 "the ECO leaves unrouted nets"
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
