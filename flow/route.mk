@@ -82,7 +82,34 @@ uoc-views:
 	  CORNERS=$$corner UOC_VIEWS=$(UOC_VIEWS) $(OPENROAD_CMD) $(uoc_route)/scripts/views.tcl \
 	    > $(LOG_DIR)/7_views_$$corner.log 2>&1 || exit 1; \
 	done
+	for mode in func shift; do \
+	  CORNERS=slow UOC_VIEW_MODE=$$mode UOC_VIEWS=$(UOC_VIEWS) \
+	    $(OPENROAD_CMD) $(uoc_route)/scripts/views_sdc.tcl > $(LOG_DIR)/7_views_$$mode.log 2>&1 || exit 1; \
+	done
+	$(OPENROAD_EXE) -python -exit $(uoc_route)/scripts/pin_table.py --table $(UOC_VIEWS)/uoc_pins.csv \
+	  $(RESULTS_DIR)/6_final.odb
 	cp $(GDS_FINAL_FILE) $(UOC_VIEWS)/uoc.gds
+
+# Liberty against the routed design, each corner in its own pair of sessions
+.PHONY: uoc-view-check uoc-view-check-bad
+uoc-view-check:
+	for corner in $(CORNERS); do \
+	  for side in design liberty; do \
+	    CORNERS=$$corner UOC_VIEWS=$(UOC_VIEWS) UOC_CHECK_SIDE=$$side UOC_CHECK_LIB=$(UOC_VIEWS)/uoc_$$corner.lib \
+	      $(OPENROAD_CMD) $(uoc_route)/check/view_check.tcl > $(LOG_DIR)/7_view_check_$${corner}_$$side.log 2>&1 \
+	      || { tail -n 20 $(LOG_DIR)/7_view_check_$${corner}_$$side.log; exit 1; }; \
+	  done; \
+	  grep 'view check at' $(LOG_DIR)/7_view_check_$${corner}_liberty.log; \
+	done
+
+# the same check must fail on a copy of the slow Liberty whose uq_valid[0] arcs are half again as long
+uoc-view-check-bad:
+	mkdir -p $(OBJECTS_DIR)/altered
+	python3 $(uoc_route)/check/alter_liberty.py $(UOC_VIEWS)/uoc_slow.lib $(OBJECTS_DIR)/altered/uoc_slow.lib \
+	  'uq_valid[0]' 1.5
+	CORNERS=slow UOC_VIEWS=$(UOC_VIEWS) UOC_CHECK_SIDE=liberty UOC_CHECK_LIB=$(OBJECTS_DIR)/altered/uoc_slow.lib \
+	  $(OPENROAD_CMD) $(uoc_route)/check/view_check.tcl > $(OBJECTS_DIR)/altered/view_check.log 2>&1; test $$? -eq 1
+	grep 'FAIL view check: uq_valid\[0\]' $(OBJECTS_DIR)/altered/view_check.log
 
 # clock targets
 UOC_CHECK_ODB ?= $(RESULTS_DIR)/6_final.odb

@@ -14,7 +14,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # write_timing_model would count the driving cell into every arc, so the top
 # level would see the clock port's drive twice.
 set constraints ""
-foreach name [list [file join [file dirname $::env(UOC_SDC_BASE)] func.sdc] $::env(UOC_SDC_BASE)] {
+foreach name [list [file join [file dirname [info script]] .. sdc func.sdc] $::env(UOC_SDC_BASE)] {
   set file [open $name]
   append constraints [read $file] "\n"
   close $file
@@ -44,5 +44,4 @@ write_timing_model -scene $view_corner -library_name uoc_$view_corner -cell_name
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/uoc.lef
   write_verilog -remove_cells [find_physical_only_masters] $views/uoc.v
-  write_sdc -no_timestamp $views/uoc.sdc
 }
