@@ -19,21 +19,16 @@ set routed [design_is_routed]
 puts "eco: start [file normalize $::env(UOC_ECO_START)], routed $routed"
 
 # parasitics: extracted when routed, else estimated
-proc update_parasitics {name} {
-  if {!$::routed} {
-    estimate_parasitics -placement
-    return
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $name
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $name
-  }
-}
 if {$routed} {
   define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_eco_before.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+  }
+} else {
+  estimate_parasitics -placement
 }
-update_parasitics $::env(RESULTS_DIR)/5_eco_before.spef
 report_port_slack before
 report_worst_slack -max
 report_worst_slack -min
@@ -232,25 +227,22 @@ while {[llength $pending]} {
 puts "eco: [dict size $clock_cells] clock cells on [dict size $clock_nets] clock nets are kept"
 
 # cells that repair leaves alone
-# Clock cells, clock nets, the SRAMs and every register off the port paths
-# keep their masters, and every cell off the port paths keeps its place.
+# Clock cells, clock nets and the SRAMs keep their masters, and every cell
+# off the port paths keeps its place. The registers are not marked: hold
+# repair stops on RSZ-3009 when the loads that it buffers are, and the
+# flow's dont-use list already holds every scan flop and clock gate, so
+# repair cannot resize them.
 foreach net [dict values $clock_nets] {
   $net setDoNotTouch 1
 }
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set master [$inst getMaster]
-  if {[dict exists $scope $name]} {
-    continue
-  }
-  set port_register [expr {[dict exists $registers $name] && ![string match ICG* [$master getName]]
-    && ![$master isBlock]}]
-  if {$port_register} {
-    continue
-  }
-  if {[is_register $inst] || [dict exists $clock_cells $name]} {
+  if {[dict exists $clock_cells $name] || [[$inst getMaster] isBlock]} {
     $inst setDoNotTouch 1
+  }
+  if {[dict exists $scope $name] || [dict exists $registers $name]} {
+    continue
   }
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

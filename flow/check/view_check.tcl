@@ -176,6 +176,10 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
+if {![dict size $expected]} {
+  puts "FAIL view check: $figures holds no figure"
+  exit 1
+}
 puts [format "view check at %s: tolerance %.1f ps or %.1f%%, whichever is larger" $corner $tolerance_ps $tolerance_pct]
 set failures 0
 set estimates 0
