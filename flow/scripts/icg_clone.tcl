@@ -167,34 +167,24 @@ puts "icg_clone: [llength $se_pins] SE pins on $se_index scan enable buffers"
 
 # buffers left without loads
 # Placement's buffers on the old SE nets can be left driving nothing, some in
-# chains, so they are removed until none is left.
-set removed 1
-while {$removed > 0} {
-  set dead {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [llength [$net getBTerms]] > 0} {
+# chains, so they are removed by the resizer until none is left.
+while {1} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
-    set loads 0
-    set driver "NULL"
-    foreach pin [$net getITerms] {
-      if {[$pin isInputSignal]} {
-        incr loads
-      } elseif {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+      continue
     }
-    if {$loads == 0 && $driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
-      lappend dead [list $driver $net]
-    }
+    lappend names [$inst getName]
   }
-  foreach item $dead {
-    lassign $item driver net
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
+  puts "icg_clone: [llength $names] unloaded buffers removed"
+  if {[llength $names] == 0} {
+    break
   }
-  set removed [llength $dead]
-  puts "icg_clone: $removed unloaded buffers removed"
+  remove_buffers {*}$names
 }
 
 # the enables now fan out to the copies

@@ -149,10 +149,11 @@ close $stream
 puts "scan_reorder: chain hops between clock nets $crossings_before before, $crossings_after after"
 
 # buffers that only served the old scan connections
-set removed 1
+# They are removed by the resizer, which keeps the timer's graph in step;
+# destroyed in the database alone they crashed a later repair_design (r14).
 set buffers 0
-while {$removed} {
-  set removed 0
+while {1} {
+  set names {}
   foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
       continue
@@ -161,12 +162,12 @@ while {$removed} {
     if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
       continue
     }
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
-    }
-    set removed 1
-    incr buffers
+    lappend names [$inst getName]
   }
+  if {[llength $names] == 0} {
+    break
+  }
+  remove_buffers {*}$names
+  incr buffers [llength $names]
 }
 puts "scan_reorder: $buffers buffers without loads removed"
