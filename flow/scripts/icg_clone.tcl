@@ -184,6 +184,7 @@ while {1} {
   if {[llength $names] == 0} {
     break
   }
+  estimate_parasitics -placement
   remove_buffers {*}$names
 }
 

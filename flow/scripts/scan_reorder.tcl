@@ -167,6 +167,7 @@ while {1} {
   if {[llength $names] == 0} {
     break
   }
+  estimate_parasitics -placement
   remove_buffers {*}$names
   incr buffers [llength $names]
 }
