@@ -11,7 +11,8 @@ dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFF*_ASAP7_75t_R D
 orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(work) \
 	WAYS=$(WAYS) DONT_USE_CELLS='$(dont_use)'
 
-.PHONY: power-sources bench-assertions synth floorplan place cts route eco-timing final views view-check clock-targets signoff clean
+.PHONY: power-sources bench-assertions synth floorplan place cts route eco-timing final views view-check rc-correlation clock-targets signoff clean
+.PHONY: power-sources-same base-check-placement base-check-vt base-scan-shift base-channels base-signoff
 .PHONY: eco eco-sdc eco-count eco-count-bad eco-views eco-view-check eco-clock-targets eco-check-placement eco-signoff
 
 synth floorplan place cts route:
@@ -33,21 +34,45 @@ views:
 view-check:
 	$(orfs) uoc-view-check uoc-view-check-bad
 
+rc-correlation:
+	$(orfs) uoc-rc-correlation
+
 clock-targets:
 	$(orfs) uoc-clock-targets
 
-# The whole flow from an empty work folder, then sign-off and the project's own checks.
+# The whole flow from an empty work folder for both revisions, then the
+# project's own checks and sign-off of each. A failing check does not stop
+# the others, and the target fails at the end if any of them failed.
+base_checks := power-sources-same base-check-placement base-check-vt base-scan-shift clock-targets \
+	view-check base-channels base-signoff
+eco_checks := eco-count eco-count-bad eco-check-placement eco-clock-targets eco-views eco-view-check eco-signoff
+
 signoff:
-	rm -rf $(work)
+	rm -rf $(work) $(eco_work)
 	$(MAKE) synth floorplan place cts route eco-timing final views
-	$(MAKE) power-sources
+	status=0; \
+	for target in $(base_checks) eco $(eco_checks); do \
+	  $(MAKE) $$target || { status=1; echo "make signoff: $$target failed"; }; \
+	done; \
+	exit $$status
+
+power-sources-same: power-sources
 	git diff --exit-code signoff/uoc_power.toml
+
+base-check-placement:
 	$(orfs) check-placement UOC_PLACED_ODB=$(results)/6_final.odb
+
+base-check-vt:
 	$(orfs) check-vt UOC_VT_ODB=$(results)/6_final.odb
+
+base-scan-shift:
 	$(MAKE) -f tests/scan_shift/scan_shift.mk scan-shift SCAN_ODB=$(results)/6_final.odb
-	$(MAKE) clock-targets
+
+base-channels:
 	openroad -python -exit flow/check/channel_report.py $(results)/6_final.odb
-	signoff run signoff/uoc.toml
+
+base-signoff:
+	signoff run signoff/uoc.toml --record
 
 # the RTL's own assertions, which the sign-off bench build leaves out
 bench-assertions:

@@ -142,3 +142,15 @@ check-vt-bad:
 	$(OPENROAD_EXE) -python -exit $(uoc_route)/check/make_slvt.py $(UOC_VT_ODB) $(OBJECTS_DIR)/all_slvt.odb
 	$(OPENROAD_EXE) -python -exit $(uoc_route)/check/vt_share.py $(OBJECTS_DIR)/all_slvt.odb > $(OBJECTS_DIR)/all_slvt.log; test $$? -eq 1
 	grep 'FAIL vt share' $(OBJECTS_DIR)/all_slvt.log
+
+# parasitic correlation
+# The estimate from the global route and the extraction of the detailed
+# route, compared net by net and fitted per layer by rc_correlation.py.
+UOC_RC_OUT ?= $(WORK_HOME)/rc_correlation
+.PHONY: uoc-rc-correlation
+uoc-rc-correlation:
+	mkdir -p $(UOC_RC_OUT)
+	UOC_RC_STEP=estimate UOC_RC_OUT=$(UOC_RC_OUT) $(OPENROAD_CMD) $(uoc_route)/scripts/rc_correlation.tcl > $(UOC_RC_OUT)/estimate.log 2>&1
+	UOC_RC_STEP=extract UOC_RC_OUT=$(UOC_RC_OUT) $(OPENROAD_CMD) $(uoc_route)/scripts/rc_correlation.tcl > $(UOC_RC_OUT)/extract.log 2>&1
+	python3 $(uoc_route)/check/rc_correlation.py $(UOC_RC_OUT) > $(UOC_RC_OUT)/rc_correlation.txt || (cat $(UOC_RC_OUT)/rc_correlation.txt; exit 1)
+	cat $(UOC_RC_OUT)/rc_correlation.txt

@@ -84,8 +84,40 @@ def read_spef(path):
     return nets
 
 
+def read_slack(path):
+    slack = {}
+    with open(path) as file:
+        for line in file:
+            parts = line.split()
+            if len(parts) >= 4 and "/" in parts[0]:
+                try:
+                    slack[parts[0]] = float(parts[-2] if parts[-1] in ("(MET)", "(VIOLATED)") else parts[-1])
+                except ValueError:
+                    pass
+    return slack
+
+
+def compare_slack(kind, estimate_path, extracted_path):
+    estimate = read_slack(estimate_path)
+    extracted = read_slack(extracted_path)
+    common = sorted(name for name in estimate if name in extracted)
+    if len(common) < 100:
+        print(f"FAIL rc correlation: only {len(common)} {kind} endpoints in both reports")
+        sys.exit(1)
+    shift = numpy.array([extracted[name] - estimate[name] for name in common])
+    print(f"{kind} slack, extracted less estimated, over {len(common)} endpoints (ps):")
+    print(f"  min {shift.min():.1f}  1% {numpy.percentile(shift, 1):.1f}  median {numpy.median(shift):.1f}"
+          f"  99% {numpy.percentile(shift, 99):.1f}  max {shift.max():.1f}")
+    worst = sorted(common, key=lambda name: extracted[name])[:5]
+    for name in worst:
+        print(f"  {name}: {estimate[name]:.1f} -> {extracted[name]:.1f}")
+
+
 def main():
-    def_path, estimate_path, extracted_path = sys.argv[1:4]
+    folder = sys.argv[1]
+    def_path = f"{folder}/routed.def"
+    estimate_path = f"{folder}/estimate.spef"
+    extracted_path = f"{folder}/extracted.spef"
     lengths = read_def_lengths(def_path)
     estimate = read_spef(estimate_path)
     extracted = read_spef(extracted_path)
@@ -111,9 +143,8 @@ def main():
     print(f"total cap: estimate {estimate_cap:.0f}, extracted {capacitance.sum():.0f}, ratio {capacitance.sum() / estimate_cap:.3f}")
     print(f"total res: estimate {estimate_res:.0f}, extracted {resistance.sum():.0f}, ratio {resistance.sum() / estimate_res:.3f}")
 
-    for name in sys.argv[4:]:
-        if name in extracted and name in estimate:
-            print(f"  {name}: cap {estimate[name][0]:.2f} -> {extracted[name][0]:.2f}, res {estimate[name][1]:.1f} -> {extracted[name][1]:.1f}")
+    compare_slack("setup", f"{folder}/setup_estimate.txt", f"{folder}/setup_extract.txt")
+    compare_slack("hold", f"{folder}/hold_estimate.txt", f"{folder}/hold_extract.txt")
 
 
 main()
