@@ -89,11 +89,8 @@ def read_slack(path):
     with open(path) as file:
         for line in file:
             parts = line.split()
-            if len(parts) >= 4 and "/" in parts[0]:
-                try:
-                    slack[parts[0]] = float(parts[-2] if parts[-1] in ("(MET)", "(VIOLATED)") else parts[-1])
-                except ValueError:
-                    pass
+            if len(parts) >= 4 and parts[-1] in ("(MET)", "(VIOLATED)"):
+                slack[parts[0]] = float(parts[-2])
     return slack
 
 
@@ -116,7 +113,8 @@ def compare_slack(kind, estimate_path, extracted_path):
 def main():
     folder = sys.argv[1]
     def_path = f"{folder}/routed.def"
-    estimate_path = f"{folder}/estimate.spef"
+    # the estimate is written once for each corner, with the same wires
+    estimate_path = f"{folder}/estimate_slow.spef"
     extracted_path = f"{folder}/extracted.spef"
     lengths = read_def_lengths(def_path)
     estimate = read_spef(estimate_path)

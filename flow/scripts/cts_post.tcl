@@ -259,18 +259,7 @@ estimate_parasitics -placement
 # retimes the whole block at both corners, and hold is then repaired in full.
 repair_timing_helper -setup -max_iterations $::env(UOC_CTS_SETUP_ROUNDS)
 
-# hold cells
-# Hold is repaired with the RVT hold buffers only. HB4xp67 gives about 38 ps
-# at the fast corner in 0.10 um2, against 14 ps in 0.073 um2 for an LVT
-# BUFx2, so the same margin takes about half the area.
-set buffers [get_lib_cells {*/BUF*_ASAP7_75t_* */HB*_ASAP7_75t_*}]
-set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-set_dont_use $buffers
-unset_dont_use $hold_cells
 repair_timing_helper -hold
-set_dont_use $hold_cells
-unset_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_SL}]
-set_dont_use [get_lib_cells {*/BUF*x1p*_ASAP7_75t_* */BUF*xp*_ASAP7_75t_*}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

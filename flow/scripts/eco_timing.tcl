@@ -32,12 +32,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations $::env(UOC_ECO_SETUP_ROUNDS) -verbose
 
-# Hold is repaired on the extracted parasitics with a small margin, on the
-# hold cells that the tree stage uses.
-set buffers [get_lib_cells {*/BUF*_ASAP7_75t_* */HB*_ASAP7_75t_*}]
-set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-set_dont_use $buffers
-unset_dont_use $hold_cells
+# Hold is repaired on the extracted parasitics with a small margin.
 repair_timing -hold -hold_margin $::env(UOC_ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

@@ -9,6 +9,3 @@ foreach {layer adjustment} $::env(UOC_LAYER_ADJUSTMENT) {
 
 # clock wire at M5
 set_wire_rc -clock -layer M5
-
-# hold cells as after the tree
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
