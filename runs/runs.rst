@@ -26,6 +26,11 @@ r12  5ff3bdc  clock tree and repair       -17.8     -0.10     -39.9      n/a    
 r12  5ff3bdc  global route and repair     -0.8      -0.00     +20.0      0          n/a  62905  n/a
 r12  5ff3bdc  detailed route, stopped     n/a       n/a       n/a        0          574  62905  n/a
 r12  5ff3bdc  routed, GDS and sign-off    -32.9     -0.55     +2.2       0          0    62905  22953
+r13  3d2b0cb  detailed placement          -30.6     -0.28     n/a        n/a        n/a  n/a    21541
+r13  3d2b0cb  clock tree and repair       0.0       0.00      -9.6       n/a        n/a  n/a    n/a
+r13  3d2b0cb  global route and repair     +1.8      0.00      +14.7      0          n/a  n/a    n/a
+r14  8256d08  detailed placement          -77.4     -2.77     n/a        n/a        n/a  n/a    21590
+r14  56138dc  clock tree and repair       -62.8     -1.35     -10.8      n/a        n/a  n/a    n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run are kept in ``signoff.csv``,

@@ -1,0 +1,58 @@
+r13: scan-enable groups, clock-port buffers and hold cells
+=========================================================
+
+Changes
+-------
+
+Run r13 keeps the RTL of r12 (commit 08b1084) and changes the tree stage
+(commit 3d2b0cb) for the misses that r12 left at sign-off:
+
+* the SE pins of the 788 clock-gate copies leave the nets that placement had
+  buffered for the 40 original gates and hang, in groups of up to 24 within
+  60 um, on 66 placed BUFx4f buffers fed from the ``scan_en`` port's net;
+* ``clk_ring`` gets a BUFx12 right inside its pin, as ``clk`` already had,
+  since its 24 sinks were driven from the port's own net before;
+* registers clocked more than 25 ps ahead of the mean get a clock buffer,
+  in up to three passes (40 ps and one pass in r12);
+* hold is repaired with the RVT hold buffers (HB1xp67 to HB4xp67) alone,
+  which give about 2.7 times the delay of an LVT BUFx2 at the fast corner
+  for 1.4 times its area;
+* repair_design works 20% inside the slew and capacitance limits, from the
+  global route on (placement of this run was made before that setting).
+
+Two trials of the tree stage were stopped and are not in the table. Sizing up
+the gate copies whose registers came more than 15 ps after the mean made no
+difference to the late registers (99 copies sized up, 103 still late after
+the second pass), and moving such copies to earlier tree nets made the
+spread worse (the latest register went from 346 ps to 377 ps on the same
+database), so neither was kept.
+
+Tree
+----
+
+=======================================  ============  ============
+Figure (SS, estimated parasitics)        r12           r13
+=======================================  ============  ============
+WNS, TNS after detailed placement        -28.6 ps      -30.6 ps
+register clock arrivals                  252 to 340    263 to 345
+registers given an early buffer          88            128
+WNS before repair                        -321.6 ps     -327.8 ps
+WNS, TNS after 300 setup rounds          -17.8 ps      0.0 ps, 0.0
+hold endpoints below the 20 ps margin    n/a           10,510
+hold buffers                             7,774         9,459
+worst hold after repair                  -39.9 ps      -9.6 ps
+=======================================  ============  ============
+
+The worst hold endpoints before repair were the fill port's inputs into
+the line builder's beat register (``beat_target``, -82.6 ps at the fast
+corner with the margin), whose gate copies clock them about 50 ps after
+the mean that the input budget counts from. The hold cells did not
+pay: repair put one HB4xp67 (0.102 um2) on almost every link where r12 had
+put a BUFx2 (0.073 um2), so the count after the tree rose from 7,774 to
+9,459 and their area from about 570 to 965 um2. Of the 9,459, 6,832 end at
+a scan flop's SI pin, which shows that the 20 ps margin, not the
+wires, makes the scan links need delay. The repair log's own count of
+1,297 inserted buffers does not match the database and is not used. The worst setup path before repair
+was again the enable of the line builder's widest gate
+(``u_line_builder/_37450_``, 570 registers in 55 copies), fanned out through
+placement's buffers to the copies.
