@@ -44,5 +44,6 @@ Each run that decided something has a short record in this folder: r01 and
 r02 (trial synthesis and the way count), the restructure for timing (r04),
 r04 and r05 (placement), r06 and r07 (clock tree and global route on a trial
 placement), r09 (clock tree on the committed flow), r10 (parity checked
-in stage R, first tried), r11 (clock gates at the leaves) and r12 (the first
-full pass).
+in stage R, first tried), r11 (clock gates at the leaves), r12 (the first
+full pass), r13 (scan-enable groups, clock-port buffers and hold cells) and
+r14 (the frozen RTL through ``make signoff``).
