@@ -56,3 +56,23 @@ wires, makes the scan links need delay. The repair log's own count of
 was again the enable of the line builder's widest gate
 (``u_line_builder/_37450_``, 570 registers in 55 copies), fanned out through
 placement's buffers to the copies.
+
+Global route
+------------
+
+Global route found no overflow (M2 44.1% used, M4 40.1%). Repair on its
+parasitics inserted 522 buffers for slew at the 20% margin, then met setup
+(+1.8 ps, from -144.0 ps at its start) and left hold at +14.7 ps, short of
+the 20 ps margin on a few scan links but above zero.
+
+::
+
+    Total          4511039       1393822           30.90%             0 /  0 /  0
+        final |  19 | 328 | 142 | 8 | 60 | +0.1% | 1.798 | -3923.6 | 0.0 | 0 | u_line_builder/line_uops\[143\]$_DFF_P_/D
+        final |   0 |   9 |   0 | +0.2% | 14.741 | 0.000 | u_line_builder/buffer_valid[0]$_SDFFE_PN0P_/SI
+
+The RTL in the checkout changed to the frozen one while this run was at the
+tree stage, and a make target that checked dependencies synthesized the new
+RTL into the run's folder before it was stopped. Global and detailed route
+then ran as single ORFS steps on r13's own databases, but the synthesized
+netlist of r13 is gone, so its sign-off equivalence cannot be run.
