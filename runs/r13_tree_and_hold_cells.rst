@@ -76,3 +76,55 @@ tree stage, and a make target that checked dependencies synthesized the new
 RTL into the run's folder before it was stopped. Global and detailed route
 then ran as single ORFS steps on r13's own databases, but the synthesized
 netlist of r13 is gone, so its sign-off equivalence cannot be run.
+
+Detailed route and correlation
+------------------------------
+
+Detailed route reached no markers after the sixth stubborn-tile iteration
+(22,705, 3,462, 2,502, ..., 4, 0) in 87 minutes on eight threads, with a
+second run beside it.
+
+``make rc-correlation`` then compared the global-route estimate with the
+extraction of the routed design (OpenRCX with the platform's rules, the
+extraction that sign-off also uses), on the same nets and endpoints.
+Run on copies of the two parasitic files cut to 200 kB, it failed with
+"only 0 nets found", as it should.
+
+::
+
+    total cap: estimate 84878, extracted 80663, ratio 0.950
+    total res: estimate 21882077, extracted 18804179, ratio 0.859
+    setup slack, extracted less estimated, over 4926 endpoints (ps):
+      min -72.2  1% -50.2  median 9.3  99% 48.3  max 60.1
+      u_line_builder/_37448__copy47/ENA: 8.2 -> -19.2
+    hold slack, extracted less estimated, over 19975 endpoints (ps):
+      min -26.6  1% -17.6  median -1.3  99% 17.1  max 36.9
+
+Over the nets compared, the estimate is pessimistic by 5% in capacitance and
+14% in resistance, and the median endpoint gains 9 ps from extraction. The
+worst endpoints lose up to 72 ps, and they are the enables of the line
+builder's widest gate copies, so scaling the layers' values would move the
+median the wrong way and leave the worst nets short. The per-layer fit of
+the script is not used: it matched only 29,070 of 62,471 nets between the
+DEF and the parasitic files, and its capacitance per micron carries the
+coupling and via terms with it. The hold comparison sets the margin: 1% of
+the endpoints lose more than 17.6 ps and the worst 26.6 ps, so the flow's
+20 ps hold margin stays, and the timing ECO repairs what remains on the
+extracted parasitics.
+
+Timing ECO
+----------
+
+The timing ECO stage ran for the first time. On the extracted parasitics
+the routed design had -19.2 ps and -0.19 ns at SS (22 endpoints) and +2.7 ps
+of hold. Setup repair took it to -0.3 ps in 18 rounds with 14 cells
+resized or added, and hold repair added one buffer.
+
+::
+
+    eco_timing: before
+    worst slack max -19.21
+    worst slack min 2.74
+    tns max -186.82
+        18+ |  0 | 11 |  0 |  0 |  2 | +0.0% | -0.320 | -3884.0 | -0.3 | 2 | u_line_builder/_37448__copy47/ENA
+    eco_timing: 14 cells added, moved or resized

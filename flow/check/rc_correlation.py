@@ -31,22 +31,31 @@ def read_def_lengths(path):
             match = re.search(r"(?:ROUTED|NEW)\s+(M\d)\s+(.*)", text)
             if not match or match.group(1) not in layers:
                 continue
-            index = layers.index(match.group(1))
-            points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", match.group(2))
+            layer = layers.index(match.group(1))
             previous = None
-            for x, y in points:
-                if previous is not None:
-                    x = previous[0] if x == "*" else float(x)
-                    y = previous[1] if y == "*" else float(y)
-                    lengths[name][index] += (abs(x - previous[0]) + abs(y - previous[1])) / units
-                else:
-                    x, y = float(x), float(y)
-                previous = (x, y)
-            lengths[name][len(layers)] += len(re.findall(r"\bVIA|via\w*", match.group(2)))
+            for token in re.findall(r"\(\s*\S+\s+\S+(?:\s+\S+)?\s*\)|\S+", match.group(2)):
+                if token.startswith("("):
+                    x, y = token.strip("() ").split()[:2]
+                    if previous is not None:
+                        x = previous[0] if x == "*" else float(x)
+                        y = previous[1] if y == "*" else float(y)
+                        lengths[name][layer] += (abs(x - previous[0]) + abs(y - previous[1])) / units
+                    else:
+                        x, y = float(x), float(y)
+                    previous = (x, y)
+                    continue
+                via = re.match(r"VIA(\d)(\d)", token)
+                if via:
+                    lengths[name][len(layers)] += 1
+                    low, high = int(via.group(1)) - 1, int(via.group(2)) - 1
+                    layer = high if layer == low else low
     return lengths
 
 
 def read_spef(path):
+    scale = {"PF": 1000.0, "FF": 1.0, "OHM": 1.0, "KOHM": 1000.0}
+    cap_scale = 1.0
+    res_scale = 1.0
     names = {}
     nets = {}
     name = None
@@ -54,6 +63,10 @@ def read_spef(path):
     section = None
     with open(path) as file:
         for line in file:
+            if line.startswith("*C_UNIT"):
+                cap_scale = float(line.split()[1]) * scale[line.split()[2]]
+            if line.startswith("*R_UNIT"):
+                res_scale = float(line.split()[1]) * scale[line.split()[2]]
             if line.startswith("*NAME_MAP"):
                 section = "map"
                 continue
@@ -67,7 +80,7 @@ def read_spef(path):
             if line.startswith("*D_NET"):
                 parts = line.split()
                 name = names.get(parts[1], parts[1].replace("\\", ""))
-                nets[name] = [float(parts[2]), 0.0]
+                nets[name] = [float(parts[2]) * cap_scale, 0.0]
                 section = None
                 continue
             if line.startswith("*RES"):
@@ -80,7 +93,7 @@ def read_spef(path):
             if section == "res" and name is not None:
                 parts = line.split()
                 if len(parts) >= 4:
-                    nets[name][1] += float(parts[3])
+                    nets[name][1] += float(parts[3]) * res_scale
     return nets
 
 
