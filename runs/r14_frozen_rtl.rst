@@ -58,8 +58,21 @@ one drives a long wire at the slow corner. That path shows why the hold
 cells were taken back out of the flow (commit 109fe76): their weak drive
 costs setup wherever hold repair puts them on a wire.
 
+Global route
+------------
+
+Global route found no overflow. Repair on its parasitics took setup from
+the tree's -62.8 ps to -3.2 ps (4 endpoints, -11 ps in all) and hold to the
+20 ps margin.
+
+::
+
+    Total          4528613       1400721           30.93%             0 /  0 /  0
+        final |  14 | 242 | 68 | 6 | 41 | +0.0% | -3.238 | -3853.2 | -11.2 | 4 | u_line_builder/_38594__copy42/ENA
+        final |   0 | 779 |  0 | +0.2% | 20.019 | 0.000 | u_line_builder/beat_uop[244]$_DFF_P_/D
+
 Not done
 --------
 
-Global route, detailed route, the timing ECO, the views, the own checks and
-sign-off of r14 were still running or waiting when this record was written.
+Detailed route, the timing ECO, the views, the own checks and sign-off of
+r14 were still running or waiting when this record was written.

@@ -29,8 +29,10 @@ r12  5ff3bdc  routed, GDS and sign-off    -32.9     -0.55     +2.2       0      
 r13  3d2b0cb  detailed placement          -30.6     -0.28     n/a        n/a        n/a  n/a    21541
 r13  3d2b0cb  clock tree and repair       0.0       0.00      -9.6       n/a        n/a  n/a    n/a
 r13  3d2b0cb  global route and repair     +1.8      0.00      +14.7      0          n/a  n/a    n/a
+r13  3d2b0cb  detailed route, extracted   -19.2     -0.19     +2.7       0          0    n/a    n/a
 r14  8256d08  detailed placement          -77.4     -2.77     n/a        n/a        n/a  n/a    21590
 r14  56138dc  clock tree and repair       -62.8     -1.35     -10.8      n/a        n/a  n/a    n/a
+r14  56138dc  global route and repair     -3.2      -0.01     +20.0      0          n/a  n/a    n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run are kept in ``signoff.csv``,
