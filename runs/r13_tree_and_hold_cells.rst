@@ -128,3 +128,12 @@ resized or added, and hold repair added one buffer.
     tns max -186.82
         18+ |  0 | 11 |  0 |  0 |  2 | +0.0% | -0.320 | -3884.0 | -0.3 | 2 | u_line_builder/_37448__copy47/ENA
     eco_timing: 14 cells added, moved or resized
+
+The incremental detailed route that follows the repair did not work. Its
+first iteration reported 2,410,692 markers at 90% after 15 minutes, where
+only the nets of 14 cells had lost their wires, so it was stopped and the
+repaired database was not written. The stage ran in a session of its own
+from the routed database, and the global route that ``-end_incremental``
+closes then holds guides only for the changed nets, which is the first
+thing to check. Until that is found, the timing ECO stage cannot close a
+routed database, and r13 ends at its routed, unrepaired database.
