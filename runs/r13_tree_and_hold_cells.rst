@@ -1,5 +1,5 @@
 r13: scan-enable groups, clock-port buffers and hold cells
-=========================================================
+==========================================================
 
 Changes
 -------
