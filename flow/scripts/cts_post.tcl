@@ -79,6 +79,71 @@ while {[llength $pending] > 0} {
 }
 puts "cts_post: [llength $leaves] leaf nets, [llength $trunk] trunk nets"
 
+# tree buffers balanced by the registers below them
+# The tree builder balances the clock pins of the gate copies and of the
+# free registers, not the registers behind the copies. On the routed
+# database of run r13 the copies' clock pins arrived from 228 to 296 ps at
+# SS, read from the 198 tree buffers that drive them, and a copy adds 18 to
+# 42 ps of its own. So each tree buffer that clocks registers, directly or
+# through copies, is judged by the latest register below it, and one whose
+# registers all come more than UOC_LEAF_WINDOW_PS ahead of the block's
+# latest gets a buffer in front of its input, in up to three passes. That
+# moves whole groups, copies and all, where the step below moves single
+# registers.
+proc tree_buffer_of {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  set cell [get_cells -of_objects $driver]
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+  }
+  if {![string match BUF* [get_property $cell ref_name]]} {
+    return ""
+  }
+  return [get_full_name $cell]
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set latest_below [dict create]
+  set block_latest -1e9
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    set block_latest [expr {max($block_latest, $arrival)}]
+    set buffer [tree_buffer_of $pin]
+    if {$buffer eq ""} {
+      continue
+    }
+    if {![dict exists $latest_below $buffer] || [dict get $latest_below $buffer] < $arrival} {
+      dict set latest_below $buffer $arrival
+    }
+  }
+  set delayed 0
+  dict for {buffer latest} $latest_below {
+    if {$latest > $block_latest - $::env(UOC_LEAF_WINDOW_PS)} {
+      continue
+    }
+    set input [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets -of_objects $input] \
+      -load_pins [list $input] -buffer_name tree_delay_buffer -net_name tree_delay
+    incr delayed
+  }
+  estimate_parasitics -placement
+  puts [format "cts_post: %d of %d tree buffers delayed, their registers more than %s ps ahead of the latest at %.1f ps" \
+    $delayed [dict size $latest_below] $::env(UOC_LEAF_WINDOW_PS) $block_latest]
+  if {$delayed == 0} {
+    break
+  }
+}
+
 # mean arrival at the registers
 set register_pins [all_registers -clock clk -edge_triggered -clock_pins]
 set total 0.0
