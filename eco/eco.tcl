@@ -41,23 +41,11 @@ proc cell_states {} {
   }
   return $states
 }
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
 if {$routed} {
   remove_fillers
   global_route -start_incremental
 }
 set before [cell_states]
-set connections [net_pins]
 
 # micro-op queue pins to the east half of the south edge
 # Every uq_ pin moves by one distance, a whole number of tracks, so that it
@@ -88,7 +76,6 @@ set shift [expr {$pitch * round(double($middle - [$core xMin]) / $pitch)}]
 puts [format "eco: %d uq_ pins on %s move east by %.3f um" \
   [llength $queue_pins] [join [dict keys $pitches] /] [expr {double($shift) / $dbu}]]
 
-set moved_nets {}
 foreach entry $queue_pins {
   lassign $entry x bterm box layer
   set width [expr {[$box xMax] - [$box xMin]}]
@@ -104,7 +91,6 @@ foreach entry $queue_pins {
   set net [$bterm getNet]
   $bterm disconnect
   $bterm connect $net
-  lappend moved_nets $net
 }
 
 # order and layer kept
@@ -365,76 +351,29 @@ if {!$routed} {
   exit
 }
 
-# nets to route again
-# The router keeps the wires of a net whose pin has moved, so each net on a
-# moved port or a touched cell, and each net whose pins changed, loses its
-# wires. Nets of the untouched cells
-# that abut a touched cell lose theirs too, because their old wires can
-# leave a pin with no access point (DRT-1231) once the neighbour has
-# changed.
-proc clear_wires {net} {
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    return 1
-  }
-  return 0
-}
-set cleared 0
-foreach net $moved_nets {
-  incr cleared [clear_wires $net]
-}
-dict for {name pins} [net_pins] {
-  if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
-    incr cleared [clear_wires [$block findNet $name]]
-  }
-}
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    incr cleared [clear_wires [$iterm getNet]]
-  }
-}
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-proc clear_neighbours {cells halo} {
-  upvar rows rows
-  set cleared 0
-  foreach inst $cells {
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} {
-      continue
-    }
-    foreach entry [dict get $rows [$box yMin]] {
-      lassign $entry low high neighbour
-      if {$high < [$box xMin] - $halo || $low > [$box xMax] + $halo} {
-        continue
-      }
-      foreach iterm [$neighbour getITerms] {
-        incr cleared [clear_wires [$iterm getNet]]
-      }
-    }
-  }
-  return $cleared
-}
-incr cleared [clear_neighbours $touched [expr {$dbu / 2}]]
-puts "eco: $cleared nets lose their wires"
+# routing again
+# A detailed route in a fresh session routes every net that has a guide,
+# over the wires that the net already has: on the routed database of run
+# r13 the timing ECO's route gave 2.4 million markers in its first
+# iteration. Taking the guides away from the nets that keep their wires did
+# not serve either: with only the moved nets guided, the ECO's route on r13
+# still reported 1.1 million markers at 30% of its first iteration. So
+# every net loses its wires and the whole block is routed again on its
+# guides, which the incremental global route has brought up to date for
+# the moved and changed nets. The cells, the clock tree's cells and the
+# pins stay as they are.
 global_route -end_incremental
-
-# detailed route of the changed nets
-# A stop on DRT-1231 names a pin that has no access point: the nets of the
-# cells around every touched cell then lose their wires as well, and the
-# route is run again once.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message] && ![string match "*No access point*" $message]} {
-    error $message
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
-  puts "eco: detailed route stopped ($message), clearing around the touched cells"
-  puts "eco: [clear_neighbours $touched [expr {5 * $dbu}]] more nets lose their wires"
-  detailed_route {*}$route_args
 }
+puts "eco: $cleared nets lose their wires and are routed again"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
 
 # antennas, repeated because rerouted nets can break the rule again
 for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
