@@ -19,6 +19,8 @@ export UOC_ECO_PASSES ?= 10
 uoc-eco:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
 	test -f $(UOC_ECO_START)
+	UOC_EXTRACT_ODB=$(UOC_ECO_START) UOC_EXTRACT_SPEF=$(RESULTS_DIR)/5_eco_before.spef \
+	  $(OPENROAD_CMD) $(uoc_flow)/scripts/extract.tcl > $(LOG_DIR)/5_eco_extract.log 2>&1
 	UOC_ECO_START=$(UOC_ECO_START) $(OPENROAD_CMD) $(uoc_eco)/eco.tcl > $(LOG_DIR)/5_eco.log 2>&1
 	result=$$(ls $(RESULTS_DIR)/5_route.odb 2>/dev/null || echo $(RESULTS_DIR)/5_eco_placed.odb); \
 	  UOC_ECO_RESULT=$$result $(OPENROAD_CMD) $(uoc_eco)/eco_report.tcl > $(LOG_DIR)/5_eco_report.log 2>&1

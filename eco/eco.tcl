@@ -19,10 +19,10 @@ set routed [design_is_routed]
 puts "eco: start [file normalize $::env(UOC_ECO_START)], routed $routed"
 
 # parasitics: extracted when routed, else estimated
+# The extraction runs in a session of its own (extract.tcl), since a
+# detailed route in the session that extracted saw a marker at nearly every
+# via.
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_eco_before.spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
   }
@@ -351,34 +351,100 @@ if {!$routed} {
   exit
 }
 
-# routing again
-# A detailed route in a fresh session routes every net that has a guide,
-# over the wires that the net already has: on the routed database of run
-# r13 the timing ECO's route gave 2.4 million markers in its first
-# iteration. Taking the guides away from the nets that keep their wires did
-# not serve either: with only the moved nets guided, the ECO's route on r13
-# still reported 1.1 million markers at 30% of its first iteration. So
-# every net loses its wires and the whole block is routed again on its
-# guides, which the incremental global route has brought up to date for
-# the moved and changed nets. The cells, the clock tree's cells and the
-# pins stay as they are.
-global_route -end_incremental
-set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# nets to route again
+# Each moved port's net, and each net on a new, moved or resized cell, loses
+# its wires. So do the nets of the cells beside a touched cell in its row,
+# whose old wires can leave a pin with no access point (DRT-1231) once the
+# neighbour has changed.
+set ::cleared_nets {}
+proc clear_wires {net} {
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr cleared
+    lappend ::cleared_nets $net
+    return 1
+  }
+  return 0
+}
+set cleared 0
+foreach bterm [$block getBTerms] {
+  if {[string match uq_* [$bterm getName]]} {
+    incr cleared [clear_wires [$bterm getNet]]
   }
 }
-puts "eco: $cleared nets lose their wires and are routed again"
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    incr cleared [clear_wires [$iterm getNet]]
+  }
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+proc clear_neighbours {cells halo} {
+  upvar rows rows
+  set cleared 0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry low high neighbour
+      if {$high < [$box xMin] - $halo || $low > [$box xMax] + $halo} {
+        continue
+      }
+      foreach iterm [$neighbour getITerms] {
+        incr cleared [clear_wires [$iterm getNet]]
+      }
+    }
+  }
+  return $cleared
+}
+incr cleared [clear_neighbours $touched [expr {$dbu / 2}]]
+puts "eco: $cleared nets lose their wires"
+global_route -end_incremental
 
+# The detailed router routes every net that has a guide, over the wires
+# that the net already has, so the nets that keep their wires lose their
+# guides and the router routes only the others.
+proc drop_guides_of_wired_nets {} {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+      $net clearGuides
+      incr dropped
+    }
+  }
+  puts "eco: $dropped nets that keep their wires lose their guides"
+}
+drop_guides_of_wired_nets
+
+# A stop on DRT-1231 names a pin that has no access point: the nets of the
+# cells within 5 um of every touched cell then lose their wires as well,
+# get guides from the incremental global route (a pin taken off and put
+# back marks a net as changed), and the route is run again once.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-# antennas, repeated because rerouted nets can break the rule again
-for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message] && ![string match "*No access point*" $message]} {
+    error $message
+  }
+  puts "eco: detailed route stopped ($message), clearing around the touched cells"
+  set ::cleared_nets {}
+  puts "eco: [clear_neighbours $touched [expr {5 * $dbu}]] more nets lose their wires"
+  global_route -start_incremental
+  foreach net $::cleared_nets {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  drop_guides_of_wired_nets
   detailed_route {*}$route_args
 }
+
+# antennas: checked, and left to sign-off's antenna check if any remain,
+# since a repair would route the nets with diodes again over their wires
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 123 "the ECO leaves unrouted nets"

@@ -76,7 +76,9 @@ export POST_FINAL_REPORT_TCL = $(uoc_route)/scripts/final_post.tcl
 
 # timing eco
 # A round of repair on the routed parasitics, written back as the routed
-# database so that the final stage and the views take it.
+# database so that the final stage and the views take it. The parasitics
+# are extracted in a session of their own, since a detailed route in the
+# session that extracted saw a marker at nearly every via.
 # Setup is repaired to zero and hold to 5 ps, since the parasitics are the
 # extracted ones that sign-off reads.
 export UOC_ECO_SETUP_ROUNDS = 200
@@ -84,6 +86,8 @@ export UOC_ECO_HOLD_MARGIN = 5
 .PHONY: uoc-eco-timing
 uoc-eco-timing:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	UOC_EXTRACT_ODB=$(RESULTS_DIR)/5_route.odb UOC_EXTRACT_SPEF=$(RESULTS_DIR)/5_4_eco_before.spef \
+	  $(OPENROAD_CMD) $(uoc_route)/scripts/extract.tcl > $(LOG_DIR)/5_4_eco_extract.log 2>&1
 	$(OPENROAD_CMD) $(uoc_route)/scripts/eco_timing.tcl > $(LOG_DIR)/5_4_eco.log 2>&1
 	cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_route.odb
 	cp $(RESULTS_DIR)/5_4_eco.sdc $(RESULTS_DIR)/5_route.sdc

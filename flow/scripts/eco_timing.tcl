@@ -4,13 +4,10 @@ set ::clock_tree_built 1
 source $::env(UOC_SDC)
 set_propagated_clock [all_clocks]
 
-# routed parasitics per corner
-proc read_routed_parasitics {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# Routed parasitics, extracted by extract.tcl in a session of its own: a
+# session that extracts and then routes saw a marker at nearly every via.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 proc report_eco {label} {
   puts "eco_timing: $label"
@@ -18,8 +15,6 @@ proc report_eco {label} {
   report_worst_slack -min
   report_tns
 }
-define_process_corner -ext_model_index 0 X
-read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_eco before
 
 # the flow's own list of cells that repair may not use: it keeps every
@@ -41,6 +36,14 @@ global_route -start_incremental
 # from +10.3 to -14.2 ps. Each swapped cell on a path that then fails hold
 # gets its old master back and is left alone in the next attempt.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $states
+}
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -100,39 +103,106 @@ if {$setup_met && $hold_met} {
   exit
 }
 
-# Round 2: sizing and buffers, then every signal net routed again.
-# A detailed route in a fresh session routes every net that has a guide,
-# on top of the wires that the database already holds: on run r13 that
-# gave 2.4 million markers in the first iteration. So every wire goes and
-# the whole block is routed again on its guides, which the incremental
-# global route has brought up to date for the changed nets.
-puts "eco_timing: setup met $setup_met, hold met $hold_met after the swaps; repairing with every move"
+# Round 2: sizing and hold buffers, and the changed nets routed again.
+# Rebuffering is left out: in a fresh session the resizer builds a net's
+# buffer tree from global routes that the incremental router does not hold
+# (RSZ-0074 on r14).
+puts "eco_timing: setup met $setup_met, hold met $hold_met after the swaps; sizing and hold buffers"
 foreach cell $held {
   unset_dont_touch $cell
 }
 remove_fillers
+set before [cell_states]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
+repair_timing -setup -setup_margin 0 -skip_buffering -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations $::env(UOC_ECO_SETUP_ROUNDS) -verbose
 repair_timing -hold -hold_margin $::env(UOC_ECO_HOLD_MARGIN) -verbose
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
 
-set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+# only new and resized cells are legalized; a swap between
+# threshold-voltage twins keeps the outline
+proc same_outline {a b} {
+  return [expr {[regsub {_ASAP7_75t_[A-Z]+$} $a {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $b {}]}]
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [dict get $before $name] location orient master
+  if {$location eq [$inst getLocation] && [same_outline $master [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-puts "eco_timing: $cleared nets lose their wires and are routed again"
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
-  detailed_route {*}$route_args
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+
+# Nets to route again: those of every new, moved or resized cell, and those
+# of the cells beside them in the row, whose old wires can leave a pin with
+# no access point (DRT-1231) once the neighbour has changed. A swap between
+# threshold-voltage twins keeps its wires.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {![dict exists $before $name]} {
+    lappend touched $inst
+    continue
+  }
+  lassign [dict get $before $name] location orient master
+  if {$location ne [lindex $now 0] || $orient ne [lindex $now 1] || ![same_outline $master [lindex $now 2]]} {
+    lappend touched $inst
+  }
+}
+set cleared 0
+proc clear_wires {net} {
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    return 1
+  }
+  return 0
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set halo [expr {$dbu / 2}]
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    incr cleared [clear_wires [$iterm getNet]]
+  }
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry low high neighbour
+    if {$high < [$box xMin] - $halo || $low > [$box xMax] + $halo} {
+      continue
+    }
+    foreach iterm [$neighbour getITerms] {
+      incr cleared [clear_wires [$iterm getNet]]
+    }
+  }
+}
+puts "eco_timing: [llength $touched] cells added, moved or resized; $cleared nets lose their wires"
+global_route -end_incremental
+
+# The detailed router routes every net that has a guide, over the wires
+# that the net already has, so the nets that keep their wires lose their
+# guides and the router routes only the others.
+set dropped 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+    $net clearGuides
+    incr dropped
+  }
+}
+puts "eco_timing: $dropped nets that keep their wires lose their guides"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 124 "the timing ECO leaves unrouted nets"
@@ -142,9 +212,6 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco.spef
-report_eco "after repair and routing"
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
