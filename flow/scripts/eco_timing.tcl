@@ -104,9 +104,10 @@ if {$setup_met && $hold_met} {
 }
 
 # Round 2: sizing and hold buffers, and the changed nets routed again.
-# Rebuffering is left out: in a fresh session the resizer builds a net's
-# buffer tree from global routes that the incremental router does not hold
-# (RSZ-0074 on r14).
+# Rebuffering, buffer removal and gate cloning are left out: in a fresh
+# session the resizer builds a net's buffer tree from global routes that
+# the incremental router does not hold (RSZ-0074 on r14, and a segmentation
+# fault in the buffer removal's slew estimate).
 puts "eco_timing: setup met $setup_met, hold met $hold_met after the swaps; sizing and hold buffers"
 foreach cell $held {
   unset_dont_touch $cell
@@ -114,7 +115,7 @@ foreach cell $held {
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_buffering -repair_tns $::env(TNS_END_PERCENT) \
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations $::env(UOC_ECO_SETUP_ROUNDS) -verbose
 repair_timing -hold -hold_margin $::env(UOC_ECO_HOLD_MARGIN) -verbose
 
