@@ -41,11 +41,23 @@ proc cell_states {} {
   }
   return $states
 }
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
 if {$routed} {
   remove_fillers
   global_route -start_incremental
 }
 set before [cell_states]
+set connections [net_pins]
 
 # micro-op queue pins to the east half of the south edge
 # Every uq_ pin moves by one distance, a whole number of tracks, so that it
@@ -352,8 +364,8 @@ if {!$routed} {
 }
 
 # nets to route again
-# Each moved port's net, and each net on a new, moved or resized cell, loses
-# its wires. So do the nets of the cells beside a touched cell in its row,
+# Each moved port's net, each net on a new, moved or resized cell and each
+# net whose pins changed loses its wires. So do the nets of the cells beside a touched cell in its row,
 # whose old wires can leave a pin with no access point (DRT-1231) once the
 # neighbour has changed.
 set ::cleared_nets {}
@@ -374,6 +386,12 @@ foreach bterm [$block getBTerms] {
 foreach inst $touched {
   foreach iterm [$inst getITerms] {
     incr cleared [clear_wires [$iterm getNet]]
+  }
+}
+# a pin swap changes a net's pins and leaves the cell as it was
+dict for {name pins} [net_pins] {
+  if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
+    incr cleared [clear_wires [$block findNet $name]]
   }
 }
 set rows [dict create]

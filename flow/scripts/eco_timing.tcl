@@ -112,8 +112,20 @@ puts "eco_timing: setup met $setup_met, hold met $hold_met after the swaps; sizi
 foreach cell $held {
   unset_dont_touch $cell
 }
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
 remove_fillers
 set before [cell_states]
+set connections [net_pins]
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations $::env(UOC_ECO_SETUP_ROUNDS) -verbose
@@ -186,6 +198,12 @@ foreach inst $touched {
     foreach iterm [$neighbour getITerms] {
       incr cleared [clear_wires [$iterm getNet]]
     }
+  }
+}
+# A pin swap changes a net's pins and leaves the cell as it was.
+dict for {name pins} [net_pins] {
+  if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
+    incr cleared [clear_wires [$block findNet $name]]
   }
 }
 puts "eco_timing: [llength $touched] cells added, moved or resized; $cleared nets lose their wires"
