@@ -423,50 +423,12 @@ incr cleared [clear_neighbours $touched [expr {$dbu / 2}]]
 puts "eco: $cleared nets lose their wires"
 global_route -end_incremental
 
-# The detailed router routes every net that has a guide, over the wires
-# that the net already has, so the nets that keep their wires lose their
-# guides and the router routes only the others.
-proc drop_guides_of_wired_nets {} {
-  set dropped 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
-      $net clearGuides
-      incr dropped
-    }
-  }
-  puts "eco: $dropped nets that keep their wires lose their guides"
-}
-drop_guides_of_wired_nets
-
-# A stop on DRT-1231 names a pin that has no access point: the nets of the
-# cells within 5 um of every touched cell then lose their wires as well,
-# get guides from the incremental global route (a pin taken off and put
-# back marks a net as changed), and the route is run again once.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message] && ![string match "*No access point*" $message]} {
-    error $message
-  }
-  puts "eco: detailed route stopped ($message), clearing around the touched cells"
-  set ::cleared_nets {}
-  puts "eco: [clear_neighbours $touched [expr {5 * $dbu}]] more nets lose their wires"
-  global_route -start_incremental
-  foreach net $::cleared_nets {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-  drop_guides_of_wired_nets
-  detailed_route {*}$route_args
-}
+source [file join [file dirname [info script]] .. flow scripts eco_route.tcl]
+eco_route $::env(REPORTS_DIR)/5_eco_drc.rpt $::env(LOG_DIR)/5_eco.log
 
 # antennas: checked, and left to sign-off's antenna check if any remain,
 # since a repair would route the nets with diodes again over their wires
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 123 "the ECO leaves unrouted nets"
-}
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

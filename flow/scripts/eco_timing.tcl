@@ -225,23 +225,9 @@ if {$unwired == 0} {
   exit
 }
 
-# The detailed router routes every net that has a guide, over the wires
-# that the net already has, so the nets that keep their wires lose their
-# guides and the router routes only the others.
-set dropped 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
-    $net clearGuides
-    incr dropped
-  }
-}
-puts "eco_timing: $dropped nets that keep their wires lose their guides"
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+source [file join [file dirname [info script]] eco_route.tcl]
+eco_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(LOG_DIR)/5_4_eco.log
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 124 "the timing ECO leaves unrouted nets"
-}
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
