@@ -46,10 +46,7 @@ export UOC_SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
 export UOC_SCAN_ENABLE_GROUP = 24
 export UOC_SCAN_ENABLE_SPAN = 60
 
-# tree buffers whose registers all come 35 ps or more ahead of the block's
-# latest get a buffer in front of them, and then registers clocked 25 ps
-# ahead of the mean get clock buffers of their own
-export UOC_LEAF_WINDOW_PS = 35
+# registers clocked 25 ps ahead of the mean after the tree get clock buffers
 export UOC_EARLY_PS = 25
 
 export UOC_SKEW_PS = 80
