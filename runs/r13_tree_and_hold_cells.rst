@@ -137,3 +137,36 @@ from the routed database, and the global route that ``-end_incremental``
 closes then holds guides only for the changed nets, which is the first
 thing to check. Until that is found, the timing ECO stage cannot close a
 routed database, and r13 ends at its routed, unrepaired database.
+
+The cause, found on r13's routed database in the next session
+----------------------------------------------------------------
+
+Three trial routes, each from r13's routed database in a fresh session on
+four threads, with the wires of 40 signal nets taken off and the guides of
+the nets that kept their wires cleared, told the cause apart. Each ran until
+the markers at 30% of the first iteration were known:
+
+==============================================================  ==================
+What the session did before ``detailed_route``                  Markers at 30%
+==============================================================  ==================
+nothing more                                                    23 (122 at 100%)
+``global_route -start_incremental`` and ``-end_incremental``    76
+``extract_parasitics`` (OpenRCX)                                1,081,075
+==============================================================  ==================
+
+So it is the extraction in the same session, not the incremental global
+route: after OpenRCX has read the wires, the router sees a marker at nearly
+every via. Two more facts came out of the same runs. A detailed route in a
+fresh session routes every net that has a guide, over the wires that the
+net already has, so the nets that keep their wires must lose their guides.
+And the global router's callbacks take the wires off every net whose cell
+the resizer changes, even for a swap between threshold-voltage twins.
+
+The routed ECOs now extract in a session of their own
+(``flow/scripts/extract.tcl``) and read that SPEF, clear the guides of the
+nets that keep their wires, and route only the rest (commits 17974e4 to
+c9bd732).
+
+On the same extracted parasitics, threshold-voltage swaps alone (the
+resizer's ``vt_swap`` move) took r13 from -19.2 ps to +1.4 ps with 12
+cells, and left hold at +2.7 ps. That is round 1 of the timing ECO now.

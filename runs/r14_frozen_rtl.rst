@@ -71,8 +71,79 @@ the tree's -62.8 ps to -3.2 ps (4 endpoints, -11 ps in all) and hold to the
         final |  14 | 242 | 68 | 6 | 41 | +0.0% | -3.238 | -3853.2 | -11.2 | 4 | u_line_builder/_38594__copy42/ENA
         final |   0 | 779 |  0 | +0.2% | 20.019 | 0.000 | u_line_builder/beat_uop[244]$_DFF_P_/D
 
+Detailed route
+--------------
+
+Detailed route was run again from the global-route database after the
+session of the tree stage ended, with the flow of commit fbea212 (only the
+timing ECO script and records differ from 56138dc). It took 71 minutes on
+eight threads, beside other runs, and ended with no markers: 22,556 after
+the first iteration, then 3,640, 2,570, 116, 6 and 0. Wire length
+802,469 um, 711,966 vias.
+
+Routed, extracted
+-----------------
+
+On the parasitics that the timing ECO extracted from the routed database
+(``5_4_eco_before.spef``), at SS: setup -31.6 ps and -0.26 ns, hold
++10.3 ps. The worst endpoints are again the line builder's gate enables
+and the aligner's output registers, as after the tree.
+
+The ECO revision's budgets (``pw_`` 590 ps in and out, ``redir_`` 620 ps
+out) were timed on the routed base by the ECO script before it moved any
+pin: the worst ``pw_`` input has +16.5 ps, the ``pw_`` output +391.9 ps and
+the worst ``redir_`` output +159.6 ps, so the base meets them.
+
+::
+
+    port slack before   uq_ out     setup    219.2 ps,    0 of  544 failing  hold     35.4 ps,    0 of  544 failing
+    port slack before   pw_ in      setup     16.5 ps,    0 of  867 failing  hold     43.5 ps,    0 of  867 failing
+    port slack before   pw_ out     setup    391.9 ps,    0 of    1 failing  hold     55.0 ps,    0 of    1 failing
+    port slack before   redir_ out  setup    159.6 ps,    0 of   51 failing  hold     30.0 ps,    0 of   51 failing
+
+Timing ECO
+----------
+
+The stage was reworked on this database (commits 96551e9 to f11b939):
+
+* Round 1, threshold-voltage swaps alone, took setup from -31.6 to -23.0 ps
+  with 88 cells. A first try without the flow's dont-use list reached
+  -7.2 ps, but 36 of its swaps put scan flops on SLVT, which the flow
+  keeps LVT. Two swapped cells broke hold on short paths (hold fell from
+  +10.3 to -14.2 ps); each now gets its old master back and is held, and
+  hold stayed at +10.3 ps.
+* Round 2, sizing and pin swaps on the same parasitics, took it to
+  +0.85 ps with six cells sized up, one swapped and 13 pin swaps.
+  Rebuffering stopped with RSZ-0074 and buffer removal with a
+  segmentation fault, since the resizer builds their trees from global
+  routes that an incremental global route in a fresh session does not
+  hold, so both are left out.
+* Its route stopped with DRT-1231 on a pin that no change touched
+  (``u_miss_queue/entry_row[1][99]``, pin SE), the trap that the kit notes
+  describe: with the old wires in place the router finds no access point
+  for it. The route procedure now takes the wires off that cell's nets and
+  routes again. That version was started on r14 again and had not ended
+  when this record was written.
+
+Final database and own checks
+-----------------------------
+
+The final stage, views and own checks ran on the routed database without
+the timing ECO (work folder r14e):
+
+============================  =====================================  ======
+Check                         Figure                                 Result
+============================  =====================================  ======
+clock targets (SS, routed)    skew 71 ps (247.3 to 318.5 ps),        pass
+                              insertion 318 ps
+SLVT share                    18.6% (11,146 of 60,013 cells)          pass
+placement targets             utilization 56.7%, against 52 to 56%   fail
+scan shift, 17 chains         every chain shifts                     pass
+supply feed points            unchanged                              pass
+============================  =====================================  ======
+
 Not done
 --------
 
-Detailed route, the timing ECO, the views, the own checks and sign-off of
-r14 were still running or waiting when this record was written.
+Sign-off of r14, the timing ECO to its end, and the ECO revision on a
+closed base.

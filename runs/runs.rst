@@ -33,6 +33,12 @@ r13  3d2b0cb  detailed route, extracted   -19.2     -0.19     +2.7       0      
 r14  8256d08  detailed placement          -77.4     -2.77     n/a        n/a        n/a  n/a    21590
 r14  56138dc  clock tree and repair       -62.8     -1.35     -10.8      n/a        n/a  n/a    n/a
 r14  56138dc  global route and repair     -3.2      -0.01     +20.0      0          n/a  n/a    n/a
+r14  fbea212  detailed route, extracted   -31.6     -0.26     +10.3      0          0    60013  23021
+r14  f11b939  timing ECO swaps, unrouted  -23.0     -0.20     +10.3      n/a        n/a  60013  n/a
+r15  96551e9  clock tree and repair       -62.8     -1.35     -41.5      n/a        n/a  n/a    n/a
+r15  96551e9  global route and repair     -21.4     -0.33     +20.0      0          n/a  n/a    23115
+r16  334ddce  clock tree and repair       -76.5     -2.11     -29.4      n/a        n/a  n/a    n/a
+r16  334ddce  global route and repair     -13.7     -0.12     +20.0      0          n/a  n/a    23056
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run are kept in ``signoff.csv``,
@@ -47,5 +53,7 @@ r02 (trial synthesis and the way count), the restructure for timing (r04),
 r04 and r05 (placement), r06 and r07 (clock tree and global route on a trial
 placement), r09 (clock tree on the committed flow), r10 (parity checked
 in stage R, first tried), r11 (clock gates at the leaves), r12 (the first
-full pass), r13 (scan-enable groups, clock-port buffers and hold cells) and
-r14 (the frozen RTL through ``make signoff``).
+full pass), r13 (scan-enable groups, clock-port buffers and hold cells, and
+the cause of the timing ECO's failed route), r14 (the frozen RTL: routed,
+its timing ECO, own checks and sign-off) and r15 with r16 (the one command
+to global route, and a tree balanced by the registers, not kept).

@@ -7,11 +7,15 @@
 # wires lose their guides first and the router routes only the others.
 # The router works out pin access again for every cell, and with the old
 # wires in place it can find none for a pin that was never touched: it
-# then stops with DRT-1231 (on r14's ECO revision, the SE pin of a miss
-# queue register, which left nets unrouted when the route was simply run
-# again). The nets of that pin's cell then lose their wires too, get guides
-# from the incremental global route, and the route runs again, up to eight
-# times. A net left without wires at the end fails the stage.
+# then stops with DRT-1231 (on r14, in both ECOs, the SE pin of the miss
+# queue register entry_row[1][99]). The nets of that pin's cell then lose
+# their wires too, get guides from the incremental global route, and the
+# route runs again, up to eight times. A net left without wires at the end
+# fails the stage.
+# On r14 the stopped route had left the database without any wires, so the
+# second attempt routed the whole block on its guides (62,873 nets), about
+# as long as the flow's own detailed route; neither such run was seen to
+# end. Pin access that avoids the stop is still to be found.
 
 proc eco_drop_guides_of_wired_nets {} {
   set dropped 0
