@@ -1,14 +1,18 @@
 uoc_flow := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # floorplan
-# The core is sized for UOC_UTILIZATION after routing, with the standard-cell
-# area of the scan netlist grown by UOC_CELL_GROWTH for the clock tree, hold
+# The outline is that of run r12 (die 258.93 um by 163.35 um, 42,296 um2),
+# fixed since the specification's goal for the die area: the core no longer
+# grows with the cells. outline.tcl prints the utilization that the scan
+# netlist gives, and that with UOC_CELL_GROWTH for the clock tree, hold
 # buffers and timing repair.
 # The placed database must lie between UOC_UTILIZATION less
 # UOC_UTILIZATION_MARGIN and UOC_UTILIZATION, since its cells grow later.
 export UOC_UTILIZATION = 56
 export UOC_UTILIZATION_MARGIN = 4
 export UOC_CELL_GROWTH = 0.20
+export UOC_CORE_WIDTH = 254.610
+export UOC_CORE_HEIGHT = 159.030
 export UOC_ASPECT = 1.6
 export UOC_CORE_MARGIN = 2.16
 # A pair channel holds about 475 um2 of read registers and select gates in

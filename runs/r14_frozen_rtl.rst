@@ -122,8 +122,15 @@ The stage was reworked on this database (commits 96551e9 to f11b939):
   (``u_miss_queue/entry_row[1][99]``, pin SE), the trap that the kit notes
   describe: with the old wires in place the router finds no access point
   for it. The route procedure now takes the wires off that cell's nets and
-  routes again. That version was started on r14 again and had not ended
-  when this record was written.
+  routes again. Run again with it (commit f11b939), round 2 ended with 262
+  nets to route, the route stopped on the same pin, and afterwards every
+  net read back without wires (62,873), so the second attempt had the
+  whole block to route. It was stopped by hand as it began, to give the
+  machine to sign-off and CI, so there is no routed database after the
+  timing ECO. The ECO revision's route, on the same base, got further
+  with the same procedure: its second attempt ended its first iteration
+  with 162 markers and was at 40% of the next one (2,265 markers) when it
+  was stopped for the same reason.
 
 Final database and own checks
 -----------------------------

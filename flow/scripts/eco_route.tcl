@@ -12,10 +12,10 @@
 # their wires too, get guides from the incremental global route, and the
 # route runs again, up to eight times. A net left without wires at the end
 # fails the stage.
-# On r14 the stopped route had left the database without any wires, so the
-# second attempt routed the whole block on its guides (62,873 nets), about
-# as long as the flow's own detailed route; neither such run was seen to
-# end. Pin access that avoids the stop is still to be found.
+# On r14, after the stopped route every net read back without wires
+# (62,873), so the second attempt had the whole block to route; neither
+# such run was seen to end. Pin access that avoids the stop is still to be
+# found.
 
 proc eco_drop_guides_of_wired_nets {} {
   set dropped 0

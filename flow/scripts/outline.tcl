@@ -21,16 +21,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core at the final utilization
-set utilization [expr {$::env(UOC_UTILIZATION) / 100.0}]
+# The core is fixed at UOC_CORE_WIDTH by UOC_CORE_HEIGHT, the outline of
+# run r12, which the specification's goal for the die area keeps: the
+# utilization must be met by the cells, not by a larger die. The area is
+# still worked out below, to print the utilization that the cells give.
 set growth $::env(UOC_CELL_GROWTH)
-set aspect $::env(UOC_ASPECT)
-set core_area [expr {($macro_area + $cell_area * (1.0 + $growth)) / $utilization}]
-
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
+set core_width $::env(UOC_CORE_WIDTH)
+set core_height $::env(UOC_CORE_HEIGHT)
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  puts "outline: the core $core_width x $core_height um is off the site and row grid"
+  exit 1
+}
 
 # the margin is a whole number of 2.16 um steps, so the core keeps the
 # row, site and M4 track grids that the SRAM placement relies on
