@@ -149,6 +149,47 @@ scan shift, 17 chains         every chain shifts                     pass
 supply feed points            unchanged                              pass
 ============================  =====================================  ======
 
+Sign-off
+--------
+
+``signoff run signoff/uoc.toml --record`` on the same final database
+(signoff 1.6d, 44 minutes beside other runs): SIGNOFF FAIL, 23 checks
+passed, gate-level simulation and the goals failed, setup, clock slew and
+signal slew open on their pending rows.
+
+::
+
+    FAIL  gatesim      20 of 24 items passed, 1096 s
+            fail synth/test=reset_ring: fails from seed2, seed3: BENCH FAIL, after: ERROR cycle 7903: no window accepted during a ring reset in traffic
+            fail synth/test=flush: fails from seed3: BENCH FAIL, after: ERROR cycle 5760: 1 lines missing with line_dropped clear
+    OPEN  electrical   7 of 13 items passed, 548 s
+            fail slew/func/SS: 29 pins over; worst place13476/A 0.693 ns (at most 0.32)
+    OPEN  slack        41 of 42 items passed, 563 s
+            fail setup/func/SS: -0.031626 ns (at least 0), u_tag_compare/c_window[32]$_DFF_P_/QN to u_aligner/uq_uop[317]$_DFF_P_/D; 25 of 22405 endpoints miss, by 0.263 ns in all
+    OPEN  clocks       14 of 16 items passed, 2640 s
+            fail slew/func/TT: 168.61 ps (at most 60), u_config_ring/u_status_sync/first_stage[1]$_SDFF_PN0_/CLK; 22 of 9661 pins over
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail die_area_um2: 42419 (at most 42300)
+    SIGNOFF FAIL uoc (not signed off): 23 passed; failed: gatesim, goals; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+* Gate-level simulation: the failing runs are sign-off's reseeded starts.
+  The RTL bench fails the same way when its binary is run with
+  ``+verilator+seed+2`` or ``+verilator+seed+3``, so the fault lies in the
+  RTL or the bench, not in the netlist. r12 passed this check with the RTL
+  and bench from before the crossing change. Not traced.
+* Die area: the flow still sized the outline from the cells (die
+  259.254 um by 163.620 um); it is fixed at r12's outline from commit
+  7c5646c.
+* The scan-enable pins of r12's slew row are gone; what misses now are the
+  inputs of placement-stage buffers and one hold cell's output.
+* DRC, LVS, IR drop, power, equivalence, crossings, coverage and mutants
+  passed.
+
+The view check (``make view-check``) failed at SS: 131 of 2,686 figures
+outside 5 ps or 2%, mostly input setup and hold (``miss_ready`` about
+20 ps, the ``pw_`` inputs about 10 ps, ``ring_shift`` hold 48 ps). Not
+traced.
+
 Not done
 --------
 

@@ -42,7 +42,8 @@ r16  334ddce  global route and repair     -13.7     -0.12     +20.0      0      
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run are kept in ``signoff.csv``,
-which ``signoff run signoff/uoc.toml --record`` writes (run r12).
+which ``signoff run signoff/uoc.toml --record`` writes (run r14, its routed
+base before the timing ECO, in work folder r14e).
 
 Cells are standard cells of the synthesized netlist (r01, r02, r04) or of the
 placed design without taps (r03). Slack of r01 is the floorplan-stage

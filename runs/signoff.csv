@@ -1,20 +1,20 @@
 name,figure,value
 uoc,bench_activity_from_ns,2497
 uoc,bench_activity_to_ns,4261
-uoc,bench_cycles,3699
+uoc,bench_cycles,3707
 uoc,bench_hit_latency_max,6
 uoc,bench_hit_uops_per_kcycle,6000
 uoc,bench_redirect_latency_max,4
-uoc,cell_area_um2,8785.81
-uoc,core_area_um2,40490.6
-uoc,die_area_um2,42296.2
-uoc,excepted_endpoints,64
-uoc,exceptions,16
-uoc,hold_slack_ns,-0.060288
+uoc,cell_area_um2,8853.24
+uoc,core_area_um2,40611
+uoc,die_area_um2,42419.1
+uoc,excepted_endpoints,336
+uoc,exceptions,18
+uoc,hold_slack_ns,0.010287
 uoc,max_delays_ns,11.176
 uoc,period_ns,1.176
-uoc,power_mw,55.6358
-uoc,setup_slack_ns,-0.032866
-uoc,synth_cells,46691
-uoc,timed_endpoints,46281
-uoc,wire_length_um,803256
+uoc,power_mw,54.2075
+uoc,setup_slack_ns,-0.031626
+uoc,synth_cells,47365
+uoc,timed_endpoints,46257
+uoc,wire_length_um,802470
