@@ -174,9 +174,17 @@ signal slew open on their pending rows.
 
 * Gate-level simulation: the failing runs are sign-off's reseeded starts.
   The RTL bench fails the same way when its binary is run with
-  ``+verilator+seed+2`` or ``+verilator+seed+3``, so the fault lies in the
-  RTL or the bench, not in the netlist. r12 passed this check with the RTL
-  and bench from before the crossing change. Not traced.
+  ``+verilator+seed+2`` or ``+verilator+seed+3``. Traced with a port trace
+  on copies of the RTL bench, both are bench faults. In ``reset_ring`` the
+  ring reset comes 80 cycles after a cold start, when the window queue is
+  full behind eight misses to one two-window loop, so ``pw_ready`` is low
+  through the whole reset, as the interface allows (12 of 20 seeds fail;
+  with 400 cycles of traffic first, all 20 pass). In ``flush`` an empty
+  ``fill_last`` beat arrives in the ``pw_flush`` cycle; the unit drops it
+  and the open line, as the interface's table of simultaneous requests
+  requires, but the checker ends the stream before it takes the flush and
+  still expects the line (seeds 3 and 8; with the checker taking the flush
+  first, seeds 1 to 20 pass). Neither change is in the bench yet.
 * Die area: the flow still sized the outline from the cells (die
   259.254 um by 163.620 um); it is fixed at r12's outline from commit
   7c5646c.
