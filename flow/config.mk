@@ -35,8 +35,11 @@ export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # timing repair
-# Hold is repaired 20 ps past zero, because the flow times estimated parasitics.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired 15 ps past zero, because the flow times estimated parasitics.
+# Extraction took the worst hold of r14 from +20.0 to +10.3 ps, and 99% of
+# r13's endpoints lost less than 17.6 ps; the timing ECO repairs the rest on
+# the extracted parasitics.
+export HOLD_SLACK_MARGIN = 15
 
 # Slew and capacitance are repaired 20% inside the Liberty limits, since
 # routed wires load the nets more than the estimate (r12 ended with SE pins

@@ -46,6 +46,9 @@ export UOC_SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
 export UOC_SCAN_ENABLE_GROUP = 24
 export UOC_SCAN_ENABLE_SPAN = 60
 
+# ring leaf groups, as wide as a tree cluster is
+export UOC_RING_GROUP_SPAN = 30
+
 # registers clocked 25 ps ahead of the mean after the tree get clock buffers
 export UOC_EARLY_PS = 25
 

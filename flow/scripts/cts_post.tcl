@@ -15,6 +15,8 @@ foreach clock_port {clk clk_ring} {
 }
 unset_dont_use [get_lib_cells {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_R}]
 
+source [file join [file dirname [info script]] ring_leaves.tcl]
+
 # Synthesis keeps scan flops out, and the scan swap puts in the x1 flop. Repair
 # may size them up now, LVT only, since a read register drives its parity
 # tree and compares with a slow edge from the x1.

@@ -1,0 +1,16 @@
+# long nets after the last incremental route
+# Repair at global route runs before the setup and hold repair and their
+# incremental routes, which took some long nets of the placement buffers
+# round the SRAM rows (r15 ended global route with five at up to 391 ps,
+# and r14's extraction found 29 up to 693 ps, the detailed route about 1.7
+# times as slow as the global estimate). Slew is repaired once more on the
+# final global routes, with the wider margin that this ratio asks for.
+estimate_parasitics -global_routing
+repair_design -verbose -slew_margin $::env(UOC_GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew.rpt
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
