@@ -63,6 +63,8 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(uoc_route)/scripts/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(uoc_route)/scripts/global_route_post.tcl
+export UOC_GRT_SLEW_MARGIN = 35
 export UOC_LAYER_ADJUSTMENT = M2 0.50 M3 0.35 M4 0.20 M5 0.20 M6 0.20 M7 0.20
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
@@ -83,12 +85,27 @@ export POST_FINAL_REPORT_TCL = $(uoc_route)/scripts/final_post.tcl
 # extracted ones that sign-off reads.
 export UOC_ECO_SETUP_ROUNDS = 200
 export UOC_ECO_HOLD_MARGIN = 5
+
+# A cell slowed for hold keeps at least this much setup slack through it.
+export UOC_ECO_HOLD_SETUP_GUARD = 20
+
+# Swaps between threshold-voltage twins first, made on the routed database
+# with every wire kept. Sizing and hold buffers follow only where the swaps
+# leave setup or hold unmet, and need a route of their own; if that route
+# stops, the database with the swaps goes on and the log says so.
 .PHONY: uoc-eco-timing
 uoc-eco-timing:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	UOC_EXTRACT_ODB=$(RESULTS_DIR)/5_route.odb UOC_EXTRACT_SPEF=$(RESULTS_DIR)/5_4_eco_before.spef \
 	  $(OPENROAD_CMD) $(uoc_route)/scripts/extract.tcl > $(LOG_DIR)/5_4_eco_extract.log 2>&1
-	$(OPENROAD_CMD) $(uoc_route)/scripts/eco_timing.tcl > $(LOG_DIR)/5_4_eco.log 2>&1
+	$(OPENROAD_CMD) $(uoc_route)/scripts/eco_swaps.tcl > $(LOG_DIR)/5_4_eco_swaps.log 2>&1
+	$(OPENROAD_CMD) $(uoc_route)/scripts/eco_apply.tcl > $(LOG_DIR)/5_4_eco_apply.log 2>&1
+	cp $(RESULTS_DIR)/5_4_eco_swapped.odb $(RESULTS_DIR)/5_4_eco.odb
+	cp $(RESULTS_DIR)/5_route.sdc $(RESULTS_DIR)/5_4_eco.sdc
+	if ! grep -q 'eco_timing: setup met 1, hold met 1' $(LOG_DIR)/5_4_eco_swaps.log; then \
+	  $(OPENROAD_CMD) $(uoc_route)/scripts/eco_timing.tcl > $(LOG_DIR)/5_4_eco.log 2>&1 \
+	    || echo "uoc-eco-timing: round 2 failed (see 5_4_eco.log), the swaps alone go on"; \
+	fi
 	cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_route.odb
 	cp $(RESULTS_DIR)/5_4_eco.sdc $(RESULTS_DIR)/5_route.sdc
 

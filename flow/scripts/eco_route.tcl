@@ -15,7 +15,7 @@
 # On r14, after the stopped route every net read back without wires
 # (62,873), so the second attempt had the whole block to route; neither
 # such run was seen to end. Pin access that avoids the stop is still to be
-# found.
+# found. The timing ECO passes whole_block 0 and stops at the first DRT-1231.
 
 proc eco_drop_guides_of_wired_nets {} {
   set dropped 0
@@ -83,7 +83,7 @@ proc eco_last_inaccessible_pin {log} {
   return $pin
 }
 
-proc eco_route {drc_report log} {
+proc eco_route {drc_report log {whole_block 1}} {
   set block [ord::get_db_block]
   set seen {}
   for {set attempt 1} {$attempt <= 8} {incr attempt} {
@@ -98,6 +98,9 @@ proc eco_route {drc_report log} {
       error $message
     }
     set pin_name [eco_last_inaccessible_pin $log]
+    if {!$whole_block} {
+      utl::error FLW 126 "DRT-1231 on $pin_name, and the stopped route has left no net with wires"
+    }
     set inst "NULL"
     if {$pin_name ne "" && $pin_name ni $seen} {
       lappend seen $pin_name

@@ -4,7 +4,10 @@
 # round the SRAM rows (r15 ended global route with five at up to 391 ps,
 # and r14's extraction found 29 up to 693 ps, the detailed route about 1.7
 # times as slow as the global estimate). Slew is repaired once more on the
-# final global routes, with the wider margin that this ratio asks for.
+# final global routes, with a wider margin than the flow's 20%. On a fresh
+# global route of r15's database a margin of 40% found 517 nets and added
+# 853 buffers (0.7% of the area), more than the stage's own routes should
+# leave, so the margin is 35%.
 estimate_parasitics -global_routing
 repair_design -verbose -slew_margin $::env(UOC_GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental

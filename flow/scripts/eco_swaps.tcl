@@ -1,0 +1,194 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+source $::env(UOC_SDC)
+set_propagated_clock [all_clocks]
+
+# Routed parasitics, extracted by extract.tcl in a session of its own: a
+# session that extracts and then routes saw a marker at nearly every via.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+proc report_eco {label} {
+  puts "eco_timing: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+report_eco before
+
+# the flow's own list of cells that repair may not use: it keeps every
+# flop LVT and every scan flop and clock gate as placed
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The resizer's callbacks need the global router's state (without it,
+# repair_timing stops with a segmentation fault in addDirtyNet), and those
+# callbacks take the wires off every net of a swapped cell. So this session
+# only chooses the swaps, and eco_apply.tcl makes them on the routed
+# database, whose wires all stay.
+global_route -start_incremental
+
+# Round 1: threshold-voltage swaps alone.
+# The LVT, RVT and SLVT twins of a cell have the same outline and the same
+# pin shapes (the kit's LEFs differ only in the implant layers), so a swap
+# moves no cell and leaves the neighbours' wires alone. Pin swaps and the
+# last-gasp sizing are left out, since they change the connections or the
+# outline. On the routed database of run r13 the swaps took setup from
+# -19.2 ps to +1.4 ps with 12 cells.
+# A faster cell can break hold on a short path through it: on r14 hold went
+# from +10.3 to -14.2 ps. Each swapped cell on a path that then fails hold
+# gets its old master back and is left alone in the next attempt.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc swapped_cells {masters} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend cells $name
+    }
+  }
+  return $cells
+}
+set held {}
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_last_gasp \
+    -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(UOC_ECO_SETUP_ROUNDS) -verbose
+  set swapped [swapped_cells $masters]
+  set culprits [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {$name in $swapped} {
+        dict set culprits $name 1
+      }
+    }
+  }
+  puts "eco_timing: attempt $attempt, [llength $swapped] cells swapped, [dict size $culprits] of them on failing hold paths"
+  if {[dict size $culprits] == 0} {
+    break
+  }
+  foreach name [dict keys $culprits] {
+    set cell [get_cells $name]
+    replace_cell $cell [lindex [get_lib_cells */[dict get $masters $name]] 0]
+    set_dont_touch $cell
+    lappend held $cell
+  }
+}
+report_eco "after threshold-voltage swaps for setup"
+
+# hold by slower twins
+# A cell on a path that misses hold takes its slower twin (SLVT to LVT to
+# RVT) where the setup slack through it stays above UOC_ECO_HOLD_SETUP_GUARD.
+# The outline is the same, so hold is repaired with no placement or route.
+# Registers, clock gates and the clock tree are left alone.
+proc slower_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+    return ""
+  }
+  set next [dict get {SL L L R R {}} $flavour]
+  if {$next eq ""} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */$stem$next] 0]
+}
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc setup_slack {pin} {
+  set worst 1e30
+  foreach edge {rise fall} {
+    set slack [get_property $pin slack_max_$edge]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+set held_names {}
+foreach cell $held {
+  lappend held_names [get_full_name $cell]
+}
+# the kit's Liberty gives time in ps
+set hold_target $::env(UOC_ECO_HOLD_MARGIN)
+set setup_guard $::env(UOC_ECO_HOLD_SETUP_GUARD)
+set slowed 0
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $hold_target]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set changed 0
+  foreach path $paths {
+    if {[get_property $path slack] >= $hold_target} {
+      continue
+    }
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master] || [on_clock_net $inst] || $name in $held_names} {
+        continue
+      }
+      set twin [slower_twin $master]
+      if {$twin eq "" || [setup_slack $pin] < $setup_guard} {
+        continue
+      }
+      replace_cell $cell $twin
+      if {[setup_slack $pin] < $setup_guard} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      incr changed
+      break
+    }
+  }
+  incr slowed $changed
+  puts "eco_timing: hold pass $pass, [llength $paths] endpoints under the margin, $changed cells slowed"
+  if {$changed == 0} {
+    break
+  }
+}
+report_eco "after threshold-voltage swaps for hold"
+
+set swapped [swapped_cells $masters]
+set stream [open $::env(RESULTS_DIR)/5_4_eco_swaps.tsv w]
+foreach name $swapped {
+  set master [[[$block findInst $name] getMaster] getName]
+  puts "eco_timing: swap $name [dict get $masters $name] -> $master"
+  puts $stream "$name\t$master"
+}
+close $stream
+puts "eco_timing: [llength $swapped] cells swapped, $slowed of them for hold"
+
+set setup_met [expr {[sta::worst_slack_cmd max] >= 0}]
+set hold_met [expr {[sta::worst_slack_cmd min] >= 0}]
+puts "eco_timing: setup met $setup_met, hold met $hold_met"
+
