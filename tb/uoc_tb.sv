@@ -1363,6 +1363,11 @@ module uoc_tb;
       if (miss_valid === 1'b1 && miss_ready === 1'b1) take_miss();
       miss_held = miss_valid === 1'b1 && miss_ready !== 1'b1;
       miss_fields = {miss_addr, miss_start, miss_end, miss_taken, miss_target, miss_id};
+
+      // The flush is taken before the fill beat because the unit drops a beat at the pins in the flush cycle,
+      // fill_last and empty beats included, with the line it was building.
+      flushed = pw_flush;
+      if (flushed) take_flush();
       fill_cycle_end();
 
       // micro-op queue drain
@@ -1377,11 +1382,9 @@ module uoc_tb;
         uq_credit <= 1'b0;
       end
 
-      flushed = pw_flush;
       accepted = pw_valid && pw_ready === 1'b1 && !pw_flush;
       if (accepted && !rst_ring_n)
         accepted_in_ring_reset++;
-      if (flushed) take_flush();
       while (book_head != book_tail && state_of(book_head) == DONE)
         book_head++;
       if (accepted) begin
