@@ -447,6 +447,7 @@ module uoc_tb;
   bit preread_strict = 1'b0;
   int script_open_at = 0;
   int release_delay = -1;
+  int window_limit = 0;
 
   // one chosen cycle with miss_ready high (low before it) and a uq_credit pulse when a beat is held
   int transfer_at = -1;
@@ -523,6 +524,8 @@ module uoc_tb;
 
   // reset tracking
   int          accepted_in_ring_reset = 0;
+  bit          ready_watch = 1'b0;
+  int          beats_at_miss = 0;
   bit          in_reset = 1'b0;
   int          reset_edges = 0;
   bit          waiting_ready = 1'b1;
@@ -634,6 +637,15 @@ module uoc_tb;
     entry_t entry;
     entry = book[index % BOOK];
     return entry.state;
+  endfunction
+
+  function automatic int open_windows();
+    int count;
+    count = 0;
+    for (int i = book_head; i < book_tail; i++)
+      if (state_of(i) == PENDING || state_of(i) == HITTING)
+        count++;
+    return count;
   endfunction
 
   function automatic int first_open();
@@ -892,6 +904,7 @@ module uoc_tb;
       fail($sformatf("first miss_id after a core reset is %0d, expected 0", miss_id));
     id_from_zero = 1'b0;
     miss_taken_at = cycle;
+    beats_at_miss = beat_count;
     id_known = 1'b1;
     id_next = miss_id + 3'd1;
     if (outstanding >= MISS_IDS)
@@ -1242,6 +1255,10 @@ module uoc_tb;
       pw_valid <= 1'b0;
       return;
     end
+    if ((accepted || !pw_valid) && window_limit > 0 && open_windows() >= window_limit) begin
+      pw_valid <= 1'b0;
+      return;
+    end
     present(follow_pc);
   endtask
 
@@ -1338,6 +1355,9 @@ module uoc_tb;
       // outputs of the cycle
       if (redir_valid === 1'b1 && pw_ready === 1'b1)
         fail("pw_ready high while redir_valid is high");
+      if (ready_watch && redir_valid !== 1'b1 && pw_ready !== 1'b1)
+        fail($sformatf("pw_ready low in a ring reset with %0d windows open, at most %0d allowed", open_windows(),
+                       window_limit));
       if (miss_valid === 1'b1 && cycle > last_flush && cycle < last_flush + 10)
         fail($sformatf("miss_valid %0d cycles after pw_flush", cycle - last_flush));
       if (miss_held && !pw_flush && (miss_valid !== 1'b1 ||
@@ -1483,6 +1503,18 @@ module uoc_tb;
       fail($sformatf("unit not idle after 3000 cycles: %0d windows, %0d misses", book_tail - book_head,
                      job_tail - job_head));
     cycles(SETTLE + 4);
+  endtask
+
+  // warm traffic, a run of beats with no miss since its first
+  task automatic wait_hitting(input int beats);
+    int waited;
+    waited = 0;
+    while (waited < 5000 && !(outstanding == 0 && miss_valid !== 1'b1 && beat_count - beats_at_miss >= beats)) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 5000)
+      fail($sformatf("no run of %0d beats without a miss in 5000 cycles", beats));
   endtask
 
   task automatic send(input logic [47:0] address, input int expect_lines = -1);
@@ -1903,12 +1935,18 @@ module uoc_tb;
     random_traffic();
 
     // ring reset in traffic
+    // The predictor keeps at most four windows open, half the window queue, so from the reset until the
+    // defaults are applied and read back pw_ready may fall only for a redirect.
+    window_limit = 4;
     follow(random_block(3), 100000);
-    cycles(80);
+    wait_hitting(16);
     accepted_in_ring_reset = 0;
+    ready_watch = 1'b1;
     ring_reset();
+    ready_watch = 1'b0;
     if (accepted_in_ring_reset == 0)
       fail("no window accepted during a ring reset in traffic");
+    window_limit = 0;
     cycles(200);
   endtask
 
