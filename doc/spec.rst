@@ -972,7 +972,10 @@ Run                 Coverage                                                    
                     accepted edge, a ring reset in traffic with windows accepted
                     during it, a held miss taken and one credit returned in a
                     single cycle, 1 to 14 cycles from the cycle in which a ring
-                    reset ends
+                    reset ends. The reset in traffic starts once 16 beats have
+                    come with no miss, with at most four windows open, and
+                    ``pw_ready`` must then stay high until the defaults are read
+                    back, except while ``redir_valid`` is high
 ``flush``           hits flushed 0 to 8 cycles after acceptance, misses flushed   DR-9, DR-18
                     1 to 14 cycles after, two misses outstanding, a flush in a
                     miss transfer cycle, stale beats, random flushes, eight

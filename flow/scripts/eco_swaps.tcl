@@ -73,7 +73,7 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
       if {[get_property $pin is_port]} {
         continue
       }
-      set name [get_full_name [get_cells -of_objects $pin]]
+      set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
       if {$name in $swapped} {
         dict set culprits $name 1
       }
@@ -128,7 +128,7 @@ proc setup_slack {pin} {
 }
 set held_names {}
 foreach cell $held {
-  lappend held_names [get_full_name $cell]
+  lappend held_names [[sta::sta_to_db_inst $cell] getName]
 }
 # the kit's Liberty gives time in ps
 set hold_target $::env(UOC_ECO_HOLD_MARGIN)
@@ -151,8 +151,8 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         continue
       }
       set cell [get_cells -of_objects $pin]
-      set name [get_full_name $cell]
-      set inst [$block findInst $name]
+      set inst [sta::sta_to_db_inst $cell]
+      set name [$inst getName]
       set master [[$inst getMaster] getName]
       if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master] || [on_clock_net $inst] || $name in $held_names} {
         continue
