@@ -116,12 +116,14 @@ proc on_clock_net {inst} {
   }
   return 0
 }
-proc setup_slack {pin} {
+proc setup_slack {pins} {
   set worst 1e30
-  foreach edge {rise fall} {
-    set slack [get_property $pin slack_max_$edge]
-    if {[string is double -strict $slack]} {
-      set worst [expr {min($worst, $slack)}]
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set slack [get_property $pin slack_max_$edge]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
     }
   }
   return $worst
@@ -133,36 +135,43 @@ foreach cell $held {
 # the kit's Liberty gives time in ps
 set hold_target $::env(UOC_ECO_HOLD_MARGIN)
 set setup_guard $::env(UOC_ECO_HOLD_SETUP_GUARD)
+# Paths are read out to cell names before any swap, since a swap leaves
+# the path objects of the search stale.
 set slowed 0
-for {set pass 1} {$pass <= 6} {incr pass} {
-  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $hold_target]
-  if {[llength $paths] == 0} {
-    break
-  }
-  set changed 0
-  foreach path $paths {
-    if {[get_property $path slack] >= $hold_target} {
-      continue
-    }
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set failing {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $hold_target] {
+    set cells {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
         continue
       }
-      set cell [get_cells -of_objects $pin]
-      set inst [sta::sta_to_db_inst $cell]
-      set name [$inst getName]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master] || [on_clock_net $inst] || $name in $held_names} {
+      if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master] || [on_clock_net $inst] || [$inst getName] in $held_names} {
         continue
       }
+      lappend cells [$inst getName]
+    }
+    lappend failing $cells
+  }
+  if {[llength $failing] == 0} {
+    break
+  }
+  set changed 0
+  foreach cells $failing {
+    foreach name $cells {
+      set cell [get_cells $name]
+      set master [[[$block findInst $name] getMaster] getName]
       set twin [slower_twin $master]
-      if {$twin eq "" || [setup_slack $pin] < $setup_guard} {
+      set pins [get_pins -of_objects $cell -filter "direction == output"]
+      if {$twin eq "" || [setup_slack $pins] < $setup_guard} {
         continue
       }
       replace_cell $cell $twin
-      if {[setup_slack $pin] < $setup_guard} {
+      if {[setup_slack $pins] < $setup_guard} {
         replace_cell $cell [lindex [get_lib_cells */$master] 0]
         continue
       }
@@ -171,7 +180,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     }
   }
   incr slowed $changed
-  puts "eco_timing: hold pass $pass, [llength $paths] endpoints under the margin, $changed cells slowed"
+  puts "eco_timing: hold pass $pass, [llength $failing] endpoints under the margin, $changed cells slowed"
   if {$changed == 0} {
     break
   }
