@@ -121,6 +121,14 @@ foreach port [get_ports *] {
   if {$name in {clk clk_ring} || [get_property $port direction] ni {input output}} {
     continue
   }
+
+  # an input that reaches no cell has no figure on either side
+  if {$side eq "design" && [get_property $port direction] eq "input"} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+  }
   set kinds [expr {[get_property $port direction] eq "input" ? {setup hold} : {max min}}]
   foreach kind $kinds {
     set value [port_figure $port $kind]
@@ -181,6 +189,19 @@ if {![dict size $expected]} {
   exit 1
 }
 puts [format "view check at %s: tolerance %.1f ps or %.1f%%, whichever is larger" $corner $tolerance_ps $tolerance_pct]
+
+# A Liberty check arc is taken from the clock pin, so it cannot carry a
+# maximum delay that ignores the clock's latency. Such ports (the resets)
+# are printed but not judged, and the integration manual gives their
+# constraint to the top level.
+set latency_free {}
+set file [open $views/uoc_views.sdc]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^set_max_delay .*-ignore_clock_latency .*-from \[get_ports ([^\]]+)\]} $line -> ports]} {
+    lappend latency_free {*}$ports
+  }
+}
+close $file
 set failures 0
 set estimates 0
 set unjudged 0
@@ -203,6 +224,11 @@ dict for {key figure} $expected {
   # output's earliest arrival is printed but not judged
   if {$kind eq "min"} {
     puts "view check: $line, not judged"
+    incr unjudged
+    continue
+  }
+  if {$kind eq "setup" && $name in $latency_free} {
+    puts "view check: $line, not judged (a maximum delay without clock latency)"
     incr unjudged
     continue
   }

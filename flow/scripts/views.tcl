@@ -9,17 +9,21 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# constraints without a driving cell on the clocks
+# constraints without driving cells
 # The views carry the sign-off constraints of mode func, not the flow's.
-# write_timing_model would count the driving cell into every arc, so the top
-# level would see the clock port's drive twice.
+# write_timing_model counts the driving cell into every arc, and the top
+# level times its own drivers into the pins, so a driving cell in the views
+# would be counted twice. With the clock alone left without one, the view
+# check of r14 found the inputs' figures off by about the drive into each
+# port's net (miss_ready 20 ps, the pw_ inputs 10 ps, 131 figures out of
+# tolerance at SS), and without any, 11.
 set constraints ""
 foreach name [list [file join [file dirname [info script]] .. sdc func.sdc] $::env(UOC_SDC_BASE)] {
   set file [open $name]
   append constraints [read $file] "\n"
   close $file
 }
-regsub -all {(set_driving_cell[^\n]*)\[all_inputs\]} $constraints {\1[all_inputs -no_clocks]} constraints
+regsub -all {set_driving_cell[^\n]*\n} $constraints {} constraints
 set view_sdc $views/uoc_views.sdc
 set file [open $view_sdc w]
 puts -nonewline $file $constraints
