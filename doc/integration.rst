@@ -166,10 +166,13 @@ File                     Contents
 ``uoc_pins.csv``         every pin with its edge, layer, centre and size
 =======================  ==================================================
 
-The timing models are written from constraints without a driving cell on the
-clock ports, because ``write_timing_model`` would count that cell's delay
-into every arc. The models carry no on-chip variation derate, so the core
-applies its own to the block's arcs. ASAP7 has one set of extraction rules,
+The timing models are written from constraints without any driving cell,
+because ``write_timing_model`` counts the driving cell's delay into every
+arc and the core times its own drivers into the pins. The models carry no
+on-chip variation derate, so the core applies its own to the block's arcs.
+The resets' maximum delays ignore the clock's latency, which a check arc of
+the model cannot express, so the core must apply them itself (1,176 ps from
+``rst_n`` and 10 ns from ``rst_ring_n`` to the synchronizers). ASAP7 has one set of extraction rules,
 so the two SPEF files hold the same parasitics.
 
 ``make view-check`` and ``make eco-view-check`` compare each timing model
@@ -180,6 +183,8 @@ output its latest arrival, each from the clock edge at the clock pin. A
 figure of the model must lie within 5 ps or 2% of the routed design's,
 whichever is larger. The earliest arrival of an output is printed but not
 judged, because the model gives each output arc one delay, the late one. The
+setup figures of the two resets are printed but not judged, for the reason
+above, and ``pw_addr[4:0]``, which reach no cell, have no figure. The
 check prints each figure with its tolerance, and marks as an estimate any
 figure whose port reaches an SRAM through logic alone, because the SRAM has
 only a typical timing view. It must then fail on a copy of the slow model
