@@ -89,8 +89,9 @@ export UOC_ECO_HOLD_MARGIN = 5
 # A cell slowed for hold keeps at least this much setup slack through it.
 export UOC_ECO_HOLD_SETUP_GUARD = 20
 
-# Swaps between threshold-voltage twins first, made on the routed database
-# with every wire kept. Sizing and hold buffers follow only where the swaps
+# Swaps between threshold-voltage twins first, faster ones for setup and
+# then slower ones for hold, each made on the routed database with every
+# wire kept. Sizing and hold buffers follow only where the swaps
 # leave setup or hold unmet, and need a route of their own; if that route
 # stops, the database with the swaps goes on and the log says so.
 .PHONY: uoc-eco-timing
@@ -99,10 +100,14 @@ uoc-eco-timing:
 	UOC_EXTRACT_ODB=$(RESULTS_DIR)/5_route.odb UOC_EXTRACT_SPEF=$(RESULTS_DIR)/5_4_eco_before.spef \
 	  $(OPENROAD_CMD) $(uoc_route)/scripts/extract.tcl > $(LOG_DIR)/5_4_eco_extract.log 2>&1
 	$(OPENROAD_CMD) $(uoc_route)/scripts/eco_swaps.tcl > $(LOG_DIR)/5_4_eco_swaps.log 2>&1
-	$(OPENROAD_CMD) $(uoc_route)/scripts/eco_apply.tcl > $(LOG_DIR)/5_4_eco_apply.log 2>&1
-	cp $(RESULTS_DIR)/5_4_eco_swapped.odb $(RESULTS_DIR)/5_4_eco.odb
+	UOC_APPLY_IN=5_route.odb UOC_APPLY_SWAPS=5_4_eco_swaps.tsv UOC_APPLY_OUT=5_4_eco_swapped.odb \
+	  $(OPENROAD_CMD) $(uoc_route)/scripts/eco_apply.tcl > $(LOG_DIR)/5_4_eco_apply.log 2>&1
+	$(OPENROAD_CMD) $(uoc_route)/scripts/eco_hold.tcl > $(LOG_DIR)/5_4_eco_hold.log 2>&1
+	UOC_APPLY_IN=5_4_eco_swapped.odb UOC_APPLY_SWAPS=5_4_eco_hold_swaps.tsv UOC_APPLY_OUT=5_4_eco_held.odb \
+	  $(OPENROAD_CMD) $(uoc_route)/scripts/eco_apply.tcl > $(LOG_DIR)/5_4_eco_apply_hold.log 2>&1
+	cp $(RESULTS_DIR)/5_4_eco_held.odb $(RESULTS_DIR)/5_4_eco.odb
 	cp $(RESULTS_DIR)/5_route.sdc $(RESULTS_DIR)/5_4_eco.sdc
-	if ! grep -q 'eco_timing: setup met 1, hold met 1' $(LOG_DIR)/5_4_eco_swaps.log; then \
+	if ! grep -q 'eco_timing: setup met 1, hold met 1' $(LOG_DIR)/5_4_eco_hold.log; then \
 	  $(OPENROAD_CMD) $(uoc_route)/scripts/eco_timing.tcl > $(LOG_DIR)/5_4_eco.log 2>&1 \
 	    || echo "uoc-eco-timing: round 2 failed (see 5_4_eco.log), the swaps alone go on"; \
 	fi

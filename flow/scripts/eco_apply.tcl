@@ -2,11 +2,11 @@
 # Only the masters change, to twins with the same outline and pins, so every
 # wire stays. No timer or resizer is loaded, since their callbacks would take
 # the wires off the swapped cells' nets.
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/$::env(UOC_APPLY_IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set stream [open $::env(RESULTS_DIR)/5_4_eco_swaps.tsv]
+set stream [open $::env(RESULTS_DIR)/$::env(UOC_APPLY_SWAPS)]
 set count 0
 foreach line [split [read $stream] "\n"] {
   if {$line eq ""} {
@@ -42,4 +42,4 @@ puts "eco_apply: $count cells swapped, $unwired nets without wires"
 if {$unwired > 0} {
   exit 1
 }
-write_db $::env(RESULTS_DIR)/5_4_eco_swapped.odb
+write_db $::env(RESULTS_DIR)/$::env(UOC_APPLY_OUT)

@@ -90,102 +90,7 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     lappend held $cell
   }
 }
-report_eco "after threshold-voltage swaps for setup"
-
-# hold by slower twins
-# A cell on a path that misses hold takes its slower twin (SLVT to LVT to
-# RVT) where the setup slack through it stays above UOC_ECO_HOLD_SETUP_GUARD.
-# The outline is the same, so hold is repaired with no placement or route.
-# Registers, clock gates and the clock tree are left alone.
-proc slower_twin {master} {
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
-    return ""
-  }
-  set next [dict get {SL L L R R {}} $flavour]
-  if {$next eq ""} {
-    return ""
-  }
-  return [lindex [get_lib_cells -quiet */$stem$next] 0]
-}
-proc on_clock_net {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
-proc setup_slack {pins} {
-  set worst 1e30
-  foreach pin $pins {
-    foreach edge {rise fall} {
-      set slack [get_property $pin slack_max_$edge]
-      if {[string is double -strict $slack]} {
-        set worst [expr {min($worst, $slack)}]
-      }
-    }
-  }
-  return $worst
-}
-set held_names {}
-foreach cell $held {
-  lappend held_names [[sta::sta_to_db_inst $cell] getName]
-}
-# the kit's Liberty gives time in ps
-set hold_target $::env(UOC_ECO_HOLD_MARGIN)
-set setup_guard $::env(UOC_ECO_HOLD_SETUP_GUARD)
-# Paths are read out to cell names before any swap, since a swap leaves
-# the path objects of the search stale.
-set slowed 0
-for {set pass 1} {$pass <= 10} {incr pass} {
-  set failing {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $hold_target] {
-    set cells {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master] || [on_clock_net $inst] || [$inst getName] in $held_names} {
-        continue
-      }
-      lappend cells [$inst getName]
-    }
-    lappend failing $cells
-  }
-  if {[llength $failing] == 0} {
-    break
-  }
-  set changed 0
-  foreach cells $failing {
-    foreach name $cells {
-      set cell [get_cells $name]
-      set master [[[$block findInst $name] getMaster] getName]
-      set twin [slower_twin $master]
-      set pins [get_pins -of_objects $cell -filter "direction == output"]
-      if {$twin eq "" || [setup_slack $pins] < $setup_guard} {
-        continue
-      }
-      replace_cell $cell $twin
-      if {[setup_slack $pins] < $setup_guard} {
-        replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        continue
-      }
-      incr changed
-      break
-    }
-  }
-  incr slowed $changed
-  puts "eco_timing: hold pass $pass, [llength $failing] endpoints under the margin, $changed cells slowed"
-  if {$changed == 0} {
-    break
-  }
-}
-report_eco "after threshold-voltage swaps for hold"
+report_eco "after threshold-voltage swaps"
 
 set swapped [swapped_cells $masters]
 set stream [open $::env(RESULTS_DIR)/5_4_eco_swaps.tsv w]
@@ -195,7 +100,7 @@ foreach name $swapped {
   puts $stream "$name\t$master"
 }
 close $stream
-puts "eco_timing: [llength $swapped] cells swapped, $slowed of them for hold"
+puts "eco_timing: [llength $swapped] cells swapped"
 
 set setup_met [expr {[sta::worst_slack_cmd max] >= 0}]
 set hold_met [expr {[sta::worst_slack_cmd min] >= 0}]

@@ -1,11 +1,12 @@
 # Round 2 of the timing ECO: sizing and hold buffers on the database with
-# the swaps of eco_swaps.tcl, and the changed nets routed again.
+# the swaps of eco_swaps.tcl and eco_hold.tcl, and the changed nets routed
+# again.
 # Rebuffering, buffer removal and gate cloning are left out: in a fresh
 # session the resizer builds a net's buffer tree from global routes that the
 # incremental router does not hold (RSZ-0074 on r14, and a segmentation fault
 # in the buffer removal's slew estimate).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_swapped.odb 5_route.sdc
+load_design 5_4_eco_held.odb 5_route.sdc
 set ::clock_tree_built 1
 source $::env(UOC_SDC)
 set_propagated_clock [all_clocks]
