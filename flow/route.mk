@@ -92,8 +92,10 @@ export UOC_ECO_HOLD_SETUP_GUARD = 20
 # Swaps between threshold-voltage twins first, faster ones for setup and
 # then slower ones for hold, each made on the routed database with every
 # wire kept. Sizing and hold buffers follow only where the swaps
-# leave setup or hold unmet, and need a route of their own; if that route
-# stops, the database with the swaps goes on and the log says so.
+# leave setup or hold unmet. Their nets, and those whose wires lie over
+# their pins, are routed in a session of their own. A route that stops on
+# DRT-1231 runs again with the wires round that pin taken off too; if it
+# still stops, the database with the swaps goes on and the log says so.
 .PHONY: uoc-eco-timing
 uoc-eco-timing:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
@@ -107,9 +109,14 @@ uoc-eco-timing:
 	  $(OPENROAD_CMD) $(uoc_route)/scripts/eco_apply.tcl > $(LOG_DIR)/5_4_eco_apply_hold.log 2>&1
 	cp $(RESULTS_DIR)/5_4_eco_held.odb $(RESULTS_DIR)/5_4_eco.odb
 	cp $(RESULTS_DIR)/5_route.sdc $(RESULTS_DIR)/5_4_eco.sdc
+	rm -f $(RESULTS_DIR)/5_4_eco_sized.odb $(RESULTS_DIR)/5_4_eco_cleared.odb
 	if ! grep -q 'eco_timing: setup met 1, hold met 1' $(LOG_DIR)/5_4_eco_hold.log; then \
 	  $(OPENROAD_CMD) $(uoc_route)/scripts/eco_timing.tcl > $(LOG_DIR)/5_4_eco.log 2>&1 \
-	    || echo "uoc-eco-timing: round 2 failed (see 5_4_eco.log), the swaps alone go on"; \
+	  && { test ! -f $(RESULTS_DIR)/5_4_eco_sized.odb \
+	    || $(uoc_route)/scripts/eco_route_loop.sh "$(OPENROAD_CMD)" $(OPENROAD_EXE) $(uoc_route)/scripts \
+	         $(RESULTS_DIR) $(LOG_DIR); } \
+	  || { cp $(RESULTS_DIR)/5_4_eco_held.odb $(RESULTS_DIR)/5_4_eco.odb; \
+	       echo "uoc-eco-timing: round 2 failed (see 5_4_eco.log and 5_4_eco_route.log), the swaps alone go on"; }; \
 	fi
 	cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_route.odb
 	cp $(RESULTS_DIR)/5_4_eco.sdc $(RESULTS_DIR)/5_route.sdc

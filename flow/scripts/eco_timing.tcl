@@ -148,14 +148,5 @@ if {$unwired == 0} {
   exit
 }
 
-source [file join [file dirname [info script]] eco_route.tcl]
-eco_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(LOG_DIR)/5_4_eco.log 0
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+# the route runs in sessions of its own, after eco_clear_pins.py
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_sized.odb

@@ -9,11 +9,30 @@
 # 853 buffers (0.7% of the area), more than the stage's own routes should
 # leave, so the margin is 35%.
 estimate_parasitics -global_routing
+puts "global_route_post: before"
+report_worst_slack -max
+report_worst_slack -min
 repair_design -verbose -slew_margin $::env(UOC_GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew.rpt
 estimate_parasitics -global_routing
+puts "global_route_post: after the slew repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# setup and hold on the final routes
+# On r17 the stage's own repair left -22.3 ps of setup, and the incremental
+# route after it took that to -82.8 ps (legalization had moved no cell by
+# more than 2.4 um, and the antenna repair found nothing), -59.4 ps after
+# the slew repair, so timing is repaired once more on the routes that the
+# detailed route follows.
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_timing.rpt
+estimate_parasitics -global_routing
+puts "global_route_post: after"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min

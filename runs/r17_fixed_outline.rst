@@ -1,0 +1,98 @@
+r17: the fixed outline, the ring's tree, slew on the final routes and a timing ECO without a route
+=================================================================================================
+
+Changes
+-------
+
+Run r17 is the frozen RTL (329b4e7) in the fixed outline of commit 7c5646c
+(die 258.93 um by 163.35 um), through ``make synth floorplan place`` at
+commit bc75895 and then ``make cts route eco-timing final views`` and the
+project's own checks, in work folder r17. The flow scripts of each stage
+were brought up to the commits below before that stage began, so a stage
+ran with the scripts named in the table.
+
+=====================  =======  ================================================
+Stage                  Commit   Change that the stage ran with
+=====================  =======  ================================================
+synthesis, placement   bc75895  the outline fixed at r12's
+clock tree             3010379  the ring's sinks grouped by place
+                                (``ring_leaves.tcl``), hold margin 15 ps
+global route           0a56f63  slew repaired again on the final global
+                                routes (``global_route_post.tcl``, 35%)
+detailed route         4537458  unchanged
+=====================  =======  ================================================
+
+Each change was tried first on a database of an earlier run, as below.
+
+The ring's clock tree
+---------------------
+
+The ring's registers sit in two groups about 100 um apart: the
+configuration ring near the middle of the block and the two ring-reset
+flops by the ``clk_ring`` pin. The tree builder hung both groups on each of
+its two leaf buffers, so each leaf net spanned the pair (r14: 168.6 ps at TT
+against 60 ps). ``ring_leaves.tcl`` now groups the sinks by place within
+30 um and gives each group one leaf buffer in its middle. On r15's tree
+database, at the slow corner with placement parasitics, the ring's worst
+clock slew went from 101.8 ps to 21.7 ps, with 21 registers on one leaf and
+2 on the other. r17's tree stage made the same two groups.
+
+Signal slew on the final global routes
+--------------------------------------
+
+The 29 slew misses of r14 at SS (up to 693 ps) are the inputs of placement
+buffers whose nets cross an SRAM row: ``place13476/A`` is driven by a BUFx3
+123 um away, and its routed wire is 318 um long on M2 to M7. r15 ended
+global route with five such nets at up to 391 ps, after the stage's own slew
+repair had run, because the setup and hold repair and their incremental
+routes came later. ``global_route_post.tcl`` repairs slew once more, with a
+35% margin, on the final global routes. On r17 it found 290 nets and added
+418 buffers.
+
+The timing ECO
+--------------
+
+``repair_timing`` in a session without the global router's state stops
+with a segmentation fault in ``addDirtyNet`` (tried on r14), and with it the
+router's callbacks take the wires off every net of a swapped cell. The stage
+now chooses its threshold-voltage swaps in one session
+(``eco_swaps.tcl``) and makes them in another that loads no timer or
+router (``eco_apply.tcl``), so every wire stays. On r14's routed database
+the 94 swaps took setup from -31.6 ps to -23.0 ps in a fresh session on the
+applied database, with 0 nets left without wires.
+
+Hold is then repaired by slower twins in a session of its own
+(``eco_hold.tcl``). After ``replace_cell`` the timer's figures were not
+those of the parasitics (-346 ps of setup in the session, -23.0 ps in a
+fresh one), so each pass chooses its swaps from one timing and reads the
+parasitics again after them. Tried on r14's database with a trial margin of
+30 ps: 380 cells slowed in five passes, the endpoints under 30 ps went from
+1,849 to 1,653, setup stayed at -23.0 ps, and no wire was lost. The worst
+hold endpoint (+11.8 ps) has no cell on its path that could be slowed.
+
+Sizing and hold buffers (round 2) still need a route. On r14 round 2 changed
+5 cells, and the route of the 46 nets without wires stopped again on
+DRT-1231 at the SE pin of ``u_miss_queue/entry_row[1][99]``, the pin of
+every earlier stop. That pin is an M2 shape across the whole cell, and its
+net (``net15990``, 43 pins) was not among the nets to route. Taking the
+wires off every net with M1 to M3 wire over a pin of a net to route (605
+nets) did not help: the route stopped at the same pin. Taking off, as well,
+that pin's own net and every wire within a micron of its cell (1,040 nets,
+1,087 to route) let the route pass the point where it had stopped. So the
+route of round 2 (``eco_route_loop.sh``) runs in sessions of its own, and
+after each DRT-1231 it runs again with the wires round that pin taken off
+too, up to four times; if it still stops, the database with the swaps goes
+on.
+
+The views and the view check
+----------------------------
+
+``write_timing_model`` counts the driving cell into every arc. The views
+had kept the driving cell on every input but the clocks, and the view check
+on r14 found 131 figures out of tolerance at SS, the inputs off by about the
+drive into their nets (``miss_ready`` 20 ps, the ``pw_`` inputs 10 ps,
+``ring_shift`` hold 48 ps). Written with no driving cell, on r14's routed
+database, the check found 11, and 0 at both corners once the five unread
+``pw_addr`` bits had no figure and the two resets' setup, a maximum delay
+without clock latency that a check arc cannot carry, was printed unjudged.
+The altered Liberty still fails.
