@@ -96,3 +96,85 @@ database, the check found 11, and 0 at both corners once the five unread
 ``pw_addr`` bits had no figure and the two resets' setup, a maximum delay
 without clock latency that a check arc cannot carry, was printed unjudged.
 The altered Liberty still fails.
+
+Placement to detailed route
+---------------------------
+
+======================================  ============  ============
+Figure (SS unless stated)               r14           r17
+======================================  ============  ============
+placement, WNS and TNS                  -77.4 ps      -57.1 ps, -2.39 ns
+tree stage, WNS after repair            -62.8 ps      0.0 ps
+hold cells after the tree               9,163         8,560
+hold after the tree (estimated)         -10.8 ps      +13.5 ps
+global route, WNS after its repair      -3.2 ps       -22.3 ps
+global route, at the stage's end        -3.2 ps       -82.8 ps
+after the slew repair of the hook       n/a           -59.4 ps, hold -14.6 ps
+detailed route markers                  0             0
+extracted setup, hold                   -31.6, +10.3  -45.5, -21.2 ps
+design area after routing               23,021 um2    22,796 um2
+======================================  ============  ============
+
+The tree stage met setup on placement parasitics for the first time since
+r13, with fewer hold cells at the 15 ps margin. Global route then cost far
+more than before: its repair reached -22.3 ps on global-route parasitics,
+and the incremental route after it took that to -82.8 ps, although
+legalization moved no cell by more than 2.4 um and the antenna repair found
+nothing. The worst path there runs from the target check through
+``preread_request`` to way 3a's SRAM address, with two long wires of 78 and
+80 ps. The hook's slew repair recovered part of it. The hook now also
+repairs setup and hold on the final routes, which r18 runs on r17's tree
+database.
+
+Sign-off of the routed base
+---------------------------
+
+Sign-off ran on r17's routed database before the timing ECO, in work folder
+r17e (final and views at commit 526a65b, signoff 1.6d, ``--record``).
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 428 s
+            fail pending/slew/*: nothing fails under the pending row uoc:electrical:slew/*: remove the row
+    FAIL  slack        37 of 42 items passed, 441 s
+            fail hold/func/FF: -0.021168 ns (at least 0), u_line_builder/wr_data_b[126]$_DFF_P_/QN to g_way[3].u_data_b/u_ram/wd_in[126]; 51 of 22424 endpoints miss, by 0.2941 ns in all
+            fail setup/func/SS: -0.045445 ns (at least 0), u_aligner/g_read[2].read_b[128]$_DFF_P_/QN to g_way[2].u_data_b/u_ram/addr_in[2]; 40 of 22426 endpoints miss, by 0.6142 ns in all [open: ...]
+    PASS  gatesim      24 of 24 items passed, 852 s
+    FAIL  clocks       16 of 17 items passed, 2106 s
+            fail pending/slew/*: nothing fails under the pending row uoc:clocks:slew/*: remove the row
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail pending/die_area_um2: nothing fails under the pending row uoc:goals:die_area_um2: remove the row
+    SIGNOFF FAIL uoc (not signed off): 24 passed; failed: slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clock slew (57.5 ps worst at TT), the signal slew and the die area
+(42,296 um2) are met, and their rows are removed. DRC, LVS, IR drop (0.62%
+on the worse rail), power (55.0 mW), equivalence, gate-level simulation
+with the mended bench, crossings, coverage and mutants passed. The hold
+miss at FF is the write data of way 3b's SRAM, whose clock arrives about
+55 ps after that of the write-data registers and which holds its inputs
+50 ps; at TT it is ``scan_in[4]``. Hold had ended global route at -14.6 ps on
+estimated parasitics, so the 15 ps margin of the tree stage was not what
+failed.
+
+The project's own checks on the same database: clock skew 73 ps and
+insertion 317 ps (met), SLVT share 18.7%, scan shift through all 17 chains,
+utilization 56.3% against 56% (missed), view check 0 failures at SS and 1
+at FF (``ring_data_out``, 5.2 ps against 5.0, not traced).
+
+Timing ECO on r17
+-----------------
+
+On the extracted parasitics the swaps took setup from -45.5 ps to -11.1 ps
+(35 cells, none on a failing hold path), with every wire kept. The slower
+twins found 75 hold endpoints under 5 ps and slowed 15 cells, but none on
+the worst paths, which end at SRAM inputs and scan inputs with no cell
+that has a slower twin. Round 2 changed 83 cells and left 455 nets without
+wires, and ``eco_clear_pins.py`` took the wires off 3,708 more. Its route of
+4,163 nets was still in its first iterations when this record was written.
+
+Not done
+--------
+
+The ECO revision did not run on r17. ``make signoff`` did not run as one
+command: r17 ran as separate targets with the scripts updated between
+stages, as the table at the top says.

@@ -39,6 +39,11 @@ r15  96551e9  clock tree and repair       -62.8     -1.35     -41.5      n/a    
 r15  96551e9  global route and repair     -21.4     -0.33     +20.0      0          n/a  n/a    23115
 r16  334ddce  clock tree and repair       -76.5     -2.11     -29.4      n/a        n/a  n/a    n/a
 r16  334ddce  global route and repair     -13.7     -0.12     +20.0      0          n/a  n/a    23056
+r17  bc75895  detailed placement          -57.1     -2.39     n/a        n/a        n/a  n/a    21570
+r17  3010379  clock tree and repair       0.0       0.00      +13.5      n/a        n/a  n/a    21885
+r17  0a56f63  global route and repair     -59.4     n/a       -14.6      0          n/a  n/a    22716
+r17  4537458  detailed route, extracted   -45.5     -0.63     -21.2      0          0    59541  22796
+r17  526a65b  timing ECO swaps, unrouted  -11.1     -0.03     -21.2      n/a        n/a  59541  n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run are kept in ``signoff.csv``,
@@ -56,5 +61,7 @@ placement), r09 (clock tree on the committed flow), r10 (parity checked
 in stage R, first tried), r11 (clock gates at the leaves), r12 (the first
 full pass), r13 (scan-enable groups, clock-port buffers and hold cells, and
 the cause of the timing ECO's failed route), r14 (the frozen RTL: routed,
-its timing ECO, own checks and sign-off) and r15 with r16 (the one command
-to global route, and a tree balanced by the registers, not kept).
+its timing ECO, own checks and sign-off), r15 with r16 (the one command
+to global route, and a tree balanced by the registers, not kept) and r17
+(the fixed outline, the ring's tree, slew on the final global routes, the
+timing ECO without a route, and the views without driving cells).
