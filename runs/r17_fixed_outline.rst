@@ -170,7 +170,11 @@ twins found 75 hold endpoints under 5 ps and slowed 15 cells, but none on
 the worst paths, which end at SRAM inputs and scan inputs with no cell
 that has a slower twin. Round 2 changed 83 cells and left 455 nets without
 wires, and ``eco_clear_pins.py`` took the wires off 3,708 more. Its route of
-4,163 nets was still in its first iterations when this record was written.
+4,163 nets stopped in the second iteration with DRT-1231 at
+``u_miss_queue/entry_row[5][127]$_DFF_P_/SI``, another scan pin of an SDFH
+flop whose net was not being routed. The second attempt, with the wires
+round that pin also taken off (4,278 nets), was running when this record
+was written.
 
 Not done
 --------
