@@ -146,6 +146,10 @@ r17e (final and views at commit 526a65b, signoff 1.6d, ``--record``).
             fail pending/die_area_um2: nothing fails under the pending row uoc:goals:die_area_um2: remove the row
     SIGNOFF FAIL uoc (not signed off): 24 passed; failed: slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Run again with those three rows removed and a row for hold added (commit
+d6b8279), sign-off gave ``SIGNOFF OPEN uoc (not signed off): 27 passed;
+open: slack``, so every other check passes on this database.
+
 The clock slew (57.5 ps worst at TT), the signal slew and the die area
 (42,296 um2) are met, and their rows are removed. DRC, LVS, IR drop (0.62%
 on the worse rail), power (55.0 mW), equivalence, gate-level simulation

@@ -47,8 +47,9 @@ r17  526a65b  timing ECO swaps, unrouted  -11.1     -0.03     -21.2      n/a    
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run are kept in ``signoff.csv``,
-which ``signoff run signoff/uoc.toml --record`` writes (run r14, its routed
-base before the timing ECO, in work folder r14e).
+which ``signoff run signoff/uoc.toml --record`` writes (run r17, its routed
+base before the timing ECO, in work folder r17e, the second sign-off run
+there).
 
 Cells are standard cells of the synthesized netlist (r01, r02, r04) or of the
 placed design without taps (r03). Slack of r01 is the floorplan-stage
