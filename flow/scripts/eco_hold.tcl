@@ -1,20 +1,8 @@
 # Hold on the routed database after the setup swaps, by slower twins.
 # The session loads no global route, so a swap takes no wire off, and
 # eco_apply.tcl then makes the same swaps on the database.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_swapped.odb 5_route.sdc
-set ::clock_tree_built 1
-source $::env(UOC_SDC)
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
-}
-proc report_eco {label} {
-  puts "eco_timing: $label"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-}
+set eco_database 5_4_eco_swapped.odb
+source [file join [file dirname [info script]] eco_load.tcl]
 report_eco "after threshold-voltage swaps"
 set block [ord::get_db_block]
 

@@ -1,20 +1,5 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set ::clock_tree_built 1
-source $::env(UOC_SDC)
-set_propagated_clock [all_clocks]
-
-# Routed parasitics, extracted by extract.tcl in a session of its own: a
-# session that extracts and then routes saw a marker at nearly every via.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
-}
-proc report_eco {label} {
-  puts "eco_timing: $label"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-}
+set eco_database 5_route.odb
+source [file join [file dirname [info script]] eco_load.tcl]
 report_eco before
 
 # the flow's own list of cells that repair may not use: it keeps every
@@ -40,13 +25,6 @@ global_route -start_incremental
 # gets its old master back and is left alone in the next attempt.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc cell_states {} {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  }
-  return $states
-}
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]

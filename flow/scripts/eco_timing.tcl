@@ -5,46 +5,15 @@
 # session the resizer builds a net's buffer tree from global routes that the
 # incremental router does not hold (RSZ-0074 on r14, and a segmentation fault
 # in the buffer removal's slew estimate).
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_held.odb 5_route.sdc
-set ::clock_tree_built 1
-source $::env(UOC_SDC)
-set_propagated_clock [all_clocks]
-
-# the swaps keep every wire, so the parasitics extracted before them still hold
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
-}
-proc report_eco {label} {
-  puts "eco_timing: $label"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-}
+set eco_database 5_4_eco_held.odb
+source [file join [file dirname [info script]] eco_load.tcl]
 report_eco "after threshold-voltage swaps"
 
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc cell_states {} {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  }
-  return $states
-}
+source [file join [file dirname [info script]] eco_states.tcl]
 
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
 remove_fillers
 set before [cell_states]
 set connections [net_pins]
