@@ -123,8 +123,22 @@ legalization moved no cell by more than 2.4 um and the antenna repair found
 nothing. The worst path there runs from the target check through
 ``preread_request`` to way 3a's SRAM address, with two long wires of 78 and
 80 ps. The hook's slew repair recovered part of it. The hook now also
-repairs setup and hold on the final routes, which r18 runs on r17's tree
-database.
+repairs setup and hold on the final routes. Run r18 ran global route with
+it on r17's tree database (commit 526a65b):
+
+======================================  ============  ============
+Global route (SS, estimated)            r17           r18
+======================================  ============  ============
+before the hook                         -82.8 ps      -82.8 ps
+after the hook's slew repair            -59.4 ps      -59.4 ps
+                                        hold -14.6    hold -14.6
+after the hook's timing repair          n/a           -20.5 ps
+                                                      hold +13.7
+======================================  ============  ============
+
+r18 repeats r17 to the figure up to the new repair, which added 89
+buffers and 285 hold buffers and resized 225 cells. Its detailed route was
+running when this record was written.
 
 Sign-off of the routed base
 ---------------------------

@@ -44,6 +44,7 @@ r17  3010379  clock tree and repair       0.0       0.00      +13.5      n/a    
 r17  0a56f63  global route and repair     -59.4     n/a       -14.6      0          n/a  n/a    22716
 r17  4537458  detailed route, extracted   -45.5     -0.63     -21.2      0          0    59541  22796
 r17  526a65b  timing ECO swaps, unrouted  -11.1     -0.03     -21.2      n/a        n/a  59541  n/a
+r18  526a65b  global route and repair     -20.5     n/a       +13.7      n/a        n/a  n/a    n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run are kept in ``signoff.csv``,
@@ -65,4 +66,5 @@ the cause of the timing ECO's failed route), r14 (the frozen RTL: routed,
 its timing ECO, own checks and sign-off), r15 with r16 (the one command
 to global route, and a tree balanced by the registers, not kept) and r17
 (the fixed outline, the ring's tree, slew on the final global routes, the
-timing ECO without a route, and the views without driving cells).
+timing ECO without a route, and the views without driving cells, with r18's
+global route in the same record).
