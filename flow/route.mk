@@ -94,26 +94,32 @@ export UOC_ECO_HOLD_SETUP_GUARD = 20
 # wire kept. Sizing and hold buffers follow only where the swaps
 # leave setup or hold unmet. Their nets, and those whose wires lie over
 # their pins, are routed in a session of their own. A route that stops on
-# DRT-1231 runs again with the wires round that pin taken off too; if it
-# still stops, the database with the swaps goes on and the log says so.
+# DRT-1231 runs again with the wires of every signal net taken off (the
+# clock nets keep theirs); if that stops too, the database with the swaps
+# goes on and the log says so.
+# Its sessions load the typical corner as well as the flow's two, because
+# sign-off judges hold at all three: on r17 a scan input missed hold by
+# 8.3 ps at TT alone, where the clock's insertion has grown more than the
+# input's short path.
+UOC_ECO_CORNERS = CORNERS='slow fast typ'
 .PHONY: uoc-eco-timing
 uoc-eco-timing:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	UOC_EXTRACT_ODB=$(RESULTS_DIR)/5_route.odb UOC_EXTRACT_SPEF=$(RESULTS_DIR)/5_4_eco_before.spef \
 	  $(OPENROAD_CMD) $(uoc_route)/scripts/extract.tcl > $(LOG_DIR)/5_4_eco_extract.log 2>&1
-	$(OPENROAD_CMD) $(uoc_route)/scripts/eco_swaps.tcl > $(LOG_DIR)/5_4_eco_swaps.log 2>&1
+	$(UOC_ECO_CORNERS) $(OPENROAD_CMD) $(uoc_route)/scripts/eco_swaps.tcl > $(LOG_DIR)/5_4_eco_swaps.log 2>&1
 	UOC_APPLY_IN=5_route.odb UOC_APPLY_SWAPS=5_4_eco_swaps.tsv UOC_APPLY_OUT=5_4_eco_swapped.odb \
-	  $(OPENROAD_CMD) $(uoc_route)/scripts/eco_apply.tcl > $(LOG_DIR)/5_4_eco_apply.log 2>&1
-	$(OPENROAD_CMD) $(uoc_route)/scripts/eco_hold.tcl > $(LOG_DIR)/5_4_eco_hold.log 2>&1
+	  $(UOC_ECO_CORNERS) $(OPENROAD_CMD) $(uoc_route)/scripts/eco_apply.tcl > $(LOG_DIR)/5_4_eco_apply.log 2>&1
+	$(UOC_ECO_CORNERS) $(OPENROAD_CMD) $(uoc_route)/scripts/eco_hold.tcl > $(LOG_DIR)/5_4_eco_hold.log 2>&1
 	UOC_APPLY_IN=5_4_eco_swapped.odb UOC_APPLY_SWAPS=5_4_eco_hold_swaps.tsv UOC_APPLY_OUT=5_4_eco_held.odb \
-	  $(OPENROAD_CMD) $(uoc_route)/scripts/eco_apply.tcl > $(LOG_DIR)/5_4_eco_apply_hold.log 2>&1
+	  $(UOC_ECO_CORNERS) $(OPENROAD_CMD) $(uoc_route)/scripts/eco_apply.tcl > $(LOG_DIR)/5_4_eco_apply_hold.log 2>&1
 	cp $(RESULTS_DIR)/5_4_eco_held.odb $(RESULTS_DIR)/5_4_eco.odb
 	cp $(RESULTS_DIR)/5_route.sdc $(RESULTS_DIR)/5_4_eco.sdc
 	rm -f $(RESULTS_DIR)/5_4_eco_sized.odb $(RESULTS_DIR)/5_4_eco_cleared.odb
 	if ! grep -q 'eco_timing: setup met 1, hold met 1' $(LOG_DIR)/5_4_eco_hold.log; then \
-	  $(OPENROAD_CMD) $(uoc_route)/scripts/eco_timing.tcl > $(LOG_DIR)/5_4_eco.log 2>&1 \
+	  $(UOC_ECO_CORNERS) $(OPENROAD_CMD) $(uoc_route)/scripts/eco_timing.tcl > $(LOG_DIR)/5_4_eco.log 2>&1 \
 	  && { test ! -f $(RESULTS_DIR)/5_4_eco_sized.odb \
-	    || $(uoc_route)/scripts/eco_route_loop.sh "$(OPENROAD_CMD)" $(OPENROAD_EXE) $(uoc_route)/scripts \
+	    || $(UOC_ECO_CORNERS) $(uoc_route)/scripts/eco_route_loop.sh "$(OPENROAD_CMD)" $(OPENROAD_EXE) $(uoc_route)/scripts \
 	         $(RESULTS_DIR) $(LOG_DIR); } \
 	  || { cp $(RESULTS_DIR)/5_4_eco_held.odb $(RESULTS_DIR)/5_4_eco.odb; \
 	       echo "uoc-eco-timing: round 2 failed (see 5_4_eco.log and 5_4_eco_route.log), the swaps alone go on"; }; \

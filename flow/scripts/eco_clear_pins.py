@@ -1,4 +1,6 @@
 # wires over the pins of the nets to route
+# With a line "*" in the file of stopped pins, every signal net loses its
+# wires instead and only the clock nets keep theirs.
 # A fresh pin access treats the wires that stay as fixed, so a wire of
 # another net over a pin can leave it with no access point, and the route
 # then stops with DRT-1231 (on r14 three times at the SE pin of
@@ -14,9 +16,19 @@ stopped_pins = []
 if len(sys.argv) > 3:
     with open(sys.argv[3]) as stream:
         stopped_pins = [line.strip() for line in stream if line.strip()]
+whole_block = "*" in stopped_pins
+stopped_pins = [name for name in stopped_pins if name != "*"]
 database = odb.dbDatabase.create()
 odb.read_db(database, source)
 block = database.getChip().getBlock()
+if whole_block:
+    cleared = [net for net in block.getNets()
+               if not net.isSpecial() and net.getWire() is not None and net.getSigType() != "CLOCK"]
+    for net in cleared:
+        odb.dbWire.destroy(net.getWire())
+    print(f"eco_clear_pins: every signal net is routed again, {len(cleared)} nets lose their wires")
+    odb.write_db(database, target)
+    sys.exit(0)
 dbu = block.getDbUnitsPerMicron()
 halo = int(0.06 * dbu)
 grid = 2 * dbu
