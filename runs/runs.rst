@@ -45,12 +45,16 @@ r17  0a56f63  global route and repair     -59.4     n/a       -14.6      0      
 r17  4537458  detailed route, extracted   -45.5     -0.63     -21.2      0          0    59541  22796
 r17  526a65b  timing ECO swaps, unrouted  -11.1     -0.03     -21.2      n/a        n/a  59541  n/a
 r18  526a65b  global route and repair     -20.5     n/a       +13.7      n/a        n/a  n/a    n/a
+r19  fd62b5d  detailed placement          -57.1     -2.39     n/a        n/a        n/a  53589  21570
+r19  fd62b5d  clock tree and repair       0.0       0.00      +13.5      n/a        n/a  n/a    21885
+r19  fd62b5d  global route and repair     -20.5     n/a       +13.7      0          n/a  n/a    n/a
+r19  fd62b5d  detailed route, extracted   -19.5     -0.15     +6.3       0          0    n/a    n/a
+r19  340c9a5  timing ECO, signed off      +2.6      0.00      +6.2       0          0    59910  22825
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run are kept in ``signoff.csv``,
-which ``signoff run signoff/uoc.toml --record`` writes (run r17, its routed
-base before the timing ECO, in work folder r17e, the second sign-off run
-there).
+which ``signoff run signoff/uoc.toml --record`` writes (run r19, its final
+database after the timing ECO, in work folder r19: SIGNOFF PASS).
 
 Cells are standard cells of the synthesized netlist (r01, r02, r04) or of the
 placed design without taps (r03). Slack of r01 is the floorplan-stage
@@ -67,4 +71,5 @@ its timing ECO, own checks and sign-off), r15 with r16 (the one command
 to global route, and a tree balanced by the registers, not kept) and r17
 (the fixed outline, the ring's tree, slew on the final global routes, the
 timing ECO without a route, and the views without driving cells, with r18's
-global route in the same record).
+global route in the same record) and r19 (the base rebuilt from an empty
+folder, its timing ECO and SIGNOFF PASS, and the hold cells).

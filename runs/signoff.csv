@@ -5,16 +5,16 @@ uoc,bench_cycles,3707
 uoc,bench_hit_latency_max,6
 uoc,bench_hit_uops_per_kcycle,6000
 uoc,bench_redirect_latency_max,4
-uoc,cell_area_um2,8628.52
+uoc,cell_area_um2,8657.59
 uoc,core_area_um2,40490.6
 uoc,die_area_um2,42296.2
 uoc,excepted_endpoints,336
 uoc,exceptions,18
-uoc,hold_slack_ns,-0.021168
+uoc,hold_slack_ns,0.006248
 uoc,max_delays_ns,11.176
 uoc,period_ns,1.176
-uoc,power_mw,54.9984
-uoc,setup_slack_ns,-0.045445
+uoc,power_mw,55.0426
+uoc,setup_slack_ns,0.002616
 uoc,synth_cells,47365
 uoc,timed_endpoints,46299
-uoc,wire_length_um,791920
+uoc,wire_length_um,792812
