@@ -15,13 +15,23 @@ export UOC_ECO_HOLD_MARGIN ?= 10
 export UOC_ECO_PASSES ?= 10
 
 # ECO on the routed database, written as the routed result of this variant
+# The moved pins' nets are routed with the whole block, since on r14 and r19
+# their own route stopped on DRT-1231 at scan and data pins that the ECO had
+# not touched.
 .PHONY: uoc-eco
 uoc-eco:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
 	test -f $(UOC_ECO_START)
 	UOC_EXTRACT_ODB=$(UOC_ECO_START) UOC_EXTRACT_SPEF=$(RESULTS_DIR)/5_eco_before.spef \
 	  $(OPENROAD_CMD) $(uoc_flow)/scripts/extract.tcl > $(LOG_DIR)/5_eco_extract.log 2>&1
+	rm -f $(RESULTS_DIR)/5_eco_sized.odb $(RESULTS_DIR)/5_route.odb
 	UOC_ECO_START=$(UOC_ECO_START) $(OPENROAD_CMD) $(uoc_eco)/eco.tcl > $(LOG_DIR)/5_eco.log 2>&1
+	if test -f $(RESULTS_DIR)/5_eco_sized.odb; then \
+	  UOC_ROUTE_STEM=5_eco UOC_ROUTE_SDC=5_eco_sized.sdc UOC_ROUTE_WHOLE=1 \
+	    $(uoc_flow)/scripts/eco_route_loop.sh "$(OPENROAD_CMD)" $(OPENROAD_EXE) $(uoc_flow)/scripts \
+	    $(RESULTS_DIR) $(LOG_DIR) \
+	  && cp $(RESULTS_DIR)/5_eco.odb $(RESULTS_DIR)/5_route.odb; \
+	fi
 	result=$$(ls $(RESULTS_DIR)/5_route.odb 2>/dev/null || echo $(RESULTS_DIR)/5_eco_placed.odb); \
 	  UOC_ECO_RESULT=$$result $(OPENROAD_CMD) $(uoc_eco)/eco_report.tcl > $(LOG_DIR)/5_eco_report.log 2>&1
 	grep -h '^eco:\|^port slack\|^worst slack\|^tns' $(LOG_DIR)/5_eco.log $(LOG_DIR)/5_eco_report.log

@@ -406,16 +406,9 @@ incr cleared [clear_neighbours $touched [expr {$dbu / 2}]]
 puts "eco: $cleared nets lose their wires"
 global_route -end_incremental
 
-source [file join [file dirname [info script]] .. flow scripts eco_route.tcl]
-eco_route $::env(REPORTS_DIR)/5_eco_drc.rpt $::env(LOG_DIR)/5_eco.log
-
-# antennas: checked, and left to sign-off's antenna check if any remain,
-# since a repair would route the nets with diodes again over their wires
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The route runs in sessions of its own (eco_route_loop.sh). In this
+# session a detailed route that stopped on DRT-1231 left every net without
+# wires and without guides (r14, r19), so the next attempt could not route
+# the block.
+orfs_write_db $::env(RESULTS_DIR)/5_eco_sized.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco_sized.sdc
