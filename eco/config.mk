@@ -37,7 +37,8 @@ uoc-eco:
 	grep -h '^eco:\|^port slack\|^worst slack\|^tns' $(LOG_DIR)/5_eco.log $(LOG_DIR)/5_eco_report.log
 
 # placement targets with the micro-op bus on the east half
-UOC_PLACED_ODB ?= $(RESULTS_DIR)/6_final.odb
+# flow/place.mk has already set the name to the placed database
+UOC_PLACED_ODB = $(RESULTS_DIR)/6_final.odb
 .PHONY: eco-check-placement eco-check-placement-bad
 eco-check-placement:
 	$(OPENROAD_EXE) -python -exit $(uoc_flow)/check/placement_targets.py --queue-half east \
