@@ -174,4 +174,4 @@ eco-check-placement:
 	$(orfs_eco) eco-check-placement eco-check-placement-bad
 
 eco-signoff:
-	signoff run signoff/uoc_eco.toml
+	signoff run signoff/uoc_eco.toml --record
