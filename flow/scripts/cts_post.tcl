@@ -261,12 +261,7 @@ estimate_parasitics -placement
 # retimes the whole block at both corners, and hold is then repaired in full.
 repair_timing_helper -setup -max_iterations $::env(UOC_CTS_SETUP_ROUNDS)
 
-# HB4xp67 gives the most delay per area of the kit's buffers at FF (36 ps
-# into 0.7 fF for 0.102 um2, against 15 ps for the 0.073 um2 of BUFx2), so
-# hold repair alone may use it. The platform bars every xp cell elsewhere.
-unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
 repair_timing_helper -hold
-set_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

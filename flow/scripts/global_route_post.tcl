@@ -26,11 +26,8 @@ report_worst_slack -min
 # route after it took that to -82.8 ps (legalization had moved no cell by
 # more than 2.4 um, and the antenna repair found nothing), -59.4 ps after
 # the slew repair, so timing is repaired once more on the routes that the
-# detailed route follows. Hold uses the tree stage's hold cell.
-repair_timing_helper -setup
-unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
-repair_timing_helper -hold
-set_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
+# detailed route follows.
+repair_timing_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_timing.rpt
