@@ -51,6 +51,10 @@ r19  fd62b5d  global route and repair     -20.5     n/a       +13.7      0      
 r19  fd62b5d  detailed route, extracted   -19.5     -0.15     +6.3       0          0    n/a    n/a
 r19  340c9a5  timing ECO, signed off      +2.6      0.00      +6.2       0          0    59910  22825
 r19  0624de4  ECO revision, routed        -75.3     -0.41     +6.1       0          0    59910  n/a
+r20  fb05805  clock tree and repair       0.0       0.00      +14.3      n/a        n/a  n/a    n/a
+r20  fb05805  global route and repair     -2.8      n/a       +14.6      0          n/a  n/a    n/a
+r20  fb05805  detailed route, extracted   -29.0     -0.08     +1.3       0          0    n/a    n/a
+r20  e341eb4  timing ECO, sign-off        +3.0      0.00      +1.3       0          0    n/a    22725
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run are kept in ``signoff.csv``,
@@ -74,4 +78,5 @@ to global route, and a tree balanced by the registers, not kept) and r17
 timing ECO without a route, and the views without driving cells, with r18's
 global route in the same record) and r19 (the base rebuilt from an empty
 folder, its timing ECO and SIGNOFF PASS, and the hold cells), with the ECO
-revision on r19's base in a record of its own.
+revision on r19's base in a record of its own) and r20 (hold repair with
+HB4xp67, not kept).
