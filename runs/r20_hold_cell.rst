@@ -36,17 +36,20 @@ points and still misses 56%. Global route started much closer to its goal
 (-30.0 ps before the hook against -82.8 ps), but extraction found setup
 worse than r19's, and the ECO needed 70 swaps.
 
-``signoff run signoff/uoc.toml --record`` on r20's final database failed on
-slew alone among the checks that had reported when this record was written
-(slack passed, 42 of 42; DRC, LVS, IR drop, power, equivalence and
-gate-level simulation passed):
+``signoff run signoff/uoc.toml --record`` on r20's final database gave
+SIGNOFF FAIL (26 passed). Slack passed (42 of 42), as did DRC, LVS, IR
+drop, power, equivalence and gate-level simulation. Slew failed on data
+and clock pins:
 
 ::
 
     FAIL  electrical   7 of 13 items passed, 243 s
             fail slew/func/SS: 9 pins over; worst place13430/A 0.7322 ns (at most 0.32), place13436/A 0.4698 ns (at most 0.32)
+    FAIL  clocks       14 of 16 items passed, 1004 s
+            fail slew/func/TT: 63.282 ps (at most 60), u_aligner/uq_br_valid[1]$_SDFF_PN0_/CLK; 4 of 9661 pins over
+    SIGNOFF FAIL uoc (not signed off): 26 passed; failed: clocks, electrical
 
-The long net into ``place13430`` was not traced. The project's own checks
+The long net into ``place13430`` and the clock leaf at ``uq_br_valid[1]`` were not traced. The project's own checks
 gave skew 80 ps (at the limit), insertion 323 ps, SLVT 19.8%, the scan
 shift through all chains, utilization 56.1% (missed), and view-check
 misses at FF.
