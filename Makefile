@@ -47,11 +47,24 @@ base_checks := power-sources-same base-check-placement base-check-vt base-scan-s
 	view-check base-channels base-signoff
 eco_checks := eco-count eco-count-bad eco-check-placement eco-clock-targets eco-views eco-view-check eco-signoff
 
+# The base's checks and the ECO revision, which starts from the base's final
+# database, run side by side.
 signoff:
 	rm -rf $(work) $(eco_work)
 	$(MAKE) synth floorplan place cts route eco-timing final views
+	$(MAKE) -j 2 signoff-base-checks signoff-eco
+
+.PHONY: signoff-base-checks signoff-eco
+signoff-base-checks:
 	status=0; \
-	for target in $(base_checks) eco $(eco_checks); do \
+	for target in $(base_checks); do \
+	  $(MAKE) $$target || { status=1; echo "make signoff: $$target failed"; }; \
+	done; \
+	exit $$status
+
+signoff-eco:
+	status=0; \
+	for target in eco $(eco_checks); do \
 	  $(MAKE) $$target || { status=1; echo "make signoff: $$target failed"; }; \
 	done; \
 	exit $$status
@@ -140,6 +153,7 @@ orfs_eco = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/eco/config.mk WORK_HO
 eco: eco-sdc
 	mkdir -p $(eco_work)
 	$(orfs_eco) uoc-eco
+	$(orfs_eco) uoc-eco-timing
 	$(orfs_eco) do-finish do-gds
 	$(MAKE) eco-count
 

@@ -13,6 +13,9 @@ UOC_ECO_START ?= $(WORK_HOME)/../flow/results/asap7/uoc/base/6_final.odb
 export UOC_ECO_SETUP_MARGIN ?= 5
 export UOC_ECO_HOLD_MARGIN ?= 10
 export UOC_ECO_PASSES ?= 10
+# longest port-path net that repair leaves unsplit, in um: the moved buffers
+# leave nets of about 127 um between the port registers and the pins
+export UOC_ECO_MAX_WIRE ?= 100
 
 # ECO on the routed database, written as the routed result of this variant
 # The moved pins' nets are routed with the whole block, since on r14 and r19
@@ -30,7 +33,8 @@ uoc-eco:
 	  UOC_ROUTE_STEM=5_eco UOC_ROUTE_SDC=5_eco_sized.sdc UOC_ROUTE_WHOLE=1 \
 	    $(uoc_flow)/scripts/eco_route_loop.sh "$(OPENROAD_CMD)" $(OPENROAD_EXE) $(uoc_flow)/scripts \
 	    $(RESULTS_DIR) $(LOG_DIR) \
-	  && cp $(RESULTS_DIR)/5_eco.odb $(RESULTS_DIR)/5_route.odb; \
+	  && cp $(RESULTS_DIR)/5_eco.odb $(RESULTS_DIR)/5_route.odb \
+	  && cp $(RESULTS_DIR)/5_eco.sdc $(RESULTS_DIR)/5_route.sdc; \
 	fi
 	result=$$(ls $(RESULTS_DIR)/5_route.odb 2>/dev/null || echo $(RESULTS_DIR)/5_eco_placed.odb); \
 	  UOC_ECO_RESULT=$$result $(OPENROAD_CMD) $(uoc_eco)/eco_report.tcl > $(LOG_DIR)/5_eco_report.log 2>&1

@@ -231,6 +231,46 @@ foreach inst [$block getInsts] {
   }
 }
 
+# port buffers to their pins
+# Each moved port's buffer (the output's driver or the input's one load)
+# goes to the first row under its new pin, so that the port net is short
+# and the long wire east lies between the buffer and the port register,
+# where repair below can size and split it. On r19's revision the buffers
+# stayed at the old pins and drove about 127 um, routed up to 390 um, to the
+# moved pins: 8 outputs missed setup by up to 75.3 ps and 214 pins missed
+# the slew limit. Detailed placement below legalizes the moved buffers
+# among the locked cells.
+set first_row [lindex [$block getRows] 0]
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] < [lindex [$first_row getOrigin] 1]} {
+    set first_row $row
+  }
+}
+set row_y [lindex [$first_row getOrigin] 1]
+set row_x [lindex [$first_row getOrigin] 0]
+set site_width [[$first_row getSite] getWidth]
+set port_buffers 0
+foreach entry $queue_pins {
+  set bterm [lindex $entry 1]
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set x [expr {$centre - [[$inst getMaster] getWidth] / 2}]
+  set x [expr {$row_x + $site_width * round(double($x - $row_x) / $site_width)}]
+  $inst setOrient [$first_row getOrient]
+  $inst setLocation $x $row_y
+  incr port_buffers
+}
+puts "eco: $port_buffers uq_ port buffers move to the first row under their pins"
+
 # repair of the port paths, on estimated parasitics
 estimate_parasitics -placement
 report_port_slack moved
@@ -239,7 +279,9 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 
 # Slew and load repair is held to the nets of the port paths, so the nets
-# elsewhere are marked for it alone.
+# elsewhere are marked for it alone. A port path's net longer than
+# UOC_ECO_MAX_WIRE is split, since the estimate counts the straight length
+# and the route can take a longer way through the south strip.
 set open_nets [dict create]
 foreach net [concat $outputs $inputs] {
   dict set open_nets [$net getName] 1
@@ -260,7 +302,7 @@ foreach net [$block getNets] {
     lappend closed_nets $net
   }
 }
-repair_design -verbose
+repair_design -max_wire_length $::env(UOC_ECO_MAX_WIRE) -verbose
 foreach net $closed_nets {
   $net setDoNotTouch 0
 }
