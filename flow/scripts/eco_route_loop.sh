@@ -4,7 +4,7 @@
 # their pins. If it stops with DRT-1231 (a pin that no change touched, found
 # without an access point), the second attempt takes the wires off every
 # signal net, keeps the clock nets' wires and the guides, and routes the
-# whole block again after a fresh global route of every net: on r14 and r17 a further attempt at each stopped pin
+# whole block again: on r14 and r17 a further attempt at each stopped pin
 # only stopped at another scan pin, about 50 minutes each. With
 # UOC_ROUTE_WHOLE=1 the whole block is routed from the first attempt.
 # The files are UOC_ROUTE_STEM (5_4_eco by default) with _sized.odb in and
@@ -22,11 +22,9 @@ stem=$UOC_ROUTE_STEM
 stopped=$results/${stem}_stopped_pins.txt
 : > "$stopped"
 last=2
-export UOC_ROUTE_FRESH_GRT=0
 if [ "${UOC_ROUTE_WHOLE:-0}" = 1 ]; then
   echo "*" >> "$stopped"
   last=1
-  UOC_ROUTE_FRESH_GRT=1
 fi
 for attempt in $(seq 1 $last); do
   $openroad_exe -python -exit "$scripts/eco_clear_pins.py" "$results/${stem}_sized.odb" \
@@ -43,6 +41,5 @@ for attempt in $(seq 1 $last); do
   echo "eco_route_loop: attempt $attempt stopped with DRT-1231 on $pin; the next attempt routes every signal net"
   echo "$pin" >> "$stopped"
   echo "*" >> "$stopped"
-  UOC_ROUTE_FRESH_GRT=1
 done
 exit 1

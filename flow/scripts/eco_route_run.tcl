@@ -4,15 +4,6 @@ set sdc [expr {[info exists ::env(UOC_ROUTE_SDC)] ? $::env(UOC_ROUTE_SDC) : "5_r
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ${stem}_cleared.odb $sdc
 source [file join [file dirname [info script]] global_route_pre.tcl]
-# When every signal net is routed again, every net gets a fresh global
-# route first. On r19's revision the incremental global route gave the 545
-# moved uq_ nets only the room that the other nets' fixed routes left, and
-# they went up to 85 um north of the south edge and back (up to 390 um of
-# wire for 127 um east); the nets that keep their wires lose these guides
-# again in eco_route.
-if {$::env(UOC_ROUTE_FRESH_GRT)} {
-  global_route -congestion_iterations 30 -verbose
-}
 source [file join [file dirname [info script]] eco_route.tcl]
 eco_route $::env(REPORTS_DIR)/${stem}_drc.rpt $::env(LOG_DIR)/${stem}_route.log 0
 check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
