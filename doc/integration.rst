@@ -194,11 +194,17 @@ ECO revision
 ------------
 
 The ECO revision is made from the base's routed database by ``make eco``,
-which runs ``eco/eco.tcl`` and then the flow's final stage. The script moves
-the ``uq_`` pins, repairs the port paths of the ``uq_``, ``pw_`` and
-``redir_`` interfaces with buffers and new sizes, legalizes only the new and
-resized cells, removes the wires of every net whose pins changed and routes
-them again. It adds, resizes and moves no clock buffer or clock gate.
+which runs ``eco/eco.tcl``, routes in sessions of its own, runs the timing
+ECO's threshold-voltage swaps on the routed result and then the flow's final
+stage. The script moves the ``uq_`` pins, moves each ``uq_`` port's buffer
+to the first row under its new pin, repairs the port paths of the ``uq_``,
+``pw_`` and ``redir_`` interfaces with buffers and new sizes (a port-path
+net longer than 100 um is split), legalizes only the moved, new and resized
+cells, and removes the wires of every net whose pins changed. The route then
+routes every signal net again on its guides, the unchanged nets on the
+base's and the changed nets on those of an incremental global route, with
+the clock nets' wires kept. It adds, resizes and moves no clock buffer or
+clock gate.
 
 ============================  ==================================================
 Target                        Result

@@ -393,9 +393,12 @@ if {!$routed} {
 # net whose pins changed loses its wires. So do the nets of the cells beside a touched cell in its row,
 # whose old wires can leave a pin with no access point (DRT-1231) once the
 # neighbour has changed.
+# The clock nets keep their wires, since the tree is frozen: on r19's
+# revision with the moved buffers, 26 clock nets of registers beside a
+# touched cell lost theirs.
 set ::cleared_nets {}
 proc clear_wires {net} {
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     lappend ::cleared_nets $net
     return 1
