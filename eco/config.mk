@@ -17,6 +17,9 @@ export UOC_ECO_PASSES ?= 10
 # leave nets of about 127 um between the port registers and the pins
 export UOC_ECO_MAX_WIRE ?= 100
 
+# share of the nets, by slack, that the revision's fresh global route prefers
+export UOC_ROUTE_CRITICAL_NETS ?= 10
+
 # ECO on the routed database, written as the routed result of this variant
 # The moved pins' nets are routed with the whole block, since on r14 and r19
 # their own route stopped on DRT-1231 at scan and data pins that the ECO had
@@ -31,6 +34,7 @@ uoc-eco:
 	UOC_ECO_START=$(UOC_ECO_START) $(OPENROAD_CMD) $(uoc_eco)/eco.tcl > $(LOG_DIR)/5_eco.log 2>&1
 	if test -f $(RESULTS_DIR)/5_eco_sized.odb; then \
 	  UOC_ROUTE_STEM=5_eco UOC_ROUTE_SDC=5_eco_sized.sdc UOC_ROUTE_WHOLE=1 \
+	  UOC_ROUTE_FRESH_GRT=1 UOC_ROUTE_CRITICAL_NETS=$(UOC_ROUTE_CRITICAL_NETS) \
 	    $(uoc_flow)/scripts/eco_route_loop.sh "$(OPENROAD_CMD)" $(OPENROAD_EXE) $(uoc_flow)/scripts \
 	    $(RESULTS_DIR) $(LOG_DIR) \
 	  && cp $(RESULTS_DIR)/5_eco.odb $(RESULTS_DIR)/5_route.odb \

@@ -4,6 +4,23 @@ set sdc [expr {[info exists ::env(UOC_ROUTE_SDC)] ? $::env(UOC_ROUTE_SDC) : "5_r
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ${stem}_cleared.odb $sdc
 source [file join [file dirname [info script]] global_route_pre.tcl]
+# With UOC_ROUTE_FRESH_GRT=1 every net gets a fresh global route first,
+# with the timing-critical nets preferred in the congestion iterations and
+# the long nets kept off the resistive layers. On r19's ECO revision the
+# guides of an incremental global route sent the moved nets round the
+# south strip (output setup -1,100.6 ps after detailed routing), and a plain
+# fresh global route sent the clock gates' enable nets round (setup
+# -239.7 ps); with both options the same database read +7.5 ps and 0 TNS on
+# global-route parasitics, against -173.5 ps without them. The nets that
+# keep their wires lose these guides again in eco_route.
+if {[info exists ::env(UOC_ROUTE_FRESH_GRT)] && $::env(UOC_ROUTE_FRESH_GRT)} {
+  set ::clock_tree_built 1
+  source $::env(UOC_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  global_route -congestion_iterations 30 -verbose \
+    -critical_nets_percentage $::env(UOC_ROUTE_CRITICAL_NETS) -resistance_aware
+}
 source [file join [file dirname [info script]] eco_route.tcl]
 eco_route $::env(REPORTS_DIR)/${stem}_drc.rpt $::env(LOG_DIR)/${stem}_route.log 0
 check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
