@@ -1,0 +1,115 @@
+r21: make signoff as one command, and the ECO revision's port buffers
+=====================================================================
+
+``make signoff`` from a clean clone
+-----------------------------------
+
+Run r21 is ``make signoff`` in a fresh clone of commit 4f3dbb4 with an
+empty ``build`` folder (work folder r21, 8 threads), started at 12:09 UTC.
+It ran every stage of the base from synthesis to GDS and the views, the
+timing ECO stage included, then the base's own checks and sign-off beside
+the ECO revision. At 13:45 and at 13:54, while the base was in detailed
+routing, the clone was advanced to 26a2758 and then to d7b031b: those
+commits change only the ECO revision's route scripts and ``eco/eco.tcl``,
+which the base had not yet used, so every base stage ran on the same
+content as at 4f3dbb4 (and as at fd62b5d for synthesis to routing).
+
+======================================  ==============  ===========
+Stage                                   Ended (UTC)     Minutes
+======================================  ==============  ===========
+synthesis                               12:12           3
+floorplan and placement                 12:26           14
+clock tree and repair                   12:50           24
+global route and repair                 13:37           47
+detailed route (0 violations)           14:22           45
+timing ECO (17 swaps, no round 2)       14:30           8
+final report and GDS                    14:38           8
+views of the base                       14:42           4
+======================================  ==============  ===========
+
+The routed database ``5_2_route.odb`` has the same MD5 sum as r19's, so the
+committed flow rebuilds r19 exactly at 8 threads, and every figure of the
+base below equals r19's. ``runs/signoff.csv``, written again with
+``--record``, is unchanged.
+
+Base checks (the loop ``signoff-base-checks``):
+
+==========================  ======  =============================================
+Check                       Result  Figure
+==========================  ======  =============================================
+power-sources-same          pass    the feed points equal the committed list
+base-check-placement        fail    utilization 56.4% against 56% (pending)
+base-check-vt               pass    SLVT 11,285 of 59,910 cells, 18.8%
+base-scan-shift             pass    17 chains shift with the chain table
+clock-targets               pass    skew 72 ps, insertion 316 ps
+view-check                  fail    0 misses at SS, 2 at FF (pending, as r19)
+base-channels               pass
+base-signoff                pass    SIGNOFF PASS uoc: 28 passed
+==========================  ======  =============================================
+
+``signoff run signoff/uoc.toml --record`` (signoff 1.6d): every group
+passed, DRC in 943 s, 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record.
+
+The ECO half of the same command ran the scripts of d7b031b, whose route
+had already failed on r19's base (run r23 below). It was stopped at 15:34
+during detailed routing, and the revision's checks then failed for want of
+its database, so ``make signoff`` ended with status 1 after the base had
+passed. The revision was then run again in the same work folder with
+``make signoff-eco`` at commit 8307bc0 (below).
+
+The ECO revision's port buffers
+-------------------------------
+
+On r19's first revision (0624de4) the ``uq_`` output buffers stayed at the
+old pins and drove about 127 um east to the moved pins; the routed nets ran
+up to 390 um (``uq_uop[66]``: 165 um on M5, up to 85 um north of the edge
+and back), since the incremental global route had given the 545 moved nets
+only the room that the other nets' fixed routes left. Output setup missed
+by 75.3 ps.
+
+From 4f3dbb4 ``eco/eco.tcl`` moves each ``uq_`` port's buffer to the first
+row under its new pin, and splits every port-path net over 100 um. On r19's
+final database: 545 buffers moved, repair found 395 slew violations and 574
+long wires, inserted 677 buffers and resized 333 cells; 1,555 cells added,
+moved or resized (limit 1,964). Port slack on placement parasitics: ``uq_``
+outputs +89.2 ps, ``pw_`` inputs +107.5 ps, ``redir_`` outputs +120.3 ps.
+The three routes below start from that same database (work folder e21,
+r19's base).
+
+========  =======  ===========================================  ==============  ============  ==========
+Run       Commit   Guides for the whole-block detailed route    ``uq_`` out     ``pw_`` in    worst setup
+========  =======  ===========================================  ==============  ============  ==========
+r22       4f3dbb4  fresh global route                           -106.1 (1)      -5.1 (1)      -239.7
+r23       26a2758  base's guides, incremental for changed nets  -1,100.6 (195)  -51.3 (13)    -1,100.6
+r21       8307bc0  fresh, 10% critical nets, resistance-aware   see below
+========  =======  ===========================================  ==============  ============  ==========
+
+Slack in ps at SS on extracted parasitics after detailed routing (0
+violations in r22 and r23), with the number of failing ports.
+
+r22's fresh global route made 1,048,340 um of global wire (base 931,144 um)
+and 928,312 um after detailed routing. Its worst path ended at the clock
+gates' enables in ``u_aligner/g_read[2].u_gate_b`` (-239.7 ps, TNS
+-33.9 ns): 118.2 ps of wire into ``u_target_check/wire25987`` and 143.6 ps,
+with 430 ps of slew, from the enable buffer to 18 gate copies. Threshold-voltage
+swaps (393 cells) took it to -165.9 ps only.
+
+r23 kept the base's guides and gave the changed nets those of the
+incremental global route: the register-to-pin paths detoured again, with
+810 ps of wire delay on one segment of ``uq_uop[77]``'s path.
+
+Judged at global route on the same database, on global-route parasitics
+(``estimate_parasitics -global_routing``), each in its own session:
+
+=================================================  ==========  ==========  ============  ============
+Global route                                       worst (ps)  TNS (ns)    ``uq_`` out   ``pw_`` in
+=================================================  ==========  ==========  ============  ============
+fresh                                              -173.5      -2.74       +50.1         -9.7
+fresh, ``-critical_nets_percentage 10
+-resistance_aware``                                +7.5        0.00        +50.5         +116.0
+=================================================  ==========  ==========  ============  ============
+
+The second keeps the critical nets' routes short in the congestion
+iterations and the long nets on the less resistive layers, and is what
+commit 8307bc0 runs for the revision's whole-block route.
