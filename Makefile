@@ -45,7 +45,6 @@ clock-targets:
 # the others, and the target fails at the end if any of them failed.
 base_checks := power-sources-same base-check-placement base-check-vt base-scan-shift clock-targets \
 	view-check base-channels base-signoff
-eco_checks := eco-count eco-count-bad eco-check-placement eco-clock-targets eco-views eco-view-check eco-signoff
 
 # The base's checks and the ECO revision, which starts from the base's final
 # database, run side by side.
@@ -62,12 +61,19 @@ signoff-base-checks:
 	done; \
 	exit $$status
 
+# The revision's checks run side by side once it is built; the view check
+# follows the views that it reads.
 signoff-eco:
 	status=0; \
-	for target in eco $(eco_checks); do \
-	  $(MAKE) $$target || { status=1; echo "make signoff: $$target failed"; }; \
-	done; \
+	$(MAKE) eco || { status=1; echo "make signoff: eco failed"; }; \
+	$(MAKE) -k -j 4 $(addprefix signoff-,$(eco_checks_parallel)) || status=1; \
 	exit $$status
+
+eco_checks_parallel := eco-count eco-count-bad eco-check-placement eco-clock-targets eco-views eco-signoff
+.PHONY: $(addprefix signoff-,$(eco_checks_parallel))
+$(addprefix signoff-,$(eco_checks_parallel)): signoff-%:
+	$(MAKE) $* || { echo "make signoff: $* failed"; exit 1; }
+	if test $* = eco-views; then $(MAKE) eco-view-check || { echo "make signoff: eco-view-check failed"; exit 1; }; fi
 
 power-sources-same: power-sources
 	git diff --exit-code signoff/uoc_power.toml

@@ -137,9 +137,11 @@ writes from the floorplan. Both revisions have the same grid and feed points.
 The static IR drop is budgeted at 2% of the supply on each rail. The block's
 share is 1.0%, measured from its M7 pins at the power of the testbench's
 workload run, with 1.8 mW for each of the nine SRAMs. The drop in the core's
-grid down to those pins takes the rest. Run r12 of the base revision measured
-0.71% on VDD and 0.73% on VSS at 55.6 mW. The figures come from that run,
-and no sign-off run of the ECO revision has measured its own yet.
+grid down to those pins takes the rest. Sign-off of the base on run r19's
+final database (rebuilt the same by r21) measured 0.62% on the worst rail at
+55.0 mW, at the typical corner that sign-off uses for power. These are
+estimates in the sense that the SRAM power is the figure above, not a
+measured one.
 
 Views
 -----
@@ -232,14 +234,13 @@ excepted.
 Known limitations
 -----------------
 
-* The block is not signed off in either revision. Run r12 of the base missed
-  setup by 32.9 ps, and its clock skew (96 ps) and utilization (56.7%)
-  missed their targets.
-* An instruction that crosses the end of a 32-byte window is not handled,
-  and on variable-length code it stops the unit on its next hit until a
-  flush or a reset (*Micro-op cache specification*, section "Known
-  limitations"). The core must deliver only windows whose instructions end
-  inside them.
+* The base revision passes sign-off (run r19, and r21 from one ``make
+  signoff``), but two of the project's own checks miss on it: utilization
+  is 56.4% against 56%, and two figures of the fast timing model lie just
+  outside the view check's tolerance (``ring_data_out`` and
+  ``uq_uop[261]``, 5.3 and 5.7 ps against 5.0 and 5.7 allowed), because
+  their output buffers sit 128 um and 73 um from the pins and the model
+  puts the 4 fF load at the driver. The release is not signed off.
 * A third line ended by one fill beat is always dropped and sets
   ``line_dropped``, which branch-dense code delivered in beats of four
   micro-ops does in ordinary traffic. Dropped lines are not counted.
