@@ -113,3 +113,40 @@ fresh, ``-critical_nets_percentage 10
 The second keeps the critical nets' routes short in the congestion
 iterations and the long nets on the less resistive layers, and is what
 commit 8307bc0 runs for the revision's whole-block route.
+
+The revision in r21
+-------------------
+
+``make signoff-eco`` at 8307bc0 in work folder r21 (started 15:36 UTC, on
+r21's base, which equals r19's) ran ``eco/eco.tcl`` with the same figures
+as on r19 (545 buffers moved, 1,555 cells touched), then the whole-block
+route: the fresh global route with ``-critical_nets_percentage 10
+-resistance_aware`` made 1,025,587 um of global wire with no overflow
+(about 17 minutes), and detailed routing of 62,252 nets, with the 1,199
+clock nets' wires kept, ended with 0 violations and 910,117 um of wire
+(16:11 to 17:00, 8 threads).
+
+Extracted at SS (``eco/eco_report.tcl``):
+
+===========  ========  ========
+Ports        setup     hold
+===========  ========  ========
+uq\_ out     +23.7     +68.7
+uq\_ in      +250.9    +106.8
+pw\_ in      +97.3     +28.3
+pw\_ out     +424.5    +35.2
+redir\_ out  +128.3    +22.8
+===========  ========  ========
+
+Every port budget is met. Internal setup is not: -181.9 ps, TNS -18.7 ns,
+worst at ``u_aligner/g_read[1].u_gate_b/u_icg_copy7/ENA``. The enable net
+from ``u_aligner/place11040`` to the four gate groups' enable buffers runs
+on 224 um of M7 (its guides 231 um of M7), against 23 um of M7 in the
+base; it carries 69.9 fF, and 247 ps pass from that buffer's output to the
+next. The same database read +7.5 ps on global-route parasitics, so the
+estimate of that long M7 detour was some 190 ps short of the extraction:
+the resistance-aware route traded length for layer on the strength of the
+platform's layer resistance, which the flow has not yet set from a measured
+correlation. The timing ECO's swaps (297 cells) took setup to -126.4 ps,
+hold +3.7 ps, so its second round (repair on the extracted parasitics,
+then a route of the changed nets) started at about 17:05.

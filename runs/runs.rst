@@ -55,6 +55,10 @@ r20  fb05805  clock tree and repair       0.0       0.00      +14.3      n/a    
 r20  fb05805  global route and repair     -2.8      n/a       +14.6      0          n/a  n/a    n/a
 r20  fb05805  detailed route, extracted   -29.0     -0.08     +1.3       0          0    n/a    n/a
 r20  e341eb4  timing ECO, sign-off        +3.0      0.00      +1.3       0          0    n/a    22725
+r21  4f3dbb4  timing ECO, signed off      +2.6      0.00      +6.2       0          0    59910  22825
+r22  4f3dbb4  ECO revision, routed        -239.7    -33.93    +1.3       0          0    n/a    n/a
+r23  26a2758  ECO revision, routed        -1100.6   -39.44    +6.1       0          0    n/a    n/a
+r21  8307bc0  ECO revision, routed        -181.9    -18.74    +3.7       0          0    n/a    n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run are kept in ``signoff.csv``,
@@ -79,4 +83,6 @@ timing ECO without a route, and the views without driving cells, with r18's
 global route in the same record) and r19 (the base rebuilt from an empty
 folder, its timing ECO and SIGNOFF PASS, and the hold cells), with the ECO
 revision on r19's base in a record of its own) and r20 (hold repair with
-HB4xp67, not kept).
+HB4xp67, not kept), and r21 (``make signoff`` as one command from a clean
+clone, and the ECO revision's port buffers with the three routes r22, r23
+and r21's own).
