@@ -12,6 +12,12 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 source $::env(UOC_SDC)
 set_propagated_clock [all_clocks]
+# The route's constraints are written now, before the port-path repair
+# below adds its false paths. Written at the end (up to 0ae4267), they
+# carried those exceptions into the route session, whose critical-net
+# global route then saw only the port paths as timed: on r21's revision it
+# put the clock gates' enable net on 224 um of M7 (setup -181.9 ps).
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco_sized.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -456,4 +462,3 @@ global_route -end_incremental
 # wires and without guides (r14, r19), so the next attempt could not route
 # the block.
 orfs_write_db $::env(RESULTS_DIR)/5_eco_sized.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_eco_sized.sdc

@@ -15,7 +15,6 @@ source [file join [file dirname [info script]] global_route_pre.tcl]
 # keep their wires lose these guides again in eco_route.
 if {[info exists ::env(UOC_ROUTE_FRESH_GRT)] && $::env(UOC_ROUTE_FRESH_GRT)} {
   set ::clock_tree_built 1
-  source $::env(UOC_SDC)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   global_route -congestion_iterations 30 -verbose \
