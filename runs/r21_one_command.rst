@@ -110,9 +110,11 @@ fresh, ``-critical_nets_percentage 10
 -resistance_aware``                                +7.5        0.00        +50.5         +116.0
 =================================================  ==========  ==========  ============  ============
 
-The second keeps the critical nets' routes short in the congestion
-iterations and the long nets on the less resistive layers, and is what
-commit 8307bc0 runs for the revision's whole-block route.
+These two sessions loaded ``5_eco_sized.sdc``, which ``eco/eco.tcl`` wrote
+after its port-path repair had declared every other path false (see below),
+so they timed the port paths and the port inputs' capture registers alone.
+The second route is what commit 8307bc0 runs for the revision's
+whole-block route.
 
 The revision in r21
 -------------------
@@ -143,10 +145,37 @@ worst at ``u_aligner/g_read[1].u_gate_b/u_icg_copy7/ENA``. The enable net
 from ``u_aligner/place11040`` to the four gate groups' enable buffers runs
 on 224 um of M7 (its guides 231 um of M7), against 23 um of M7 in the
 base; it carries 69.9 fF, and 247 ps pass from that buffer's output to the
-next. The same database read +7.5 ps on global-route parasitics, so the
-estimate of that long M7 detour was some 190 ps short of the extraction:
-the resistance-aware route traded length for layer on the strength of the
-platform's layer resistance, which the flow has not yet set from a measured
-correlation. The timing ECO's swaps (297 cells) took setup to -126.4 ps,
-hold +3.7 ps, so its second round (repair on the extracted parasitics,
+next. The threshold-voltage swaps (297 cells) took setup to -126.4 ps, hold
++3.7 ps, and the second round (sizing on the extracted parasitics, 41 cells,
 then a route of the changed nets) started at about 17:05.
+
+Cause
+~~~~~
+
+The route session loaded ``5_eco_sized.sdc``, and ``eco/eco.tcl`` wrote it
+after its repair had set false paths from every input but the ``uq_`` and
+``pw_`` ones and to every endpoint but the port paths' (a session on
+``5_eco_cleared.odb`` with that file finds no path to the clock gate above;
+the file holds five false-path commands against the routed revision's
+three). So the critical-net global route ranked the nets by the port paths
+alone, and the gates' enable net was not among the nets it preferred. The
+same held for the two judging sessions above.
+
+Commit 16128fa writes the route's constraints before the repair. Judged
+again at global route on r21's revision database with the full constraints
+(``5_route.sdc`` of the routed revision, from a clean session), 2 threads:
+
+=================================================  ==========  ==========  ============  ============  =============
+Global route                                       worst (ps)  TNS (ns)    ``uq_`` out   ``pw_`` in    gate enable
+=================================================  ==========  ==========  ============  ============  =============
+fresh                                              -433.2      -67.81      +27.4         +32.1         -135.6
+fresh, ``-critical_nets_percentage 10
+-resistance_aware``                                +1.9        0.00        +76.1         +30.8         +87.3
+=================================================  ==========  ==========  ============  ============  =============
+
+"Gate enable" is ``u_aligner/g_read[1].u_gate_b/u_icg_copy7/ENA``. The
+global route is not the same at another thread count (1,023,741 um of
+wire at 2 threads against 1,025,587 um at 8 on the same input), so these
+figures judge the options, not the run. Run r24 (work folder r24, on r21's
+base) is the revision at 16128fa; it started at 17:38 UTC and its result is
+not in this record.
