@@ -173,9 +173,11 @@ fresh, ``-critical_nets_percentage 10
 -resistance_aware``                                +1.9        0.00        +76.1         +30.8         +87.3
 =================================================  ==========  ==========  ============  ============  =============
 
-"Gate enable" is ``u_aligner/g_read[1].u_gate_b/u_icg_copy7/ENA``. The
-global route is not the same at another thread count (1,023,741 um of
-wire at 2 threads against 1,025,587 um at 8 on the same input), so these
-figures judge the options, not the run. Run r24 (work folder r24, on r21's
+"Gate enable" is ``u_aligner/g_read[1].u_gate_b/u_icg_copy7/ENA``. Run
+r24's own global route at 8 threads made 1,017,343 um of wire, the same as
+the second judging session at 2 threads, so that session's figures are
+those of r24's global route. (With the old constraints, a judging session
+at 2 threads made 1,023,741 um against 1,025,587 um in r21's route at 8;
+the cause of that difference was not found.) Run r24 (work folder r24, on r21's
 base) is the revision at 16128fa; it started at 17:38 UTC and its result is
 not in this record.
