@@ -179,5 +179,11 @@ the second judging session at 2 threads, so that session's figures are
 those of r24's global route. (With the old constraints, a judging session
 at 2 threads made 1,023,741 um against 1,025,587 um in r21's route at 8;
 the cause of that difference was not found.) Run r24 (work folder r24, on r21's
-base) is the revision at 16128fa; it started at 17:38 UTC and its result is
-not in this record.
+base) is the revision at 16128fa, started at 17:38 UTC with ``make
+signoff-eco``. Its detailed route ended at about 19:10 with 0 violations.
+Extracted at SS (``eco/eco_report.tcl``): worst setup -36.7 ps, TNS
+-0.22 ns, hold +5.7 ps; ``uq_`` outputs +12.3 ps, ``pw_`` inputs +11.8 ps,
+``redir_`` outputs +100.1 ps, every port budget met. The timing ECO's swaps
+were running when this was written; no sign-off run has read r24. r21's
+own second round was stopped at 18:15 to free the cores, and its figures
+are not recorded.
