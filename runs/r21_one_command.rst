@@ -184,6 +184,20 @@ signoff-eco``. Its detailed route ended at about 19:10 with 0 violations.
 Extracted at SS (``eco/eco_report.tcl``): worst setup -36.7 ps, TNS
 -0.22 ns, hold +5.7 ps; ``uq_`` outputs +12.3 ps, ``pw_`` inputs +11.8 ps,
 ``redir_`` outputs +100.1 ps, every port budget met. The timing ECO's swaps
-were running when this was written; no sign-off run has read r24. r21's
+took 44 cells and gave +0.3 ps of setup, TNS 0, and +5.7 ps of hold at SS,
+TT and FF, with no second round. The revision's checks then ran side by
+side (``make -k -j 4``): 1,599 of 65,482 base cells touched (2.44%, limit
+1,964), and the count fails on the 4% copy; skew 71 ps and insertion
+320 ps; the placement targets find the ``uq_`` pins on the east half and
+fail only on utilization (56.6%); the view check fails at SS on
+``ring_data_out`` (8.7 ps against 8.5 allowed, the base's output buffer far
+from its pin). ``signoff run signoff/uoc_eco.toml --record`` (signoff
+1.6d): frozen, DRC, LVS, IR drop, power, routing, equivalence, gate-level
+simulation, crossings, coverage and corners passed; internal setup passed
+(its pending row is to be removed); output setup missed by 7.9 ps at one
+port (``uq_uop[81]``, 1 of 725 endpoints); signal slew missed at 343 pins
+at SS (worst ``output938/A`` 713 ps, ``place13762/A`` 680 ps), 90 at TT
+and 59 at FF, in both modes: long nets into moved port buffers and
+repeaters that the repair on placement parasitics left unsplit. r21's
 own second round was stopped at 18:15 to free the cores, and its figures
 are not recorded.
