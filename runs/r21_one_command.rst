@@ -198,6 +198,12 @@ simulation, crossings, coverage and corners passed; internal setup passed
 port (``uq_uop[81]``, 1 of 725 endpoints); signal slew missed at 343 pins
 at SS (worst ``output938/A`` 713 ps, ``place13762/A`` 680 ps), 90 at TT
 and 59 at FF, in both modes: long nets into moved port buffers and
-repeaters that the repair on placement parasitics left unsplit. r21's
+repeaters that the repair on placement parasitics left unsplit. The tool's
+last line::
+
+    SIGNOFF FAIL uoc_eco (not signed off): 27 passed; failed: slack; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The slack group failed also because the pending row for internal setup had
+nothing left under it; that row is removed. r21's
 own second round was stopped at 18:15 to free the cores, and its figures
 are not recorded.
