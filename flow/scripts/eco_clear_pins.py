@@ -113,9 +113,11 @@ def over_a_pin(wire):
                 layer = via.getTopLayer().getName()
 
 
+# A clock net keeps its wires here too (see eco_legalize.tcl).
 cleared = []
 for net in block.getNets():
-    if routed(net) and net.getName() not in names and over_a_pin(net.getWire()):
+    if (routed(net) and net.getSigType() != "CLOCK" and net.getName() not in names
+            and over_a_pin(net.getWire())):
         cleared.append(net)
 for net in cleared:
     odb.dbWire.destroy(net.getWire())

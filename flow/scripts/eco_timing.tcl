@@ -22,81 +22,12 @@ repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_
   -max_iterations $::env(UOC_ECO_SETUP_ROUNDS) -verbose
 repair_timing -hold -hold_margin $::env(UOC_ECO_HOLD_MARGIN) -verbose
 
-# only new and resized cells are legalized; a swap between
-# threshold-voltage twins keeps the outline
-proc same_outline {a b} {
-  return [expr {[regsub {_ASAP7_75t_[A-Z]+$} $a {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $b {}]}]
-}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  lassign [dict get $before $name] location orient master
-  if {$location eq [$inst getLocation] && [same_outline $master [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets to route again: those of every new, moved or resized cell, and those
-# of the cells beside them in the row, whose old wires can leave a pin with
-# no access point (DRT-1231) once the neighbour has changed. A swap between
-# threshold-voltage twins keeps its wires.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  if {![dict exists $before $name]} {
-    lappend touched $inst
-    continue
-  }
-  lassign [dict get $before $name] location orient master
-  if {$location ne [lindex $now 0] || $orient ne [lindex $now 1] || ![same_outline $master [lindex $now 2]]} {
-    lappend touched $inst
-  }
-}
-set cleared 0
-proc clear_wires {net} {
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    return 1
-  }
-  return 0
-}
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set halo [expr {$dbu / 2}]
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    incr cleared [clear_wires [$iterm getNet]]
-  }
-  set box [$inst getBBox]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry low high neighbour
-    if {$high < [$box xMin] - $halo || $low > [$box xMax] + $halo} {
-      continue
-    }
-    foreach iterm [$neighbour getITerms] {
-      incr cleared [clear_wires [$iterm getNet]]
-    }
-  }
-}
-# A pin swap changes a net's pins and leaves the cell as it was.
-dict for {name pins} [net_pins] {
-  if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
-    incr cleared [clear_wires [$block findNet $name]]
-  }
-}
+# only new and resized cells are legalized, and the nets of the touched
+# cells and their row neighbours lose their wires (eco_legalize.tcl)
+source [file join [file dirname [info script]] eco_legalize.tcl]
+eco_legalize $before
+set touched [eco_touched_cells $before]
+set cleared [eco_clear_touched $touched $connections]
 puts "eco_timing: [llength $touched] cells added, moved or resized; $cleared nets lose their wires"
 global_route -end_incremental
 
