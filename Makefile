@@ -31,8 +31,12 @@ views:
 	$(orfs) uoc-views
 
 # Liberty against the routed design at each corner, then on an altered Liberty that must fail
+# The bad-input run reads the design side that the check writes, so the two
+# run one after the other, even under make -j (on r25 they ran side by side
+# and the bad-input run found no design figures), and the bad-input run
+# also follows a check that failed.
 view-check:
-	$(orfs) uoc-view-check uoc-view-check-bad
+	status=0; $(orfs) uoc-view-check || status=1; $(orfs) uoc-view-check-bad || status=1; exit $$status
 
 rc-correlation:
 	$(orfs) uoc-rc-correlation
@@ -159,6 +163,9 @@ orfs_eco = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/eco/config.mk WORK_HO
 eco: eco-sdc
 	mkdir -p $(eco_work)
 	$(orfs_eco) uoc-eco
+	$(orfs_eco) uoc-eco-repair
+	$(orfs_eco) uoc-eco-timing
+	$(orfs_eco) uoc-eco-repair UOC_ECO_FIX_STEM=5_eco_fix2
 	$(orfs_eco) uoc-eco-timing
 	$(orfs_eco) do-finish do-gds
 	$(MAKE) eco-count
@@ -185,7 +192,7 @@ eco-views:
 	$(orfs_eco) uoc-views
 
 eco-view-check:
-	$(orfs_eco) uoc-view-check uoc-view-check-bad
+	status=0; $(orfs_eco) uoc-view-check || status=1; $(orfs_eco) uoc-view-check-bad || status=1; exit $$status
 
 eco-clock-targets:
 	$(orfs_eco) uoc-clock-targets

@@ -44,6 +44,45 @@ uoc-eco:
 	  UOC_ECO_RESULT=$$result $(OPENROAD_CMD) $(uoc_eco)/eco_report.tcl > $(LOG_DIR)/5_eco_report.log 2>&1
 	grep -h '^eco:\|^port slack\|^worst slack\|^tns' $(LOG_DIR)/5_eco.log $(LOG_DIR)/5_eco_report.log
 
+# slew repair on the routed revision's extraction (eco_repair.tcl), and a
+# route of the changed nets; with nothing to repair the routed database
+# stays as it is
+# The whole block is routed again, with the clock nets' wires kept: on r25 a
+# route of the changed nets alone stopped after 25 minutes on DRT-1231 at a
+# line-builder register that the repair had not touched, as on r14 and r19.
+# A net with a pin within UOC_ECO_FIX_MARGIN percent of the slew limit gets a
+# repeater half-way along its route: on r24, 218 nets were over the limit
+# and 316 within 10% of it, against about 365 cells left under the 3% limit.
+export UOC_ECO_FIX_MARGIN ?= 5
+export UOC_ECO_REPEATER ?= BUFx4_ASAP7_75t_L
+# Output buffers farther from their pins than this, in um, move beside them.
+# On the base (r19) the view check missed at FF on the outputs whose buffers
+# stood 128 um and 73 um from their pins (ring_data_out and uq_uop[261]), and
+# passed on miss_valid at 84 um; in the revision ring_data_out (127 um) is
+# the only output other than uq_ beyond 100 um.
+export UOC_ECO_OUTPUT_REACH ?= 100
+# The stage runs twice, before and after the timing ECO's swaps (Makefile),
+# each round with files of its own: on r25 the first round left 11 pins
+# over the limit at SS (worst 352 ps), on nets that the listing had passed
+# or on halves of split nets.
+UOC_ECO_FIX_STEM ?= 5_eco_fix
+export UOC_ECO_FIX_STEM
+.PHONY: uoc-eco-repair
+uoc-eco-repair:
+	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	UOC_EXTRACT_ODB=$(RESULTS_DIR)/5_route.odb UOC_EXTRACT_SPEF=$(RESULTS_DIR)/$(UOC_ECO_FIX_STEM)_before.spef \
+	  $(OPENROAD_CMD) $(uoc_flow)/scripts/extract.tcl > $(LOG_DIR)/$(UOC_ECO_FIX_STEM)_extract.log 2>&1
+	rm -f $(RESULTS_DIR)/$(UOC_ECO_FIX_STEM)_sized.odb
+	CORNERS='slow fast typ' $(OPENROAD_CMD) $(uoc_eco)/eco_repair.tcl > $(LOG_DIR)/$(UOC_ECO_FIX_STEM).log 2>&1
+	grep '^eco_repair:' $(LOG_DIR)/$(UOC_ECO_FIX_STEM).log
+	if test -f $(RESULTS_DIR)/$(UOC_ECO_FIX_STEM)_sized.odb; then \
+	  UOC_ROUTE_STEM=$(UOC_ECO_FIX_STEM) UOC_ROUTE_WHOLE=1 CORNERS='slow fast typ' \
+	    $(uoc_flow)/scripts/eco_route_loop.sh "$(OPENROAD_CMD)" $(OPENROAD_EXE) $(uoc_flow)/scripts \
+	    $(RESULTS_DIR) $(LOG_DIR) \
+	  && cp $(RESULTS_DIR)/$(UOC_ECO_FIX_STEM).odb $(RESULTS_DIR)/5_route.odb \
+	  && cp $(RESULTS_DIR)/$(UOC_ECO_FIX_STEM).sdc $(RESULTS_DIR)/5_route.sdc; \
+	fi
+
 # placement targets with the micro-op bus on the east half
 # flow/place.mk has already set the name to the placed database
 UOC_PLACED_ODB = $(RESULTS_DIR)/6_final.odb
