@@ -167,6 +167,7 @@ eco: eco-sdc
 	$(orfs_eco) uoc-eco-timing
 	$(orfs_eco) uoc-eco-repair UOC_ECO_FIX_STEM=5_eco_fix2
 	$(orfs_eco) uoc-eco-timing
+	$(orfs_eco) uoc-eco-slew-swaps
 	$(orfs_eco) do-finish do-gds
 	$(MAKE) eco-count
 

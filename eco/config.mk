@@ -83,6 +83,20 @@ uoc-eco-repair:
 	  && cp $(RESULTS_DIR)/$(UOC_ECO_FIX_STEM).sdc $(RESULTS_DIR)/5_route.sdc; \
 	fi
 
+# threshold-voltage swaps of the drivers of the nets that are still near the
+# slew limit after the repair's rounds (eco_slew_swaps.tcl), applied with
+# every wire kept
+export UOC_ECO_SWAP_MARGIN ?= 2
+.PHONY: uoc-eco-slew-swaps
+uoc-eco-slew-swaps:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	CORNERS='slow fast typ' $(OPENROAD_CMD) $(uoc_eco)/eco_slew_swaps.tcl > $(LOG_DIR)/5_5_eco_slew_swaps.log 2>&1
+	grep '^eco_slew_swaps:' $(LOG_DIR)/5_5_eco_slew_swaps.log
+	UOC_APPLY_IN=5_route.odb UOC_APPLY_SWAPS=5_5_eco_slew_swaps.tsv UOC_APPLY_OUT=5_5_eco_slew.odb \
+	  CORNERS='slow fast typ' $(OPENROAD_CMD) $(uoc_flow)/scripts/eco_apply.tcl > $(LOG_DIR)/5_5_eco_slew_apply.log 2>&1
+	grep '^eco_apply:' $(LOG_DIR)/5_5_eco_slew_apply.log
+	cp $(RESULTS_DIR)/5_5_eco_slew.odb $(RESULTS_DIR)/5_route.odb
+
 # placement targets with the micro-op bus on the east half
 # flow/place.mk has already set the name to the placed database
 UOC_PLACED_ODB = $(RESULTS_DIR)/6_final.odb
