@@ -196,8 +196,10 @@ ECO revision
 ------------
 
 The ECO revision is made from the base's routed database by ``make eco``,
-which runs ``eco/eco.tcl``, routes in sessions of its own, runs the timing
-ECO's threshold-voltage swaps on the routed result and then the flow's final
+which runs ``eco/eco.tcl``, routes in sessions of its own, repairs slew on
+the routed result's extraction (``eco/eco_repair.tcl``) before and after the
+timing ECO's threshold-voltage swaps, swaps the drivers of nets still near
+the slew limit (``eco/eco_slew_swaps.tcl``) and then runs the flow's final
 stage. The script moves the ``uq_`` pins, moves each ``uq_`` port's buffer
 to the first row under its new pin, repairs the port paths of the ``uq_``,
 ``pw_`` and ``redir_`` interfaces with buffers and new sizes (a port-path
@@ -205,8 +207,20 @@ net longer than 100 um is split), legalizes only the moved, new and resized
 cells, and removes the wires of every net whose pins changed. The route then
 routes every signal net again on its guides, the unchanged nets on the
 base's and the changed nets on those of an incremental global route, with
-the clock nets' wires kept. It adds, resizes and moves no clock buffer or
-clock gate.
+the clock nets' wires kept. The repair then puts one repeater half-way
+along the route of every net with a pin within 5% of the slew limit on the
+extraction, since the moved port nets are routed about twice their straight
+length round the SRAMs; it moves the one output buffer that stands over
+100 um from its pin (``ring_data_out``) to the core's edge beside it, and
+routes the whole block again with the clock nets' wires kept. No step adds,
+resizes or moves a clock buffer or clock gate. On run r25 (commit 67635da)
+the revision touched 1,883 of the base's 65,482 cells (2.88%, limit 1,964)
+and passed sign-off (SIGNOFF PASS uoc_eco: 29 passed): setup +2.6 ps, hold
++4.6 ps, the ``uq_`` outputs +56.1 ps, the ``pw_`` inputs +15.2 ps and the
+``redir_`` outputs +101.6 ps at SS, skew 70 ps, insertion 318 ps, IR drop
+0.62% at 56.3 mW (estimates, as for the base), and its timing models pass
+the view check at SS and FF. Its utilization is 56.7%, over the 56% target
+(see below).
 
 ============================  ==================================================
 Target                        Result
@@ -234,13 +248,16 @@ excepted.
 Known limitations
 -----------------
 
-* The base revision passes sign-off (run r19, and r21 from one ``make
-  signoff``), but two of the project's own checks miss on it: utilization
-  is 56.4% against 56%, and two figures of the fast timing model lie just
-  outside the view check's tolerance (``ring_data_out`` and
+* Both revisions pass sign-off (the base on run r19, and r21 from one
+  ``make signoff``; the ECO revision on run r25), but two of the project's
+  own checks miss: utilization is 56.4% in the base and 56.7% in the ECO
+  revision against 56%, and two figures of the base's fast timing model lie
+  just outside the view check's tolerance (``ring_data_out`` and
   ``uq_uop[261]``, 5.3 and 5.7 ps against 5.0 and 5.7 allowed), because
   their output buffers sit 128 um and 73 um from the pins and the model
-  puts the 4 fF load at the driver. The release is not signed off.
+  puts the 4 fF load at the driver. The ECO revision's models pass, since
+  its repair puts those buffers at their pins. The release is not signed
+  off.
 * A third line ended by one fill beat is always dropped and sets
   ``line_dropped``, which branch-dense code delivered in beats of four
   micro-ops does in ordinary traffic. Dropped lines are not counted.

@@ -59,11 +59,20 @@ r21  4f3dbb4  timing ECO, signed off      +2.6      0.00      +6.2       0      
 r22  4f3dbb4  ECO revision, routed        -239.7    -33.93    +1.3       0          0    n/a    n/a
 r23  26a2758  ECO revision, routed        -1100.6   -39.44    +6.1       0          0    n/a    n/a
 r21  8307bc0  ECO revision, routed        -181.9    -18.74    +3.7       0          0    n/a    n/a
+r24  16128fa  ECO revision, routed        -36.7     -0.22     +5.7       0          0    n/a    n/a
+r24  16128fa  ECO revision, timing ECO    +0.3      0.00      +5.7       0          0    n/a    n/a
+r25  10678e7  ECO slew repair, round 1    -22.3     -0.11     +4.8       0          0    n/a    n/a
+r25  10678e7  ECO round 1, sign-off       +2.7      0.00      +4.8       0          0    n/a    n/a
+r25  10678e7  ECO slew repair, round 2    +2.6      0.00      +4.6       0          0    n/a    n/a
+r25  67635da  ECO slew swaps, signed off  +2.6      0.00      +4.6       0          0    n/a    22952
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
-The main figures of the last whole sign-off run are kept in ``signoff.csv``,
-which ``signoff run signoff/uoc.toml --record`` writes (run r19, its final
-database after the timing ECO, in work folder r19: SIGNOFF PASS).
+The main figures of the last whole sign-off run of each configuration are
+kept in ``signoff.csv``, which ``signoff run ... --record`` writes: rows
+``uoc`` from ``signoff/uoc.toml`` on run r19's final database after the
+timing ECO (work folder r19, SIGNOFF PASS; r21 rebuilt the same database),
+rows ``uoc_eco`` from ``signoff/uoc_eco.toml`` on run r25's final database
+(work folder r25, SIGNOFF PASS).
 
 Cells are standard cells of the synthesized netlist (r01, r02, r04) or of the
 placed design without taps (r03). Slack of r01 is the floorplan-stage
@@ -85,4 +94,6 @@ folder, its timing ECO and SIGNOFF PASS, and the hold cells), with the ECO
 revision on r19's base in a record of its own) and r20 (hold repair with
 HB4xp67, not kept), and r21 (``make signoff`` as one command from a clean
 clone, and the ECO revision's port buffers with the three routes r22, r23
-and r21's own).
+and r21's own, and r24, the revision on the full constraints), and r25
+(the ECO revision's slew repair on its routed extraction, its slew swaps and
+SIGNOFF PASS).
