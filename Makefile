@@ -13,7 +13,7 @@ orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=
 
 .PHONY: power-sources bench-assertions synth floorplan place cts route eco-timing final views view-check rc-correlation clock-targets signoff clean
 .PHONY: power-sources-same base-check-placement base-check-vt base-scan-shift base-channels base-signoff
-.PHONY: eco eco-sdc eco-count eco-count-bad eco-views eco-view-check eco-clock-targets eco-check-placement eco-signoff
+.PHONY: eco eco-sdc eco-count eco-count-bad eco-views eco-view-check eco-clock-targets eco-check-placement eco-check-vt eco-scan-shift eco-signoff
 
 synth floorplan place cts route:
 	mkdir -p $(work)
@@ -73,7 +73,7 @@ signoff-eco:
 	$(MAKE) -k -j 4 $(addprefix signoff-,$(eco_checks_parallel)) || status=1; \
 	exit $$status
 
-eco_checks_parallel := eco-count eco-count-bad eco-check-placement eco-clock-targets eco-views eco-signoff
+eco_checks_parallel := eco-count eco-count-bad eco-check-placement eco-check-vt eco-scan-shift eco-clock-targets eco-views eco-signoff
 .PHONY: $(addprefix signoff-,$(eco_checks_parallel))
 $(addprefix signoff-,$(eco_checks_parallel)): signoff-%:
 	$(MAKE) $* || { echo "make signoff: $* failed"; exit 1; }
@@ -197,6 +197,15 @@ eco-view-check:
 
 eco-clock-targets:
 	$(orfs_eco) uoc-clock-targets
+
+eco-check-vt:
+	$(orfs_eco) check-vt UOC_VT_ODB=$(eco_results)/6_final.odb
+
+# the chains are the base's, which the ECO keeps; the work folder is the
+# revision's own, since make signoff runs the base's scan shift beside it
+eco-scan-shift:
+	$(MAKE) -f tests/scan_shift/scan_shift.mk scan-shift SCAN_ODB=$(eco_results)/6_final.odb \
+	  SCAN_CHAINS=$(results)/scan_chains.tsv scan_shift_work=$(eco_work)/scan_shift
 
 eco-check-placement:
 	$(orfs_eco) eco-check-placement eco-check-placement-bad

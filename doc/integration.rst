@@ -236,6 +236,9 @@ Target                        Result
 ``make eco-clock-targets``    skew and insertion delay of the unchanged tree
 ``make eco-check-placement``  placement targets with the micro-op bus on the
                               east half, then on the base, which must fail
+``make eco-check-vt``         the SLVT share of the revision's cells
+``make eco-scan-shift``       a shift through all 17 scan chains of the
+                              revision's netlist, in the base's chain order
 ``make eco-signoff``          ``signoff run signoff/uoc_eco.toml``
 ============================  ==================================================
 

@@ -182,6 +182,11 @@ count fails on the 4% copy (2,620 touched); skew 70 ps and insertion 318 ps
 +273.3 ps); the placement targets find the ``uq_`` pins on the east half and
 fail only on utilization, 56.7% against 56% (r24: 56.6%; the base: 56.4%),
 which stays pending with the base's.
+Run by hand on the same database after the sign-off, and then added to the
+revision's checks in the Makefile (``eco-check-vt``, ``eco-scan-shift``):
+the SLVT share is 18.6% (11,331 of 60,868 cells, limit 35%), and a shift
+through all 17 chains of its netlist, in the base's chain table, passes
+(1,274 scan-out samples and 386,280 flop samples checked).
 
 The first sign-off of the final database failed only because the pending
 rows for slew had nothing left under them; with the rows removed,
