@@ -204,6 +204,15 @@ tool's last line::
 
 The figures are in ``runs/signoff.csv`` under ``uoc_eco``.
 
+Run r26 (work folder r26, build folder ``/var/cache/uoc-r26``, a clean
+clone of 5f5e15c) started at 00:17 UTC from r24's ``uoc-eco`` result and
+runs the later stages of ``make eco`` with the committed Makefile. By 01:10
+its first repair round had made the same repair database (MD5 f3154943...
+for ``5_eco_fix_sized.odb``) and, after its whole-block route at 8 threads,
+the same routed database as r25 (MD5 f79f4a7e... for ``5_eco_fix.odb``),
+and its timing ECO chose the same 43 swaps. Its second round and its final
+database had not ended when this record was written.
+
 Not run: the revision's later stages from an empty folder in one ``make
 eco`` at 67635da. r25 ran them by hand, in the Makefile's order, from r24's
 ``uoc-eco`` result, whose scripts have not changed since 16128fa (except
