@@ -210,8 +210,23 @@ runs the later stages of ``make eco`` with the committed Makefile. By 01:10
 its first repair round had made the same repair database (MD5 f3154943...
 for ``5_eco_fix_sized.odb``) and, after its whole-block route at 8 threads,
 the same routed database as r25 (MD5 f79f4a7e... for ``5_eco_fix.odb``),
-and its timing ECO chose the same 43 swaps. Its second round and its final
-database had not ended when this record was written.
+and its timing ECO chose the same 43 swaps. Its second round, slew swaps,
+final stage and GDS ended at 02:03 UTC with the same final database as
+r25 (MD5 4be0117f... for ``6_final.odb``). The revision's checks then ran
+side by side as ``make signoff`` runs them (``make -k -j 4`` of the
+``signoff-eco-*`` targets) and gave r25's figures: eco changes 1,883 of
+65,482 base cells touched (2.88%, limit 1,964) and the 4% copy failing as
+it must, SLVT 11,331 of 60,868 cells, scan shift through every chain
+passing, skew 70 ps and insertion 318 ps, the view check with 0 failures
+at slow and fast (its altered Liberty failing as it must), and
+``signoff run signoff/uoc_eco.toml --record``::
+
+    SIGNOFF PASS uoc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``eco-check-placement`` failed on utilization alone (56.7% against 52 to
+56%, the pending row), so the chain ended with exit status 2 at 02:16 UTC.
+The figures that r26's ``--record`` wrote equal r25's, which
+``signoff.csv`` holds.
 
 Not run: the revision's later stages from an empty folder in one ``make
 eco`` at 67635da. r25 ran them by hand, in the Makefile's order, from r24's

@@ -65,6 +65,7 @@ r25  10678e7  ECO slew repair, round 1    -22.3     -0.11     +4.8       0      
 r25  10678e7  ECO round 1, sign-off       +2.7      0.00      +4.8       0          0    n/a    n/a
 r25  10678e7  ECO slew repair, round 2    +2.6      0.00      +4.6       0          0    n/a    n/a
 r25  67635da  ECO slew swaps, signed off  +2.6      0.00      +4.6       0          0    n/a    22952
+r26  5f5e15c  ECO slew swaps, signed off  +2.6      0.00      +4.6       0          0    n/a    22952
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run of each configuration are
@@ -96,4 +97,5 @@ HB4xp67, not kept), and r21 (``make signoff`` as one command from a clean
 clone, and the ECO revision's port buffers with the three routes r22, r23
 and r21's own, and r24, the revision on the full constraints), and r25
 (the ECO revision's slew repair on its routed extraction, its slew swaps and
-SIGNOFF PASS).
+SIGNOFF PASS, with r26, which repeats r25's stages with the committed
+Makefile from a clean clone, in the same record).
