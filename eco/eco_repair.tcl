@@ -37,7 +37,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] .. flow scripts eco_states.tcl]
 source [file join [file dirname [info script]] .. flow scripts eco_legalize.tcl]
-source [file join [file dirname [info script]] .. flow scripts output_buffers.tcl]
 
 proc report_repair {label} {
   puts "eco_repair: $label"
@@ -103,15 +102,65 @@ foreach name $pins {
 puts "eco_repair: [dict size $open_nets] nets over the listing limit"
 
 # 1b. output buffers far from their pins
+# The hand-off Liberty puts an output's load at its driver, so an output
+# buffer far from its pin leaves the wire between them out of the model's
+# arc: on r24 the revision's view check failed at SS on ring_data_out
+# (8.7 ps against 8.5 ps allowed), whose buffer stood 127 um from the pin.
 # Every output buffer (other than the uq_ ones, which eco.tcl has put under
 # their pins) that stands more than UOC_ECO_OUTPUT_REACH from its pin moves
-# to the core's edge beside the pin (output_buffers.tcl, which gives the
-# reason), and a repeater goes half-way between its driver and its new
-# place.
+# to the core's edge beside the pin, and its nets are repaired with the rest.
+set core [$block getCoreArea]
+set rows [$block getRows]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set site_width [[[lindex $rows 0] getSite] getWidth]
+set row_orients [dict create]
+foreach row $rows {
+  dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set reach [expr {$::env(UOC_ECO_OUTPUT_REACH) * $dbu}]
+set output_moves 0
 set moved_inputs [dict create]
 set sta_nets $open_nets
-foreach move [move_output_buffers $::env(UOC_ECO_OUTPUT_REACH) {uq_*} eco_repair] {
-  lassign $move inst inet x y
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [string match uq_* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  set inst [[lindex $drivers 0] getInst]
+  if {![string match output* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ibox [$inst getBBox]
+  set distance [expr {abs(([$ibox xMin] + [$ibox xMax]) / 2 - $px) + abs(([$ibox yMin] + [$ibox yMax]) / 2 - $py)}]
+  if {$distance <= $reach} {
+    continue
+  }
+  set width [[$inst getMaster] getWidth]
+  set x [expr {min(max($px - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set x [expr {[$core xMin] + $site_width * (($x - [$core xMin]) / $site_width)}]
+  set y [expr {min(max($py - $row_height / 2, [$core yMin]), [$core yMax] - $row_height)}]
+  set y [expr {[$core yMin] + $row_height * (($y - [$core yMin]) / $row_height)}]
+  if {![dict exists $row_orients $y]} {
+    utl::error FLW 138 "eco_repair: no row at y $y for [$inst getName]"
+  }
+  puts [format "eco_repair: output buffer %s of %s moves from %.1f um away to the core's edge beside its pin" \
+    [$inst getName] [$bterm getName] [expr {double($distance) / $dbu}]]
+  $inst setOrient [dict get $row_orients $y]
+  $inst setLocation $x $y
+  set input [$inst findITerm A]
+  set inet [$input getNet]
   set source ""
   foreach iterm [$inet getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -130,7 +179,9 @@ foreach move [move_output_buffers $::env(UOC_ECO_OUTPUT_REACH) {uq_*} eco_repair
     [expr {(([$source xMin] + [$source xMax]) / 2 + $x) / 2}] \
     [expr {(([$source yMin] + [$source yMax]) / 2 + $y) / 2}]]
   dict unset open_nets [$inet getName]
+  incr output_moves
 }
+puts "eco_repair: $output_moves output buffers moved"
 if {[dict size $open_nets] + [dict size $moved_inputs] == 0} {
   exit
 }

@@ -65,10 +65,6 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(uoc_route)/scripts/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(uoc_route)/scripts/global_route_post.tcl
 export UOC_GRT_SLEW_MARGIN = 35
-
-# Output buffers farther than this from their pins (um, width plus height)
-# move beside them before the global route (global_route_pre.tcl).
-export UOC_OUTPUT_REACH = 20
 export UOC_LAYER_ADJUSTMENT = M2 0.50 M3 0.35 M4 0.20 M5 0.20 M6 0.20 M7 0.20
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
