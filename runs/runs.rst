@@ -66,6 +66,8 @@ r25  10678e7  ECO round 1, sign-off       +2.7      0.00      +4.8       0      
 r25  10678e7  ECO slew repair, round 2    +2.6      0.00      +4.6       0          0    n/a    n/a
 r25  67635da  ECO slew swaps, signed off  +2.6      0.00      +4.6       0          0    n/a    22952
 r26  5f5e15c  ECO slew swaps, signed off  +2.6      0.00      +4.6       0          0    n/a    22952
+r27  2ee3e23  global route and repair     +0.5      0.00      +15.0      0          n/a  n/a    n/a
+r27  2ee3e23  timing ECO, sign-off        +0.5      0.00      +5.3       0          0    59598  22780
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run of each configuration are
@@ -98,4 +100,6 @@ clone, and the ECO revision's port buffers with the three routes r22, r23
 and r21's own, and r24, the revision on the full constraints), and r25
 (the ECO revision's slew repair on its routed extraction, its slew swaps and
 SIGNOFF PASS, with r26, which repeats r25's stages with the committed
-Makefile from a clean clone, in the same record).
+Makefile from a clean clone, in the same record), and r27 (the base's
+output buffers beside their pins, which cured the view check and failed
+sign-off on slew, not kept).
