@@ -68,6 +68,7 @@ r25  67635da  ECO slew swaps, signed off  +2.6      0.00      +4.6       0      
 r26  5f5e15c  ECO slew swaps, signed off  +2.6      0.00      +4.6       0          0    n/a    22952
 r27  2ee3e23  global route and repair     +0.5      0.00      +15.0      0          n/a  n/a    n/a
 r27  2ee3e23  timing ECO, sign-off        +0.5      0.00      +5.3       0          0    59598  22780
+r29  245b56a  global route, stopped       n/a       n/a       n/a        3 GCells   n/a  n/a    n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run of each configuration are
@@ -102,4 +103,6 @@ and r21's own, and r24, the revision on the full constraints), and r25
 SIGNOFF PASS, with r26, which repeats r25's stages with the committed
 Makefile from a clean clone, in the same record), and r27 (the base's
 output buffers beside their pins, which cured the view check and failed
-sign-off on slew, not kept).
+sign-off on slew, not kept), and r29 and r30 (the base's slew after the
+global route and its far clock sinks, on the branch
+``base-output-buffers``).
