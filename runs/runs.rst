@@ -68,6 +68,7 @@ r25  67635da  ECO slew swaps, signed off  +2.6      0.00      +4.6       0      
 r26  5f5e15c  ECO slew swaps, signed off  +2.6      0.00      +4.6       0          0    n/a    22952
 r27  2ee3e23  global route and repair     +0.5      0.00      +15.0      0          n/a  n/a    n/a
 r27  2ee3e23  timing ECO, sign-off        +0.5      0.00      +5.3       0          0    59598  22780
+r28  0d2ebc2  ECO revision, one command    +2.6      0.00      +4.6       0          0    n/a    22952
 r29  245b56a  global route, stopped       n/a       n/a       n/a        3 GCells   n/a  n/a    n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
