@@ -67,6 +67,24 @@ export POST_GLOBAL_ROUTE_TCL = $(uoc_route)/scripts/global_route_post.tcl
 export UOC_GRT_SLEW_MARGIN = 35
 export UOC_LAYER_ADJUSTMENT = M2 0.50 M3 0.35 M4 0.20 M5 0.20 M6 0.20 M7 0.20
 
+# base slew fix (off unless UOC_BASE_SLEW_FIX=1 is given to make)
+# Output buffers farther than UOC_OUTPUT_REACH (um, width plus height) from
+# their pins move beside them before the global route
+# (global_route_stage_pre.tcl); a clock leaf's registers farther than
+# UOC_LEAF_REACH from its driver get a BUFx12 of their own (cts_post.tcl);
+# slew is repaired again after the global route's last incremental route, at
+# most UOC_GRT_SLEW_ROUNDS times (global_route_post.tcl); and the stage's
+# stock repair, which global_route_post.tcl repeats on the final routes, is
+# skipped. It is off because the ECO revision on record was built on the
+# base without it, and a base built with it needs the revision rebuilt.
+ifeq ($(UOC_BASE_SLEW_FIX),1)
+export PRE_GLOBAL_ROUTE_TCL = $(uoc_route)/scripts/global_route_stage_pre.tcl
+export UOC_OUTPUT_REACH = 20
+export UOC_LEAF_REACH = 35
+export UOC_GRT_SLEW_ROUNDS = 3
+export SKIP_INCREMENTAL_REPAIR = 1
+endif
+
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -81,6 +81,73 @@ while {[llength $pending] > 0} {
 }
 puts "cts_post: [llength $leaves] leaf nets, [llength $trunk] trunk nets"
 
+# far sinks of the leaves (base slew fix only)
+# A leaf whose registers lie far from its driver slews slowly at its far
+# end: on r19 the four aligner registers at the end of
+# clknet_leaf_20_clk_regs, 45 um from its BUFx12, read 57.8 ps of clock slew
+# at TT against the 60 ps limit. The registers of a leaf that stand more
+# than UOC_LEAF_REACH (um, width plus height) from its driver move to a
+# BUFx12 of their own at their centre, fed from the net that feeds the
+# leaf's driver, so that they keep the leaf's level of the tree and about
+# its arrival.
+if {[info exists ::env(UOC_LEAF_REACH)]} {
+  set leaf_reach [expr {$::env(UOC_LEAF_REACH) * $dbu}]
+  set split_leaves {}
+  foreach net $leaves {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+    if {$feed eq "NULL"} {
+      continue
+    }
+    lassign [pin_centre $driver] driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal] || [[$pin getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [pin_centre $pin] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+        lappend far [sta::find_pin [$pin getName /]]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set centre_x [expr {$sum_x / double([llength $far]) / $dbu}]
+    set centre_y [expr {$sum_y / double([llength $far]) / $dbu}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $far \
+      -location [list $centre_x $centre_y] -buffer_name far_clock_buffer -net_name far_clock
+    set far_net [[sta::sta_to_db_pin [lindex $far 0]] getNet]
+    $far_net setSigType CLOCK
+    set far_driver ""
+    foreach pin [$far_net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set far_driver [$pin getInst]
+      }
+    }
+    set input [$far_driver findITerm A]
+    $input disconnect
+    $input connect $feed
+    puts [format "cts_post: %d registers of %s over %.0f um from its driver moved to %s at (%.1f, %.1f) um, fed from %s" \
+      [llength $far] [$net getName] $::env(UOC_LEAF_REACH) [$far_driver getName] $centre_x $centre_y [$feed getName]]
+    lappend split_leaves $far_net
+  }
+  set leaves [concat $leaves $split_leaves]
+  puts "cts_post: [llength $split_leaves] leaves split"
+}
+
 # mean arrival at the registers
 set register_pins [all_registers -clock clk -edge_triggered -clock_pins]
 set total 0.0

@@ -36,3 +36,28 @@ puts "global_route_post: after"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
+
+# slew after the last incremental route (base slew fix only)
+# The incremental route after the timing repair can take nets of the
+# placement's repair buffers round the SRAMs again: on r27 sign-off found 11
+# pins over the slew limit (worst 604 ps), with nothing repairing slew after
+# that route. While any pin is over the limit, slew is repaired with the
+# stage's margin and the changed nets are routed again.
+if {[info exists ::env(UOC_GRT_SLEW_ROUNDS)]} {
+  for {set round 1} {$round <= $::env(UOC_GRT_SLEW_ROUNDS)} {incr round} {
+    set over [sta::max_slew_violation_count]
+    puts "global_route_post: slew round $round, $over pins over the slew limit"
+    if {$over == 0} {
+      break
+    }
+    repair_design -verbose -slew_margin $::env(UOC_GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_$round.rpt
+    estimate_parasitics -global_routing
+  }
+  puts "global_route_post: after the slew rounds, [sta::max_slew_violation_count] pins over the slew limit"
+  report_check_types -max_slew -max_capacitance -violators
+  report_worst_slack -max
+  report_worst_slack -min
+}
