@@ -70,6 +70,7 @@ r27  2ee3e23  global route and repair     +0.5      0.00      +15.0      0      
 r27  2ee3e23  timing ECO, sign-off        +0.5      0.00      +5.3       0          0    59598  22780
 r28  0d2ebc2  ECO revision, one command    +2.6      0.00      +4.6       0          0    n/a    22952
 r29  245b56a  global route, stopped       n/a       n/a       n/a        3 GCells   n/a  n/a    n/a
+r32  836798f  global route and repair     -24.5     n/a       +8.0       0          n/a  n/a    n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run of each configuration are
@@ -106,4 +107,5 @@ Makefile from a clean clone, in the same record), and r27 (the base's
 output buffers beside their pins, which cured the view check and failed
 sign-off on slew, not kept), and r29 and r30 (the base's slew after the
 global route and its far clock sinks, on the branch
-``base-output-buffers``).
+``base-output-buffers``), and r31 and r32 (the same fix written again on
+main behind ``UOC_BASE_SLEW_FIX``, r32 not ended).
