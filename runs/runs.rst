@@ -70,6 +70,9 @@ r27  2ee3e23  global route and repair     +0.5      0.00      +15.0      0      
 r27  2ee3e23  timing ECO, sign-off        +0.5      0.00      +5.3       0          0    59598  22780
 r28  0d2ebc2  ECO revision, one command    +2.6      0.00      +4.6       0          0    n/a    22952
 r29  245b56a  global route, stopped       n/a       n/a       n/a        3 GCells   n/a  n/a    n/a
+r30  3c9fc4a  global route and repair     -19.4     n/a       +9.2       0          n/a  n/a    n/a
+r30  3c9fc4a  detailed route, extracted   -25.5     n/a       -4.6       0          0    n/a    n/a
+r30  3c9fc4a  timing ECO, signed off      +0.6      0.00      +4.0       0          0    59947  n/a
 r32  836798f  global route and repair     -24.5     n/a       +8.0       0          n/a  n/a    n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
