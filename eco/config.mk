@@ -1,6 +1,13 @@
 uoc_eco := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(uoc_eco)/../flow/config.mk
 
+# The revision's stages run on 12 threads, the base's on 8 (flow/config.mk).
+# Most of the revision's time is its three whole-block detailed routes, and
+# make signoff runs it beside the base's checks, which are mostly single
+# threaded, so the 15-core machine has the room. Routes repeat exactly only
+# at the same count, so it is pinned here like the base's.
+export NUM_CORES = 12
+
 # The ECO revision has its own port budgets, which flow.sdc takes from here.
 export UOC_SDC_BASE = $(uoc_eco)/uoc_eco.sdc
 
