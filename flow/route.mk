@@ -83,6 +83,13 @@ export UOC_OUTPUT_REACH = 20
 export UOC_LEAF_REACH = 35
 export UOC_GRT_SLEW_ROUNDS = 3
 export SKIP_INCREMENTAL_REPAIR = 1
+# the timing ECO's round 2 (eco_timing.tcl) repairs slew on the extracted
+# parasitics and may insert buffers, and it runs even when the swaps meet
+# setup and hold, so that a pin over the slew limit is mended
+export UOC_ECO_BUFFERING = 1
+export UOC_ECO_BUFFERING_MARGIN = 5
+export UOC_ECO_SLEW_MARGIN = 10
+UOC_ECO_ROUND2_ALWAYS = 1
 endif
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
@@ -134,7 +141,7 @@ uoc-eco-timing:
 	cp $(RESULTS_DIR)/5_4_eco_held.odb $(RESULTS_DIR)/5_4_eco.odb
 	cp $(RESULTS_DIR)/5_route.sdc $(RESULTS_DIR)/5_4_eco.sdc
 	rm -f $(RESULTS_DIR)/5_4_eco_sized.odb $(RESULTS_DIR)/5_4_eco_cleared.odb
-	if ! grep -q 'eco_timing: setup met 1, hold met 1' $(LOG_DIR)/5_4_eco_hold.log; then \
+	if test "$(UOC_ECO_ROUND2_ALWAYS)" = 1 || ! grep -q 'eco_timing: setup met 1, hold met 1' $(LOG_DIR)/5_4_eco_hold.log; then \
 	  $(UOC_ECO_CORNERS) $(OPENROAD_CMD) $(uoc_route)/scripts/eco_timing.tcl > $(LOG_DIR)/5_4_eco.log 2>&1 \
 	  && { test ! -f $(RESULTS_DIR)/5_4_eco_sized.odb \
 	    || $(UOC_ECO_CORNERS) $(uoc_route)/scripts/eco_route_loop.sh "$(OPENROAD_CMD)" $(OPENROAD_EXE) $(uoc_route)/scripts \
