@@ -8,14 +8,13 @@ include $(uoc_eco)/../flow/config.mk
 # at the same count, so it is pinned here like the base's.
 export NUM_CORES = 12
 
-# The base slew fix's second timing round (flow/route.mk: slew repair and
-# buffering in eco_timing.tcl, run whenever the switch is on) is the base's
-# alone. The revision runs the same stage twice (Makefile, target eco), and
-# keeps the timing ECO with which r25 and r28 were built, since every cell
+# The base slew fix's second timing round (flow/route.mk: a slew repair in
+# eco_timing.tcl, run whenever the switch is on) is the base's alone. The
+# revision runs the same stage twice (Makefile, target eco), and keeps the timing ECO with which r25 and r28 were built, since every cell
 # that round adds counts against its 3% limit (r25 used 1,883 of 1,964);
 # the revision mends slew in its own repair rounds (eco_repair.tcl).
-undefine UOC_ECO_BUFFERING
-unexport UOC_ECO_BUFFERING
+undefine UOC_ECO_SLEW_REPAIR
+unexport UOC_ECO_SLEW_REPAIR
 UOC_ECO_ROUND2_ALWAYS = 0
 
 # The ECO revision has its own port budgets, which flow.sdc takes from here.

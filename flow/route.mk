@@ -84,12 +84,16 @@ export UOC_LEAF_REACH = 35
 export UOC_GRT_SLEW_ROUNDS = 3
 export SKIP_INCREMENTAL_REPAIR = 1
 # the timing ECO's round 2 (eco_timing.tcl) repairs slew on the extracted
-# parasitics and may insert buffers, and it runs even when the swaps meet
-# setup and hold, so that a pin over the slew limit is mended
-export UOC_ECO_BUFFERING = 1
-export UOC_ECO_BUFFERING_MARGIN = 5
+# parasitics first, and it runs even when the swaps meet setup and hold, so
+# that a pin over the slew limit is mended
+export UOC_ECO_SLEW_REPAIR = 1
 export UOC_ECO_SLEW_MARGIN = 10
 UOC_ECO_ROUND2_ALWAYS = 1
+# a gate's copies take their enable from buffers amid compact groups of at
+# most this many copies within this span (um, width plus height), fed from
+# the gate's enable buffer (icg_clone.tcl)
+export UOC_GATE_ENABLE_CLUSTER_SIZE = 8
+export UOC_GATE_ENABLE_CLUSTER_SPAN = 40
 endif
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

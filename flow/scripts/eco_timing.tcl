@@ -4,8 +4,8 @@
 # Rebuffering, buffer removal and gate cloning are left out: in a fresh
 # session the resizer builds a net's buffer tree from global routes that the
 # incremental router does not hold (RSZ-0074 on r14, and a segmentation fault
-# in the buffer removal's slew estimate). With the base slew fix,
-# rebuffering and a slew repair come back (below).
+# in the buffer removal's slew estimate). With the base slew fix, a slew
+# repair comes first (below).
 set eco_database 5_4_eco_held.odb
 source [file join [file dirname [info script]] eco_load.tcl]
 report_eco "after threshold-voltage swaps"
@@ -19,29 +19,22 @@ remove_fillers
 set before [cell_states]
 set connections [net_pins]
 global_route -start_incremental
-if {[info exists ::env(UOC_ECO_BUFFERING)]} {
+if {[info exists ::env(UOC_ECO_SLEW_REPAIR)]} {
   # base slew fix only (UOC_BASE_SLEW_FIX=1, flow/route.mk)
   # On r33 the routed extraction left one pin over the slew limit at SS
   # (place13633/A, 332.9 ps: a placement repeater's net detoured to 198 um
-  # round the SRAMs), which the swaps cannot mend, and 24 setup misses at the
-  # enable pins of the line builder's read-register gate copies (-18.8 ps
-  # after the swaps): the enable reaches about 60 gate copies across the die
-  # through two BUFx24 wire repeaters, one of them on a 343 um net whose far
-  # pins see 193 ps of slew and so 62.6 ps of setup time, on a path that is
-  # SLVT throughout. Sizing and pin swaps alone left -2.2 ps on the
-  # estimates and -20.3 ps once routed. So slew is repaired on the extracted
-  # parasitics first, and setup repair may split loads and insert buffers;
-  # buffer removal and gate cloning stay out (the segmentation fault below).
-  # On r33's database this inserted 8 slew buffers and 3 load-splitting
-  # buffers and gave +6.0 ps on the estimates. The setup margin covers the
-  # difference between the changed nets' estimates and their routes.
+  # round the SRAMs), which the swaps cannot mend, so slew is repaired on
+  # the extracted parasitics first. On r34 this put 8 buffers on 8 nets and
+  # sign-off found none of those nets over the limit.
+  # Setup repair with buffering was tried there too (r34, not kept): the
+  # SPEF holds no parasitics for the nets that a new buffer makes, so the
+  # resizer timed them without wires and saw +6.0 ps, while two BUFx2 that
+  # it chained at the driver to split off four gate copies 90 um away gave
+  # -170.1 ps at sign-off.
   repair_design -verbose -slew_margin $::env(UOC_ECO_SLEW_MARGIN) -cap_margin $::env(UOC_ECO_SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(UOC_ECO_BUFFERING_MARGIN) -skip_buffer_removal -skip_gate_cloning \
-    -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(UOC_ECO_SETUP_ROUNDS) -verbose
-} else {
-  repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns $::env(TNS_END_PERCENT) \
-    -max_iterations $::env(UOC_ECO_SETUP_ROUNDS) -verbose
 }
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns $::env(TNS_END_PERCENT) \
+  -max_iterations $::env(UOC_ECO_SETUP_ROUNDS) -verbose
 repair_timing -hold -hold_margin $::env(UOC_ECO_HOLD_MARGIN) -verbose
 report_eco "after round 2's repair, on the changed nets' estimates"
 puts "eco_timing: round 2, [sta::max_slew_violation_count] pins over the slew limit on the estimates"

@@ -123,6 +123,48 @@ foreach gate $gates {
     }
     $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $buffer setPlacementStatus PLACED
+
+    # enable clusters (base slew fix only: UOC_GATE_ENABLE_CLUSTER_SIZE,
+    # flow/route.mk)
+    # On r33 the read-register gate's 62 copies spread over the die, and the
+    # repair gave their enable net two BUFx24 wire repeaters, one of them on
+    # a 343 um net to 18 copies from (32, 90) um to (146, 27) um: its far
+    # pins saw 193 ps of slew, so 62.6 ps of the ICG's enable setup time,
+    # and 23 of them missed setup by up to 20.3 ps at sign-off on a path that
+    # is SLVT throughout. The copies' enable pins are split into compact
+    # groups by the same halving as the registers, and each group gets a
+    # buffer amid it on a net of its own, so that every enable pin sees a
+    # short net and the long nets end at buffer inputs.
+    if {[info exists ::env(UOC_GATE_ENABLE_CLUSTER_SIZE)]} {
+      set enable_pins {}
+      foreach member $members {
+        lappend enable_pins [$member findITerm ENA]
+      }
+      set clusters [split_group $enable_pins $::env(UOC_GATE_ENABLE_CLUSTER_SIZE) \
+        [expr {$::env(UOC_GATE_ENABLE_CLUSTER_SPAN) * $dbu}]]
+      if {[llength $clusters] > 1} {
+        set k 0
+        foreach cluster $clusters {
+          set cluster_net [odb::dbNet_create $block "[$gate getName]_enable_$k"]
+          set cluster_buffer [odb::dbInst_create $block $enable_master "[$gate getName]_enable_cluster_$k"]
+          [$cluster_buffer findITerm A] connect $local
+          [$cluster_buffer findITerm Y] connect $cluster_net
+          set sum_x 0
+          set sum_y 0
+          foreach pin $cluster {
+            lassign [pin_point $pin] x y
+            incr sum_x $x
+            incr sum_y $y
+            $pin disconnect
+            $pin connect $cluster_net
+          }
+          $cluster_buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+          $cluster_buffer setPlacementStatus PLACED
+          incr k
+        }
+        puts "icg_clone: [$gate getName] enable to [llength $members] gates in $k clusters"
+      }
+    }
   }
   puts "icg_clone: [$gate getName] [llength $sinks] registers in [llength $groups] groups"
 }
