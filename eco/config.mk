@@ -10,9 +10,10 @@ export NUM_CORES = 12
 
 # The base slew fix's second timing round (flow/route.mk: a slew repair in
 # eco_timing.tcl, run whenever the switch is on) is the base's alone. The
-# revision runs the same stage twice (Makefile, target eco), and keeps the timing ECO with which r25 and r28 were built, since every cell
-# that round adds counts against its 3% limit (r25 used 1,883 of 1,964);
-# the revision mends slew in its own repair rounds (eco_repair.tcl).
+# revision runs the same stage twice (Makefile, target eco), and keeps the
+# timing ECO with which r25 and r28 were built, since every cell that round
+# adds counts against its 3% limit (r25 used 1,883 of 1,964); the revision
+# mends slew in its own repair rounds (eco_repair.tcl).
 undefine UOC_ECO_SLEW_REPAIR
 unexport UOC_ECO_SLEW_REPAIR
 UOC_ECO_ROUND2_ALWAYS = 0
