@@ -74,6 +74,13 @@ r30  3c9fc4a  global route and repair     -19.4     n/a       +9.2       0      
 r30  3c9fc4a  detailed route, extracted   -25.5     n/a       -4.6       0          0    n/a    n/a
 r30  3c9fc4a  timing ECO, signed off      +0.6      0.00      +4.0       0          0    59947  n/a
 r32  836798f  global route and repair     -24.5     n/a       +8.0       0          n/a  n/a    n/a
+r33  c556b6b  global route and repair     -24.5     n/a       +8.0       0          n/a  n/a    n/a
+r33  c556b6b  detailed route, extracted   -19.1     -0.47     +2.5       0          0    n/a    n/a
+r33  c556b6b  timing ECO, sign-off        -20.3     -0.31     +4.8       0          0    59994  n/a
+r34  f8b3a82  timing ECO, sign-off        -170.1    -1.52     +6.0       0          0    60006  n/a
+r35  d3eaced  global route and repair     -47.2     n/a       +7.7       0          n/a  n/a    n/a
+r35  d3eaced  detailed route, extracted   -8.7      -0.04     +0.3       0          0    n/a    n/a
+r35  d3eaced  timing ECO, signed off      +1.5      0.00      +5.8       0          0    60200  n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run of each configuration are
@@ -111,4 +118,7 @@ output buffers beside their pins, which cured the view check and failed
 sign-off on slew, not kept), and r29 and r30 (the base's slew after the
 global route and its far clock sinks, on the branch
 ``base-output-buffers``), and r31 and r32 (the same fix written again on
-main behind ``UOC_BASE_SLEW_FIX``, r32 not ended).
+main behind ``UOC_BASE_SLEW_FIX``, r32 not ended), and r33 to r35 (the
+base with the fix on from one command, its setup misses at the
+read-register gate copies' enable pins, and the two changes tried for
+them).
