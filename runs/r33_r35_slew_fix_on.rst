@@ -1,5 +1,5 @@
 r33 to r35: the base with the slew fix on, the gate copies' enable, SIGNOFF PASS
-==========================================================================
+================================================================================
 
 r33 (work folder r33, build folder ``/var/cache/uoc-r33``) is ``make
 signoff UOC_BASE_SLEW_FIX=1`` in a clean clone of c556b6b with an empty
