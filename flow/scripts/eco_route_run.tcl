@@ -4,6 +4,7 @@ set sdc [expr {[info exists ::env(UOC_ROUTE_SDC)] ? $::env(UOC_ROUTE_SDC) : "5_r
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ${stem}_cleared.odb $sdc
 source [file join [file dirname [info script]] global_route_pre.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 # With UOC_ROUTE_FRESH_GRT=1 every net gets a fresh global route first,
 # with the timing-critical nets preferred in the congestion iterations and
 # the long nets kept off the resistive layers. On r19's ECO revision the
@@ -13,14 +14,34 @@ source [file join [file dirname [info script]] global_route_pre.tcl]
 # -239.7 ps); with both options the same database read +7.5 ps and 0 TNS on
 # global-route parasitics, against -173.5 ps without them. The nets that
 # keep their wires lose these guides again in eco_route.
-if {[info exists ::env(UOC_ROUTE_FRESH_GRT)] && $::env(UOC_ROUTE_FRESH_GRT)} {
+# The same fresh global route runs where more than half of the nets to route
+# have no guides: a route of a few changed nets saves the database without
+# the guides of every net that kept its wires (eco_drop_guides_of_wired_nets),
+# and on r35's ECO revision the whole-block route of the second slew repair
+# after the timing ECO's second round then had 62,790 unguided nets, for
+# which the incremental global route gave 1,677 guides, and 62,790 nets were
+# left without wires (FLW-0125).
+set unwired [eco_unwired_nets]
+set unguided 0
+foreach net $unwired {
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+set fresh [expr {[info exists ::env(UOC_ROUTE_FRESH_GRT)] && $::env(UOC_ROUTE_FRESH_GRT)}]
+if {!$fresh && 2 * $unguided > [llength $unwired]} {
+  puts "eco_route_run: $unguided of [llength $unwired] nets to route have no guides; every net gets a fresh global route"
+  set fresh 1
+}
+if {$fresh} {
+  # the ECO revision's share (eco/config.mk); 10 where it is not set
+  set critical [expr {[info exists ::env(UOC_ROUTE_CRITICAL_NETS)] ? $::env(UOC_ROUTE_CRITICAL_NETS) : 10}]
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   global_route -congestion_iterations 30 -verbose \
-    -critical_nets_percentage $::env(UOC_ROUTE_CRITICAL_NETS) -resistance_aware
+    -critical_nets_percentage $critical -resistance_aware
 }
-source [file join [file dirname [info script]] eco_route.tcl]
 eco_route $::env(REPORTS_DIR)/${stem}_drc.rpt $::env(LOG_DIR)/${stem}_route.log 0
 check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 
