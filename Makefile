@@ -22,6 +22,7 @@ synth floorplan place cts route:
 eco-timing:
 	$(orfs) route
 	$(orfs) uoc-eco-timing
+	$(orfs) uoc-eco-timing-again
 
 final:
 	$(orfs) finish

@@ -94,6 +94,9 @@ UOC_ECO_ROUND2_ALWAYS = 1
 # the gate's enable buffer (icg_clone.tcl)
 export UOC_GATE_ENABLE_CLUSTER_SIZE = 8
 export UOC_GATE_ENABLE_CLUSTER_SPAN = 40
+# the timing ECO runs a second time where its round 2 routed (see
+# uoc-eco-timing-again)
+UOC_ECO_AGAIN = 1
 endif
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
@@ -155,6 +158,28 @@ uoc-eco-timing:
 	fi
 	cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_route.odb
 	cp $(RESULTS_DIR)/5_4_eco.sdc $(RESULTS_DIR)/5_route.sdc
+
+# The timing ECO again on its own result, where its round 2 routed: that
+# route is not timed before the final stage, and on r36 it stopped on
+# DRT-1231, routed the whole block again and left -4.95 ps of setup at
+# sign-off (3 endpoints), where its repair had read +0.03 ps before it. The
+# second pass runs its round 2 only where its swaps, made with every wire
+# kept and timed on a new extraction, leave setup or hold unmet. The first pass's logs are kept
+# with _pass1 in their names.
+.PHONY: uoc-eco-timing-again
+uoc-eco-timing-again:
+ifeq ($(UOC_ECO_AGAIN),1)
+	if test -f $(RESULTS_DIR)/5_4_eco_sized.odb; then \
+	  for log in $(LOG_DIR)/5_4_eco*.log; do \
+	    case $$log in *_pass1.log) ;; *) cp $$log $${log%.log}_pass1.log ;; esac; \
+	  done; \
+	  $(MAKE) uoc-eco-timing UOC_ECO_ROUND2_ALWAYS=0; \
+	else \
+	  echo "uoc-eco-timing-again: round 2 did not route, so the timing ECO's result was timed with every wire"; \
+	fi
+else
+	@echo "uoc-eco-timing-again: off (UOC_BASE_SLEW_FIX is not 1)"
+endif
 
 # hand-off views
 UOC_VIEWS ?= $(WORK_HOME)/views
