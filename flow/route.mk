@@ -164,14 +164,14 @@ uoc-eco-timing:
 # DRT-1231, routed the whole block again and left -4.95 ps of setup at
 # sign-off (3 endpoints), where its repair had read +0.03 ps before it. The
 # second pass runs its round 2 only where its swaps, made with every wire
-# kept and timed on a new extraction, leave setup or hold unmet. The first pass's logs are kept
-# with _pass1 in their names.
+# kept and timed on a new extraction, leave setup or hold unmet. The first
+# pass's logs are renamed with _pass1 in their names.
 .PHONY: uoc-eco-timing-again
 uoc-eco-timing-again:
 ifeq ($(UOC_ECO_AGAIN),1)
 	if test -f $(RESULTS_DIR)/5_4_eco_sized.odb; then \
 	  for log in $(LOG_DIR)/5_4_eco*.log; do \
-	    case $$log in *_pass1.log) ;; *) cp $$log $${log%.log}_pass1.log ;; esac; \
+	    case $$log in *_pass1.log) ;; *) mv $$log $${log%.log}_pass1.log ;; esac; \
 	  done; \
 	  $(MAKE) uoc-eco-timing UOC_ECO_ROUND2_ALWAYS=0; \
 	else \
