@@ -81,6 +81,11 @@ r34  f8b3a82  timing ECO, sign-off        -170.1    -1.52     +6.0       0      
 r35  d3eaced  global route and repair     -47.2     n/a       +7.7       0          n/a  n/a    n/a
 r35  d3eaced  detailed route, extracted   -8.7      -0.04     +0.3       0          0    n/a    n/a
 r35  d3eaced  timing ECO, signed off      +1.5      0.00      +5.8       0          0    60200  n/a
+r36  bf49c7d  global route and repair     -6.3      n/a       +11.5      0          n/a  n/a    n/a
+r36  bf49c7d  detailed route, extracted   -17.6     -0.08     +0.0       0          0    n/a    n/a
+r36  bf49c7d  timing ECO, sign-off        -5.0      -0.01     +6.3       0          0    60210  n/a
+r37  1ca9dfd  timing ECO pass 2, signed   +4.4      0.00      +6.3       0          0    60210  n/a
+r38  8550515  ECO revision, sign-off      +3.8      0.00      +3.4       0          0    n/a    n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run of each configuration are
@@ -121,4 +126,7 @@ global route and its far clock sinks, on the branch
 main behind ``UOC_BASE_SLEW_FIX``, r32 not ended), and r33 to r35 (the
 base with the fix on from one command, its setup misses at the
 read-register gate copies' enable pins, and the two changes tried for
-them).
+them), and r36 to r39 (the base with the fix on from one command again,
+the timing ECO's second pass that r37 added, and the ECO revision on
+r35's base, r38, which failed on the 3% limit and slew after its routes had
+lost their guides; r39 had not ended).

@@ -20,7 +20,11 @@ source [file join [file dirname [info script]] eco_route.tcl]
 # and on r35's ECO revision the whole-block route of the second slew repair
 # after the timing ECO's second round then had 62,790 unguided nets, for
 # which the incremental global route gave 1,677 guides, and 62,790 nets were
-# left without wires (FLW-0125).
+# left without wires (FLW-0125). With this rule that route ended (r38), but
+# its fresh routes left -85.3 ps of setup and 155 pins over the slew limit,
+# whose swaps took the revision over its 3% limit (2,205 cells) with 91
+# pins still over at sign-off: the guides of the nets that keep their wires
+# are to be kept through the timing ECO's route instead (not written yet).
 set unwired [eco_unwired_nets]
 set unguided 0
 foreach net $unwired {
