@@ -17,15 +17,53 @@
 # such run was seen to end. Pin access that avoids the stop is still to be
 # found. The timing ECO passes whole_block 0 and stops at the first DRT-1231.
 
+# The guides are kept in ::eco_kept_guides and put back once the route has
+# ended (eco_restore_guides), so that the database is saved with them: on
+# r38 the timing ECO's route saved the ECO revision without the guides of
+# the 62,848 nets that had kept their wires, and the next whole-block route
+# then had none to follow (see eco_route_run.tcl).
+set ::eco_kept_guides [dict create]
+
 proc eco_drop_guides_of_wired_nets {} {
   set dropped 0
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+      if {![dict exists $::eco_kept_guides $net]} {
+        set kept {}
+        foreach guide [$net getGuides] {
+          set box [$guide getBox]
+          lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+            [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        dict set ::eco_kept_guides $net $kept
+      }
       $net clearGuides
       incr dropped
     }
   }
   puts "eco_route: $dropped nets that keep their wires lose their guides"
+}
+
+# The kept guides go back to each net that still has wires and has no
+# guides of its own (a net whose wires a stopped route took off has new
+# guides by then, and keeps those).
+proc eco_restore_guides {} {
+  set restored 0
+  dict for {net kept} $::eco_kept_guides {
+    if {[$net getWire] eq "NULL" || [llength [$net getGuides]]} {
+      continue
+    }
+    foreach guide $kept {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+      set box [odb::Rect]
+      $box init $x0 $y0 $x1 $y1
+      set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $new setIsJumper $jumper
+      $new setIsConnectedToTerm $term
+    }
+    incr restored
+  }
+  puts "eco_route: $restored nets that kept their wires get their guides back"
 }
 
 proc eco_unwired_nets {} {
@@ -85,6 +123,8 @@ proc eco_last_inaccessible_pin {log} {
 
 proc eco_route {drc_report log {whole_block 1}} {
   set block [ord::get_db_block]
+  # guides kept by this call only: a net of an earlier call may be gone
+  set ::eco_kept_guides [dict create]
   set seen {}
   for {set attempt 1} {$attempt <= 8} {incr attempt} {
     eco_guide_unwired_nets
@@ -125,6 +165,8 @@ proc eco_route {drc_report log {whole_block 1}} {
     }
     puts "eco_route: $cleared nets lose their wires"
   }
+  eco_restore_guides
+  set ::eco_kept_guides [dict create]
   set left [eco_unwired_nets]
   if {[llength $left]} {
     foreach net [lrange $left 0 19] {

@@ -23,8 +23,10 @@ source [file join [file dirname [info script]] eco_route.tcl]
 # left without wires (FLW-0125). With this rule that route ended (r38), but
 # its fresh routes left -85.3 ps of setup and 155 pins over the slew limit,
 # whose swaps took the revision over its 3% limit (2,205 cells) with 91
-# pins still over at sign-off: the guides of the nets that keep their wires
-# are to be kept through the timing ECO's route instead (not written yet).
+# pins still over at sign-off: eco_route now puts back the guides of the
+# nets that keep their wires before the database is saved
+# (eco_restore_guides), so that a later route has them and this rule is
+# only the fallback.
 set unwired [eco_unwired_nets]
 set unguided 0
 foreach net $unwired {
