@@ -11,7 +11,7 @@ dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFF*_ASAP7_75t_R D
 orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(work) \
 	WAYS=$(WAYS) DONT_USE_CELLS='$(dont_use)'
 
-.PHONY: power-sources bench-assertions synth floorplan place cts route eco-timing final views view-check rc-correlation clock-targets signoff clean
+.PHONY: test-eco-route-guides power-sources bench-assertions synth floorplan place cts route eco-timing final views view-check rc-correlation clock-targets signoff clean
 .PHONY: power-sources-same base-check-placement base-check-vt base-scan-shift base-channels base-signoff
 .PHONY: eco eco-sdc eco-count eco-count-bad eco-views eco-view-check eco-clock-targets eco-check-placement eco-check-vt eco-scan-shift eco-signoff
 
@@ -41,6 +41,11 @@ view-check:
 
 rc-correlation:
 	$(orfs) uoc-rc-correlation
+
+# The ECO route's guide keeping on ORFS's example design gcd, with a bad
+# input that must fail (about 45 minutes; not part of CI or make signoff)
+test-eco-route-guides:
+	tests/eco_route_guides/run.sh $(CURDIR)/build/eco_route_guides
 
 clock-targets:
 	$(orfs) uoc-clock-targets
