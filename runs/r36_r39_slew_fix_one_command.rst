@@ -183,8 +183,10 @@ r39: the ECO revision on r37's base
 ``make signoff-eco UOC_BASE_SLEW_FIX=1`` in r37's clone, advanced to
 922c635, started at 04:03 UTC on 12 threads (``/var/cache/uoc-r37-eco.log``).
 It carries the fresh-global-route rule of 8550515 and so meets the same
-cause as r38 wherever its timing ECO's round 2 routes. It had not ended
-when these results were committed; it is not part of any figure here.
+cause as r38 wherever its timing ECO's round 2 routes. A restart of the
+machine at about 05:05 UTC stopped it and removed every work folder under
+``/var/cache`` (r35's, r37's and its own); its log was lost with them, and
+it is not part of any figure here. Its successor is r40 (its own record).
 
 Result
 ------

@@ -86,6 +86,9 @@ r36  bf49c7d  detailed route, extracted   -17.6     -0.08     +0.0       0      
 r36  bf49c7d  timing ECO, sign-off        -5.0      -0.01     +6.3       0          0    60210  n/a
 r37  1ca9dfd  timing ECO pass 2, signed   +4.4      0.00      +6.3       0          0    60210  n/a
 r38  8550515  ECO revision, sign-off      +3.8      0.00      +3.4       0          0    n/a    n/a
+r40  d08bb4b  global route and repair     -6.3      n/a       +11.5      0          n/a  n/a    n/a
+r40  d08bb4b  detailed route, extracted   -17.6     -0.08     +0.0       0          0    n/a    n/a
+r40  d08bb4b  timing ECO pass 2, signed   +4.4      0.00      +6.3       0          0    60210  n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run of each configuration are
@@ -129,4 +132,6 @@ read-register gate copies' enable pins, and the two changes tried for
 them), and r36 to r39 (the base with the fix on from one command again,
 the timing ECO's second pass that r37 added, and the ECO revision on
 r35's base, r38, which failed on the 3% limit and slew after its routes had
-lost their guides; r39 had not ended).
+lost their guides; r39 was stopped by a restart of the machine), and r40
+(both revisions with the fix on, from one ``make signoff`` from an empty
+folder, with the ECO routes' guides kept).

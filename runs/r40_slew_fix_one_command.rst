@@ -1,0 +1,62 @@
+r40: both revisions with the base slew fix, from one command
+============================================================
+
+r40 is ``make signoff UOC_BASE_SLEW_FIX=1`` in a clean clone of d08bb4b
+with an empty ``build`` folder (``/var/cache/uoc-r40``), started at 05:07
+UTC on 23 December 2026, the base on 8 threads and the ECO revision on 12.
+d08bb4b is ead428f with the ECO routes' guide keeping
+(``eco_restore_guides`` in ``flow/scripts/eco_route.tcl``): before this
+commit, a route of a few changed nets saved the database without the
+guides of the nets that kept their wires, which on r38 left the ECO
+revision's next whole-block route without guides. The same change was
+tested on ORFS's example design gcd (``make test-eco-route-guides``, 943ee74:
+no wired net without guides after the route and once the database was read
+back; 426 of 431 without guides with the restore turned off, the bad
+input, which the test must and did reject).
+
+The base
+--------
+
+Placement ended at 05:20, the tree stage at 05:36, global route at 06:05,
+detailed route (34.6 minutes) at 06:44, the timing ECO's two passes and the
+final stage at 07:46 UTC. The placed and tree databases have the MD5 sums of
+r33's, r35's and r36's (03ab6b63... and 5c950c7e...); every figure below
+that r36 also has is the same as r36's (r36 to r39 record), so this run
+repeated r36's global route, where r36 had not repeated r35's. The final
+database's MD5 sum is 8370ce73....
+
+=========================================  ============================
+Figure                                     r40, base
+=========================================  ============================
+global route and repair, setup / hold      -6.25 / +11.53 ps
+slew rounds after the last route           11 pins, then 0
+routed, extracted, setup / hold            -17.62 / +0.04 ps
+timing ECO, first pass                     18 swaps, 5 for hold: +0.03 /
+                                           +3.37 ps; round 2, 10 cells,
+                                           its route stopped on DRT-1231 at
+                                           ``u_line_builder/next_line[680]``'s
+                                           SE pin, then the whole block
+                                           (30.7 minutes)
+timing ECO, second pass                    extracted -4.95 / +3.37 ps; 2
+                                           swaps and 3 for hold: +4.36 /
+                                           +5.13 ps; no round 2
+sign-off setup / hold                      +4.36 / +6.34 ps
+view check, failures at SS / FF            0 / 0
+clock skew / insertion (own check)         64 / 310 ps
+SLVT share                                 18.4% (11,102 of 60,210)
+utilization                                56.6% (fails, pending)
+hold cells (own channel report)            8,058
+wire / power / cell area (sign-off)        794,164 um / 55.07 mW /
+                                           8,733.55 um2
+=========================================  ============================
+
+The tool's last line (``signoff run signoff/uoc.toml --record``, signoff
+1.6d, in r40's clone)::
+
+    SIGNOFF PASS uoc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Own checks: the supply feed points (unchanged), the SLVT share, the scan
+shift through all 17 chains (9,657 flops), the clock targets, the view check
+with its altered Liberty failing as it must, and the channel report passed;
+the placement targets failed on utilization only (56.6% against 56%), so
+``make signoff-base-checks`` reported one failure.
