@@ -60,3 +60,39 @@ shift through all 17 chains (9,657 flops), the clock targets, the view check
 with its altered Liberty failing as it must, and the channel report passed;
 the placement targets failed on utilization only (56.6% against 56%), so
 ``make signoff-base-checks`` reported one failure.
+
+The ECO revision (interim)
+--------------------------
+
+The revision started at 07:54 UTC on r40's base, on 12 threads, beside the
+base's checks. Figures read from its logs while it ran:
+
+=========================================  ============================
+Figure                                     r40, ECO revision
+=========================================  ============================
+``eco.tcl``                                545 ``uq_`` pins moved east by
+                                           127.3 um, 1,558 cells added,
+                                           moved or resized
+first whole-block route, extracted         -38.16 / -2.54 ps (``uq_``
+                                           outputs -38.2 ps, ``pw_``
+                                           inputs -7.9 ps, ``redir_``
+                                           outputs +88.1 ps)
+first slew repair                          287 repeaters (r38: 306, r25:
+                                           263); its route, extracted:
+                                           -74.14 / -2.61 ps
+timing ECO                                 149 swaps: -32.75 ps; 3 for
+                                           hold; round 2, 7 cells, its
+                                           route stopped on DRT-1231 at
+                                           ``u_line_builder/head_line[72]``'s
+                                           SI pin, then the whole block
+second slew repair                         extracted +2.85 / +5.18 ps, 50
+                                           repeaters; its whole-block route
+                                           had the guides that the timing
+                                           ECO's route kept (no fresh global
+                                           route, unlike r38)
+cells touched on that repair's database    2,050 of 65,782 (3.12%), limit
+                                           1,973: fails
+=========================================  ============================
+
+The count was made with ``eco/count_changes.py`` on
+``5_eco_fix2_sized.odb`` at 10:00 UTC; the later stages can only add to it.
