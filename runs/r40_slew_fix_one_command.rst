@@ -95,4 +95,4 @@ cells touched on that repair's database    2,050 of 65,782 (3.12%), limit
 =========================================  ============================
 
 The count was made with ``eco/count_changes.py`` on
-``5_eco_fix2_sized.odb`` at 10:00 UTC; the later stages can only add to it.
+``5_eco_fix2_sized.odb`` at about 09:57 UTC; the later stages can only add to it.
