@@ -166,6 +166,9 @@ UOC_ECO_START ?= $(results)/6_final.odb
 orfs_eco = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/eco/config.mk WORK_HOME=$(eco_work) \
 	FLOW_VARIANT=eco WAYS=$(WAYS) DONT_USE_CELLS='$(dont_use)' UOC_ECO_START=$(UOC_ECO_START)
 
+# do-finish and do-gds run in calls of their own: under make signoff's -j 2
+# one call ran them side by side, and the GDS merge found no 6_final.def
+# yet (r40)
 eco: eco-sdc
 	mkdir -p $(eco_work)
 	$(orfs_eco) uoc-eco
@@ -174,7 +177,8 @@ eco: eco-sdc
 	$(orfs_eco) uoc-eco-repair UOC_ECO_FIX_STEM=5_eco_fix2
 	$(orfs_eco) uoc-eco-timing
 	$(orfs_eco) uoc-eco-slew-swaps
-	$(orfs_eco) do-finish do-gds
+	$(orfs_eco) do-finish
+	$(orfs_eco) do-gds
 	$(MAKE) eco-count
 
 # the revision's constraints differ from the base's in the window budgets alone
