@@ -61,11 +61,11 @@ with its altered Liberty failing as it must, and the channel report passed;
 the placement targets failed on utilization only (56.6% against 56%), so
 ``make signoff-base-checks`` reported one failure.
 
-The ECO revision (interim)
---------------------------
+The ECO revision
+---------------
 
 The revision started at 07:54 UTC on r40's base, on 12 threads, beside the
-base's checks. Figures read from its logs while it ran:
+base's checks. Figures from its logs, its own checks and sign-off:
 
 =========================================  ============================
 Figure                                     r40, ECO revision
@@ -90,9 +90,44 @@ second slew repair                         extracted +2.85 / +5.18 ps, 50
                                            had the guides that the timing
                                            ECO's route kept (no fresh global
                                            route, unlike r38)
-cells touched on that repair's database    2,050 of 65,782 (3.12%), limit
-                                           1,973: fails
+timing ECO, second time                    extracted -3.44 / +5.16 ps, 1
+                                           swap: +2.99 ps; slew swaps: 1
+cells touched (``make eco-count``)         2,051 of 65,782 (3.12%: 1,021
+                                           added, 485 resized, 605 moved),
+                                           limit 1,973: fails
+sign-off setup / hold                      +2.99 / +5.35 ps
+view check, failures at SS / FF            0 / 0
+clock skew / insertion (own check)         62 / 313 ps
+SLVT share                                 18.4% (11,251 of 61,231)
+utilization                                56.9% (fails)
+wire / power / IR drop (sign-off)          906,304 um / 56.46 mW / 0.66%
 =========================================  ============================
 
-The count was made with ``eco/count_changes.py`` on
-``5_eco_fix2_sized.odb`` at about 09:57 UTC; the later stages can only add to it.
+``make signoff`` ran the revision's ``do-finish`` and ``do-gds`` in one
+ORFS call under its ``-j 2``, so the GDS merge started before
+``6_final.def`` was written and failed; the views and the first sign-off
+run then had no GDS (``SIGNOFF FAIL uoc_eco: 27 passed; failed: drc,
+lvs``). 1babada runs the two in calls of their own. In r40's clone,
+advanced to 1babada, ``/var/cache/r40-eco-finish.sh`` (not committed) ran
+``do-gds``, ``make eco-views``, ``make eco-view-check`` and ``make
+eco-signoff`` from 10:57 to 11:34 UTC on the unchanged final database:
+
+    SIGNOFF PASS uoc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The port slack of the final revision (``eco/eco_report.tcl``) was not run;
+sign-off's port checks passed. The revision fails two of the project's own
+checks: the 3% limit and utilization. The cause of the first is the routes:
+each whole-block route of the revision moves internal paths by tens of
+picoseconds (-74.1 ps after the first repair's route, against -22.3 ps on
+r25), and the 149 swaps that mend them take the count over. Routing only
+the changed nets on the kept guides, now that the guides are kept, is the
+next thing to try; it was not run.
+
+Result
+------
+
+With the switch on, one ``make signoff`` from an empty folder builds a base
+that passes sign-off and the view check, and an ECO revision that passes
+sign-off but touches 3.12% of the base's cells against 3%. So the switch
+stays off by default, and the pair on record stays r19's base and r25's
+revision.

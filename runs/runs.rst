@@ -89,6 +89,7 @@ r38  8550515  ECO revision, sign-off      +3.8      0.00      +3.4       0      
 r40  d08bb4b  global route and repair     -6.3      n/a       +11.5      0          n/a  n/a    n/a
 r40  d08bb4b  detailed route, extracted   -17.6     -0.08     +0.0       0          0    n/a    n/a
 r40  d08bb4b  timing ECO pass 2, signed   +4.4      0.00      +6.3       0          0    60210  n/a
+r40  1babada  ECO revision, signed off    +3.0      0.00      +5.4       0          0    61231  n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run of each configuration are
