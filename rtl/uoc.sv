@@ -65,7 +65,14 @@ module uoc
 
   // resets
   logic core_rst_n;
+  logic port_rst_n;
   logic ring_rst_n;
+
+  // handshake registers
+  logic pw_ready_q;
+  logic redir_valid_q;
+  logic miss_valid_q;
+  logic [LINE_UOPS-1:0] uq_valid_q;
 
   // configuration
   // the ring carries six way disable bits whatever the way count
@@ -177,19 +184,32 @@ module uoc
   // scan chains are stitched after synthesis
   assign scan_out = '0;
 
-  uoc_reset_sync u_core_reset (
+  uoc_reset_sync #(.PORT_COPY(1'b1)) u_core_reset (
     .clk(clk),
     .rst_async_n(rst_n),
     .scan_mode(scan_mode),
-    .rst_n(core_rst_n)
+    .rst_n(core_rst_n),
+    .port_rst_n(port_rst_n)
   );
 
+  // the ring has no handshake outputs
+  /* verilator lint_off PINCONNECTEMPTY */
   uoc_reset_sync u_ring_reset (
     .clk(clk_ring),
     .rst_async_n(rst_ring_n),
     .scan_mode(scan_mode),
-    .rst_n(ring_rst_n)
+    .rst_n(ring_rst_n),
+    .port_rst_n()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // handshake outputs
+  // The registers behind them clear only at the next clk edge, so the ports
+  // are also held low by the reset itself, from its assertion.
+  assign pw_ready = pw_ready_q && port_rst_n;
+  assign redir_valid = redir_valid_q && port_rst_n;
+  assign miss_valid = miss_valid_q && port_rst_n;
+  assign uq_valid = uq_valid_q & {LINE_UOPS{port_rst_n}};
 
   uoc_config_ring u_config_ring (
     .clk(clk),
@@ -212,7 +232,7 @@ module uoc
     .clk(clk),
     .rst_n(core_rst_n),
     .pw_valid(pw_valid),
-    .pw_ready(pw_ready),
+    .pw_ready(pw_ready_q),
     .pw_addr(pw_addr),
     .pw_start(pw_start),
     .pw_end(pw_end),
@@ -389,7 +409,7 @@ module uoc
     .inval_req(inval_req),
     .inval_vector(inval_vector),
     .parity_error(parity_error),
-    .redir_valid(redir_valid),
+    .redir_valid(redir_valid_q),
     .redir_addr(redir_addr),
     .redir_cause(redir_cause)
   );
@@ -415,7 +435,7 @@ module uoc
     .entry(entry),
     .c_window(c_window.window),
     .credit_available(credit_available),
-    .uq_valid(uq_valid),
+    .uq_valid(uq_valid_q),
     .uq_uop(uq_uop),
     .uq_addr(uq_addr),
     .uq_br_valid(uq_br_valid),
@@ -441,7 +461,7 @@ module uoc
     .miss_accept(miss_accept),
     .sram_write(sram_write),
     .sram_write_set(sram_write_set),
-    .miss_valid(miss_valid),
+    .miss_valid(miss_valid_q),
     .miss_ready(miss_ready),
     .miss_addr(miss_addr),
     .miss_start(miss_start),

@@ -1,8 +1,11 @@
-module uoc_reset_sync (
+module uoc_reset_sync #(
+  parameter bit PORT_COPY = 1'b0
+) (
   input  logic clk,
   input  logic rst_async_n,
   input  logic scan_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic port_rst_n
 );
 
   logic first_n;
@@ -27,5 +30,25 @@ module uoc_reset_sync (
   );
 
   assign rst_n = scan_mode ? rst_async_n : second_n;
+
+  // A copy of the second stage gates the handshake outputs, which must fall
+  // as soon as the reset is asserted. It keeps their output paths off the
+  // reset tree, and it samples the same settled first stage, so it always
+  // matches rst_n.
+  if (PORT_COPY) begin : g_port
+    logic port_n;
+
+    DFFASRHQNx1_ASAP7_75t_L u_port (
+      .CLK(clk),
+      .D(first_n),
+      .RESETN(1'b1),
+      .SETN(rst_async_n),
+      .QN(port_n)
+    );
+
+    assign port_rst_n = scan_mode ? rst_async_n : port_n;
+  end else begin : g_shared
+    assign port_rst_n = rst_n;
+  end
 
 endmodule
