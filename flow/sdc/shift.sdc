@@ -4,9 +4,6 @@ create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# shift enable high, so every flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # test mode high, so the reset synchronizers are bypassed and the SRAM chip enables are held low
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -48,6 +45,16 @@ set_input_delay {*}$ring -max 4000 $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
 set_output_delay {*}$ring -max 4000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
+
+# scan enable
+# scan_en is left free, since the tester lowers it for each capture pulse and
+# raises it for the next shift. Chain 16 shifts on clk_ring, so scan_en is
+# timed against both clocks, and each register sees only the launch on its
+# own clock rather than the clock crossing bounds below.
+set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks clk_ring]
+set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk]
 
 # the ring shadow and its update toggle cross into the core within one functional core period, as in functional mode
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
