@@ -26,9 +26,9 @@ UOC_ECO_START ?= $(WORK_HOME)/../flow/results/asap7/uoc/base/6_final.odb
 
 # repair of the port paths
 # A small setup margin is kept because the rerouted port nets come out a
-# few picoseconds away from the estimate that repair works on.
+# few picoseconds away from the estimate that repair works on. Hold is
+# repaired to the timing ECO's 5 ps (UOC_ECO_HOLD_MARGIN, flow/route.mk).
 export UOC_ECO_SETUP_MARGIN ?= 5
-export UOC_ECO_HOLD_MARGIN ?= 10
 export UOC_ECO_PASSES ?= 10
 # longest port-path net that repair leaves unsplit, in um: the moved buffers
 # leave nets of about 127 um between the port registers and the pins
