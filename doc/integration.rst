@@ -92,8 +92,10 @@ Both resets are active low and asserted asynchronously. Each is released
 through a two-stage synchronizer in its own domain, so its clock must run
 while the reset is asserted and after it is released. The test ports
 ``scan_en`` and ``scan_mode`` must be held low in functional operation. In
-mode ``shift`` both are high, the clock gates are forced on, the reset
-synchronizers are bypassed and the SRAM chip enables are held low.
+mode ``shift`` ``scan_mode`` is high, the reset synchronizers are bypassed and
+the SRAM chip enables are held low. ``scan_en`` is high while the chains
+shift, which forces the clock gates on, and low for each capture pulse. It is
+timed at the 10 ns period against the clock of each chain.
 
 Port budgets
 ------------

@@ -5,7 +5,9 @@ The micro-op cache ``uoc`` has one functional clock (``clk``), one configuration
 clock (``clk_ring``) and the ports below. Port names carry the prefix of their
 interface. Every output of a functional interface is driven from a register,
 and every input of one is registered before it is used, except where a table
-says otherwise. Bit ``[0]`` is the least significant bit, and an array of
+says otherwise. The exceptions among the outputs are ``pw_ready``,
+``redir_valid``, ``miss_valid`` and ``uq_valid``, which the core reset also
+holds low from its assertion (section "Resets"). Bit ``[0]`` is the least significant bit, and an array of
 fields packed into one port places element ``i`` at ``[W*i +: W]``.
 
 Parameters
@@ -60,16 +62,17 @@ Port                Dir   Width  Meaning
 
 A window is accepted in a cycle where ``pw_valid`` and ``pw_ready`` are high and
 ``pw_flush`` is low. ``pw_ready`` is low in every cycle where ``redir_valid`` is
-high, and from the first ``clk`` edge of a core
-reset until the reset sweep and the first configuration have both completed.
+high, and from the assertion of ``rst_n`` until the reset sweep and the first
+configuration have both completed.
 A ring reset alone does not stop traffic, and a flush does not lower
 ``pw_ready``. When ``pw_taken`` is high,
 ``pw_end`` must not be below ``pw_start``. Windows are numbered in acceptance order.
 
-``pw_ready`` is registered. It is low in cycle ``t+1`` when the window queue
-is full at the end of cycle ``t``, counting a window accepted in ``t`` and
-still counting a window that leaves stage C in ``t``, unless ``pw_flush`` is
-high in ``t``. A window that leaves therefore frees its place one cycle late.
+Outside a core reset ``pw_ready`` comes from a register. It is low in cycle
+``t+1`` when the window queue is full at the end of cycle ``t``, counting a
+window accepted in ``t`` and still counting a window that leaves stage C in
+``t``, unless ``pw_flush`` is high in ``t``. A window that leaves therefore
+frees its place one cycle late.
 
 Redirects (``redir_``)
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -645,7 +645,10 @@ What a reset of each domain alone does at the ports is given in the
 asynchronously at its pin and released through ``uoc_reset_sync`` in its own
 domain. Every other register that needs a reset takes it synchronously from
 the synchronizer's output, so the clock must run while a reset is asserted and
-after it is released.
+after it is released. The registers behind ``pw_ready``, ``redir_valid``,
+``miss_valid`` and ``uq_valid`` would clear only at the next edge, so each of
+these ports is also ANDed with a copy of the core synchronizer's second stage,
+which falls as soon as ``rst_n`` is asserted.
 
 A core reset writes the 64 tag rows as 0, pseudo-LRU bits included, one a
 cycle from the first cycle after the reset ends. It also requests the
@@ -656,9 +659,10 @@ Mode         Clocks                          Settings
 ===========  ==============================  ==========================================
 ``func``     ``clk`` 1.176 ns,               ``scan_en`` and ``scan_mode`` low
              ``clk_ring`` 10 ns
-``shift``    ``clk`` 10 ns,                  ``scan_en`` and ``scan_mode`` high, ICGs
-             ``clk_ring`` 10 ns              forced on, reset synchronizers bypassed,
-                                             SRAM chip enables held low
+``shift``    ``clk`` 10 ns,                  ``scan_mode`` high, reset synchronizers
+             ``clk_ring`` 10 ns              bypassed, SRAM chip enables held low,
+                                             ``scan_en`` timed with 4,000 ps of input
+                                             delay against each chain's clock
 ===========  ==============================  ==========================================
 
 Wrappers
@@ -668,7 +672,9 @@ Wrappers
 Wrapper                Cell                               Behaviour
 =====================  =================================  ==================================================
 ``uoc_reset_sync``     two ``DFFASRHQNx1_ASAP7_75t_L``    released at the second edge, raw port in
-                                                          ``scan_mode``
+                                                          ``scan_mode``; the core's has a copy of
+                                                          the second stage for the handshake
+                                                          outputs
 ``uoc_clock_gate``     ``ICGx1_ASAP7_75t_L``              ``CLK``, ``ENA``, ``SE`` and ``GCLK``, with ``SE``
                                                           driven by ``scan_en``
 ``uoc_sram``           ``fakeram7_64x256``                chip enable held low in ``scan_mode``
@@ -683,7 +689,7 @@ in reset without an inverter.
 Scan
 ----
 
-Every register is a scan flop (``SDFH``) except the four flops of the two
+Every register is a scan flop (``SDFH``) except the five flops of the two
 reset synchronizers. These are left out of the chains on purpose. They are
 asynchronous-reset cells with no scan twin, and in ``scan_mode`` the raw reset
 port drives the reset net past them, so their state never reaches a scan
@@ -692,7 +698,9 @@ to 15 on ``clk`` and chain 16 on ``clk_ring``, and no chain crosses a domain.
 The chain ports are on the east edge. In shift both clocks run at 100 MHz,
 ``scan_mode`` and ``scan_en`` are high, the clock gates are forced on through
 their test enable, the reset synchronizers are bypassed, and the SRAM chip
-enables are held low so that shifting cannot write the arrays. Clock gates
+enables are held low so that shifting cannot write the arrays. ``scan_en``
+falls for each capture pulse, and sign-off times it in mode ``shift``
+against each chain's clock. Clock gates
 are inferred in synthesis onto the kit's ICG cells behind ``uoc_clock_gate``.
 The 16 ``clk`` chains are balanced in length.
 
