@@ -100,8 +100,9 @@ testbench carry the id of the finding that they cover.
        core on a configuration other than the ring's.
      - The ring sends its defaults as an update after its reset. The core
        requests the configuration after its reset and keeps ``pw_ready`` low
-       until it arrives. The core takes a configuration only on a change of
-       the toggle.
+       until it arrives. The core loads its configuration register on a
+       change of the toggle, and once after a core reset, from the shadow as
+       held, when the toggle is 1.
      - Directed case DR-8: a ring reset alone after an odd and after an even
        number of updates in mid-traffic, and a core reset alone with a ring
        update during it. The crossings check of sign-off.
@@ -371,8 +372,9 @@ r11.
        The redirect was decided in cycle 3 under "invalidate", and lines 2 and
        3 would then be delivered under "ignore" with no redirect, past an
        unconditional jump.
-     - None needed in the design: a window takes the configuration at its
-       first beat, miss or line clear, and keeps it for all its lines
+     - None needed in the design: a window takes the configuration in force
+       in the cycle before its first beat or its miss is at the pins, or in
+       which it decides a line clear, and keeps it for all its lines
        (*Micro-op cache interface*, section "Lookup of a window"). The
        review saw only the plan, which does not say so.
      - Runs ``config`` and ``parity`` (configuration changes in traffic,

@@ -72,7 +72,8 @@ Outside a core reset ``pw_ready`` comes from a register. It is low in cycle
 ``t+1`` when the window queue is full at the end of cycle ``t``, counting a
 window accepted in ``t`` and still counting a window that leaves stage C in
 ``t``, unless ``pw_flush`` is high in ``t``. A window that leaves therefore
-frees its place one cycle late.
+frees its place one cycle late. Windows that a redirect discards stop counting
+in the cycle in which ``redir_valid`` is high.
 
 Redirects (``redir_``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -158,7 +159,7 @@ Port                Dir   Width  Meaning
 ``miss_ready``      in    1      legacy decode takes it
 ``miss_addr``       out   48     fetch address; ``[4:0]`` equals ``miss_start``
 ``miss_start``      out   5      first offset to decode
-``miss_end``        out   5      the window's ``pw_end``
+``miss_end``        out   5      the window's ``pw_end``, read only when ``miss_taken``
 ``miss_taken``      out   1      the window's ``pw_taken``
 ``miss_target``     out   48     the window's ``pw_target``
 ``miss_id``         out   3      id that fills of this window return
@@ -352,7 +353,8 @@ targets are never checked. A slot that fails parity (parity action report or
 invalidate) is treated as holding no branch for rules 1 to 3 but is still
 delivered, with ``uq_br_valid`` set. Slot 0 always holds the earlier of a
 line's two branches. A window uses the configuration in force in the cycle
-of its first beat, miss or line clear, and keeps it for all its lines.
+before its first beat or its miss is at the pins, or in which it decides a
+line clear, and keeps it for all its lines.
 
 Parity is checked, when the parity action is not ignore, on the tag entry of
 every enabled way in each lookup, valid or not, and, in each line that the
@@ -445,9 +447,11 @@ A partial hit raises ``miss_valid`` in the cycle after its last beat at the
 pins, or later while the wait after a flush (section "Fills and replacement")
 lasts.
 
-A window accepted in cycle 0 while no older window is in the unit, no miss is
-outstanding and at least three credits are
-held has its redirect at the pins in cycle 4
+A window accepted in cycle 0 while no older window is in the unit (each has
+its last beat at the pins, or its miss transferred, by cycle 0), no miss is
+outstanding and at least three credits are held (``UQ_DEPTH`` less the beats
+at the pins up to cycle 0, plus the ``uq_credit`` pulses up to cycle -2) has
+its redirect at the pins in cycle 4
 and its line ``k`` at the pins in cycle ``3+k``. ``redir_valid`` comes in the same
 cycle as the window's first beat, whichever line holds the redirecting branch.
 
@@ -455,7 +459,9 @@ A redirect raised by line 1 reads the set of ``redir_addr`` in the cycle in
 which ``redir_valid`` is at the pins (the pre-read). The first window accepted
 after the redirect uses it when its set equals that set and no SRAM access,
 configuration change or flush has come between, and it then reaches the pins
-one cycle sooner. A redirect raised by line 2 or 3 makes no pre-read.
+one cycle sooner. A configuration change here is a new value of the applied
+``way_disable``, ``parity_action`` or ``redirect_disable``. A reload of the
+same value, or ``status_clear`` alone, does not count. A redirect raised by line 2 or 3 makes no pre-read.
 
 Fills and replacement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -481,16 +487,21 @@ lowest both count from way 0, and the pseudo-LRU tree is given in the
 *Micro-op cache specification*, section "Replacement". The same write clears
 every other way of the set that holds the same tag and start offset, enabled
 or not, and moves the pseudo-LRU state away from the victim. With every way
-disabled no line is written.
+disabled no line is written, and ``line_dropped`` is not set.
 
 Way enables are sampled once per line, from the configuration in force in the
-cycle after the beat that carries the line's first micro-op. A way disabled
+cycle after the beat that opens the line: the beat of the stream's first
+micro-op for line 1, and the beat that cuts the line before for lines 2 and 3.
+A way disabled
 while a line bound for it is being built or waits in a line buffer still
 receives that line, and no line that starts after the change takes effect is
 written to it.
 
 A line completed by a beat at the pins in cycle ``t`` is written at the end of
-cycle ``t+3`` at the earliest. Two line buffers hold built lines that wait for
+cycle ``t+3`` at the earliest. A line whose own row copy is stale reads its
+row again. It is written at the end of cycle ``t+6`` at the earliest and holds
+the oldest line buffer for four cycles, so such lines are written at most one
+every four cycles. Two line buffers hold built lines that wait for
 the SRAMs. A line leaves its buffer in the cycle before its write, and a
 buffer that a line leaves in the same cycle counts as free. A line that finds
 both full is dropped and sets ``line_dropped``. One beat can complete up to
@@ -512,10 +523,10 @@ flush and window acceptance                no window is accepted in a flush cycl
 flush and miss transfer                    a transfer in the flush cycle completes and its id is retired, and an untaken miss is withdrawn
 flush and redirect                         a redirect not yet at the pins is voided
 ``redir_valid`` in a flush cycle           the redirect stands, since it is already at the pins
-flush and fills                            beats of retired ids are dropped, empty beats too, a beat in the flush cycle too; a partly built line is dropped
+flush and fills                            beats of retired ids are dropped, empty beats too, a beat in the flush cycle too; a partly built line is dropped, without setting ``line_dropped``
 flush and lines in the line buffers        the built lines are still written
-configuration change and lookups           a window takes the configuration at its first beat, miss or clear
-configuration change and fills             a line being built keeps the way enables sampled at its start
+configuration change and lookups           a window takes the configuration in force in the cycle before its first beat or its miss is at the pins, or in which it decides a line clear
+configuration change and fills             a line keeps the way enables sampled when it was opened
 beat and ``uq_credit`` in one cycle        both count, the beat in its cycle and the credit for a beat at the pins three cycles later
 ring update while ``rst_n`` is asserted    the ring takes it, and the core applies the shadow once its reset has ended
 parity error and ``status_clear`` at once   the error wins and the flag stays set
@@ -536,8 +547,8 @@ window can miss on a line that was about to be written.
 A flush (``pw_flush`` high in cycle ``f``) acts on the unit's state at the end
 of cycle ``f``. From cycle ``f+1`` on no beat, redirect or miss of a window
 accepted before the flush appears at the pins, and a window accepted in cycle
-``f+1`` is kept. A sticky flag reaches the ring register at the first update
-that comes at least 3 ``clk_ring`` cycles after the flag is set.
+``f+1`` is kept. A sticky flag, set or cleared, reaches the ring register at
+the first update that comes at least 3 ``clk_ring`` cycles later.
 
 Resets
 ~~~~~~
@@ -552,7 +563,10 @@ arrived. Counting from the first cycle after the reset ends as cycle 0, the
 sweep writes row ``r`` in cycle ``r``, and ``pw_ready`` is high from cycle 66
 when the configuration has arrived by cycle 64. It normally has, because the
 ring answers the core's request well within the sweep while ``clk_ring`` runs.
-The ring keeps its register and shadow.
+The ring keeps its register and shadow. ``clk_ring`` must run from the
+assertion of ``rst_n`` until ``pw_ready`` rises, and the ring must have been
+reset, with ``clk_ring`` running, before ``rst_n`` is first released. At other
+times it may stop.
 
 A ring reset alone (``rst_ring_n``) returns the ring register to its reset
 values and ignores ``ring_shift`` and ``ring_update`` while it lasts. The

@@ -183,9 +183,10 @@ closes no line and only retires its miss.
 
 A beat that arrives at the fill port in cycle ``t`` is cut in cycle ``t+1``.
 A line that it completes has its tag row merged in cycle ``t+2`` and is
-written at the end of cycle ``t+3``. The way enables of a line are taken in the
-cycle in which its first micro-op leaves the fill input registers, one cycle
-after that micro-op was at the port.
+written at the end of cycle ``t+3``. Way enables are sampled once per line,
+from the configuration in force in the cycle after the beat that opens the
+line: the beat of the stream's first micro-op for line 1, and the beat that
+cuts the line before for lines 2 and 3.
 
 The fill input registers also take, for each micro-op, whether it is a branch
 and whether its end offset differs from that of the micro-op before. The cut
@@ -409,8 +410,8 @@ first. A beat is loaded only when the count is not zero and no miss is
 waiting in the miss register or is outstanding. A flush in the cycle in which
 a beat is loaded voids the load, so the count does not fall.
 
-Stage C follows the live configuration until the window's first beat, miss or
-line clear. It then holds a copy of the configuration until the window
+Stage C follows the live configuration until the cycle in which it loads the
+window's first beat or its miss, or decides a line clear. It then holds a copy of the configuration until the window
 leaves.
 
 Misses
@@ -451,7 +452,8 @@ fill write, line clear or tag re-read. A redirect found in line 2 or 3 still
 goes out with the first beat, but makes no pre-read.
 
 Any later SRAM read or write, lookups included, a configuration change or a
-flush cancels the pre-read. It is used by the first window that reaches issue
+flush cancels the pre-read. Only a new value of the applied ``way_disable``,
+``parity_action`` or ``redirect_disable`` counts as a change here. It is used by the first window that reaches issue
 with the same set index while stages R and C are empty, and no SRAM access is
 made in that cycle. That window goes from Q straight to C, which saves one
 cycle, and its tag is compared in stage C as usual.
@@ -596,13 +598,14 @@ The ring register shifts and updates on the rising edge of ``clk_ring``. An
 update copies bits 9 to 0 into the shadow and toggles the update bit. The
 shadow is held until the next send and is read by the core as held data,
 qualified by the synchronized toggle. The core loads its configuration
-register only on a change of the toggle. A configuration with
+register on a change of the toggle, and once after a core reset, from the
+shadow as held, when the toggle is 1. A configuration with
 ``status_clear`` set clears the sticky flags in the cycle in which the core
 takes it, and a new error in that same cycle wins over the clear.
 
 At an update, bits 11 and 10 capture the flags through their two-flop
-synchronizers, so a flag reaches the ring 2 to 3 ``clk_ring`` cycles after it
-is set.
+synchronizers, so a flag, set or cleared, reaches the ring 2 to 3
+``clk_ring`` cycles after it changes.
 
 =========================  ==========  ==========  ===========================================
 Signal                     From        To          Crossing
@@ -1133,8 +1136,12 @@ Known limitations
   ``line_dropped``. Branch-dense code delivered in beats of four micro-ops
   sets the flag in ordinary traffic.
 * Only one last-merged row is kept. When fills to two sets are interleaved,
-  a line whose own row copy is stale must read its row again, which costs one
-  more SRAM cycle and three more cycles of latency.
+  a line whose own row copy is stale must read its row again. It is written
+  at the end of cycle ``t+6`` at the earliest, against ``t+3``, and holds the
+  oldest line buffer for four cycles, so such lines are written at most one
+  every four cycles. Single-line misses that alternate between two sets at
+  the miss port's rate therefore fill both buffers, and lines are dropped
+  with ``line_dropped`` set.
 * A window fetched from the first byte of an instruction that crosses the
   window's end (a branch to that instruction) always misses. Legacy decode
   answers with one empty beat, so nothing is stored for that offset, and the
