@@ -977,7 +977,10 @@ Run                 Coverage                                                    
                     the core reset, a core reset with a miss held at the port
                     and the credits spent, with ``miss_ready`` first high around
                     the first cycle after the reset, the first ``miss_id`` 0 and
-                    one credit returned after the first beat
+                    one credit returned after the first beat, and ``rst_n``
+                    asserted 300 ps into a cycle with a window, a beat and a
+                    redirect, or a held miss at the pins, the four handshake
+                    outputs low 50 ps later
 ``reset_ring``      ring reset after an odd and an even number of updates, shift  DR-8
                     and update ignored during the reset, a read at the first
                     accepted edge, a ring reset in traffic with windows accepted

@@ -1782,6 +1782,53 @@ module uoc_tb;
     wait_idle();
   endtask
 
+  function automatic bit offered(input string situation);
+    case (situation)
+      "window": return pw_valid && pw_ready === 1'b1;
+      "redirect": return uq_valid !== 6'd0 && redir_valid === 1'b1;
+      default: return miss_held && miss_valid === 1'b1 && miss_ready === 1'b0;
+    endcase
+  endfunction
+
+  // rst_n falls about 300 ps into a cycle in which a port offers a transfer, and the four outputs must be low
+  // 50 ps later, before the edge that would complete it. Callers are at a rising edge, and that cycle is
+  // looked at first.
+  task automatic reset_mid_cycle(input string situation);
+    int waited;
+    int fall_cycle;
+    waited = 0;
+    #(period_ns * 0.26);
+    while (!offered(situation) && waited < 200) begin
+      @(posedge clk);
+      #(period_ns * 0.26);
+      waited++;
+    end
+    if (!offered(situation)) begin
+      fail($sformatf("%s: nothing offered at the port in %0d cycles", situation, waited));
+      return;
+    end
+
+    fall_cycle = cycle;
+    rst_n = 1'b0;
+    #0.05;
+    if (cycle != fall_cycle)
+      fail($sformatf("%s: outputs checked after the edge that follows rst_n", situation));
+    if (pw_ready !== 1'b0)
+      fail($sformatf("%s: pw_ready %b after rst_n fell mid-cycle", situation, pw_ready));
+    if (redir_valid !== 1'b0)
+      fail($sformatf("%s: redir_valid %b after rst_n fell mid-cycle", situation, redir_valid));
+    if (miss_valid !== 1'b0)
+      fail($sformatf("%s: miss_valid %b after rst_n fell mid-cycle", situation, miss_valid));
+    if (uq_valid !== 6'd0)
+      fail($sformatf("%s: uq_valid %b after rst_n fell mid-cycle", situation, uq_valid));
+
+    cycles(3);
+    #(period_ns * 0.57);
+    rst_n = 1'b1;
+    cycles(1);
+    wait_ready();
+  endtask
+
   task automatic reset_core();
     int beats;
     logic [1:0] flags;
@@ -1853,6 +1900,26 @@ module uoc_tb;
     // DR-13 transfers on miss_ready and uq_credit at the first cycle after a core reset
     for (int offset = 2; offset <= 4; offset++)
       core_reset_transfer(offset, alias_base(10 + offset));
+
+    // reset mid-cycle with a window offered
+    quiet_traffic();
+    send(case_address("latency_one"));
+    reset_mid_cycle("window");
+    wait_idle();
+
+    // beat and redirect
+    send(case_address("wrong_target"));
+    wait_idle();
+    send(case_address("wrong_target"));
+    reset_mid_cycle("redirect");
+    wait_idle();
+
+    // miss held at the port
+    ready_percent = 0;
+    send(case_address("latency_one"));
+    reset_mid_cycle("miss");
+    ready_percent = 100;
+    wait_idle();
   endtask
 
   // ring reset and readback; with transfer_offset set, the transfer cycle counts from the clk cycle in
