@@ -676,8 +676,8 @@ Wrapper                Cell                               Behaviour
 =====================  =================================  ==================================================
 ``uoc_reset_sync``     two ``DFFASRHQNx1_ASAP7_75t_L``    released at the second edge, raw port in
                                                           ``scan_mode``; the core's has a copy of
-                                                          the second stage for the handshake
-                                                          outputs
+                                                          the second stage, never bypassed, for
+                                                          the handshake outputs
 ``uoc_clock_gate``     ``ICGx1_ASAP7_75t_L``              ``CLK``, ``ENA``, ``SE`` and ``GCLK``, with ``SE``
                                                           driven by ``scan_en``
 ``uoc_sram``           ``fakeram7_64x256``                chip enable held low in ``scan_mode``

@@ -33,20 +33,18 @@ module uoc_reset_sync #(
 
   // A copy of the second stage gates the handshake outputs, which must fall
   // as soon as the reset is asserted. It keeps their output paths off the
-  // reset tree, and it samples the same settled first stage, so it always
-  // matches rst_n.
+  // reset tree, and it samples the same settled first stage, so it matches
+  // rst_n. It is not bypassed in scan_mode, so that the static test pin has
+  // no path to the outputs. With rst_n held inactive it reads 1 from the
+  // second edge.
   if (PORT_COPY) begin : g_port
-    logic port_n;
-
     DFFASRHQNx1_ASAP7_75t_L u_port (
       .CLK(clk),
       .D(first_n),
       .RESETN(1'b1),
       .SETN(rst_async_n),
-      .QN(port_n)
+      .QN(port_rst_n)
     );
-
-    assign port_rst_n = scan_mode ? rst_async_n : port_n;
   end else begin : g_shared
     assign port_rst_n = rst_n;
   end
