@@ -90,7 +90,10 @@ balanced to the block's clock pins and not to the registers inside it.
 
 Both resets are active low and asserted asynchronously. Each is released
 through a two-stage synchronizer in its own domain, so its clock must run
-while the reset is asserted and after it is released. The test ports
+while the reset is asserted and after it is released. ``rst_n`` also holds
+``pw_ready``, ``redir_valid``, ``miss_valid`` and ``uq_valid`` low from its
+assertion, through the asynchronous set of one synchronizer flop and an AND
+gate at each port. The test ports
 ``scan_en`` and ``scan_mode`` must be held low in functional operation. In
 mode ``shift`` ``scan_mode`` is high, the reset synchronizers are bypassed and
 the SRAM chip enables are held low. ``scan_en`` is high while the chains
