@@ -256,8 +256,11 @@ excepted.
 Known limitations
 -----------------
 
-* Both revisions pass sign-off (the base on run r19, and r21 from one
-  ``make signoff``; the ECO revision on run r25), but two of the project's
+* The figures of this manual are those of release 1.0, whose RTL holds the
+  handshake outputs high until the first ``clk`` edge after the assertion
+  of ``rst_n``. The layout of the mended RTL has not yet been signed off.
+* Both revisions of release 1.0 pass sign-off (the base on run r19, and r21
+  from one ``make signoff``; the ECO revision on run r25), but two of the project's
   own checks miss: utilization is 56.4% in the base and 56.7% in the ECO
   revision against 56%, and two figures of the base's fast timing model lie
   just outside the view check's tolerance (``ring_data_out`` and

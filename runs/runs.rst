@@ -90,6 +90,13 @@ r40  d08bb4b  global route and repair     -6.3      n/a       +11.5      0      
 r40  d08bb4b  detailed route, extracted   -17.6     -0.08     +0.0       0          0    n/a    n/a
 r40  d08bb4b  timing ECO pass 2, signed   +4.4      0.00      +6.3       0          0    60210  n/a
 r40  1babada  ECO revision, signed off    +3.0      0.00      +5.4       0          0    61231  n/a
+r41  c5985d9  detailed placement          -238.5    -2.81     n/a        n/a        n/a  n/a    n/a
+r42  b56cd0d  detailed placement          -155.8    -6.80     n/a        n/a        n/a  n/a    n/a
+r42  b56cd0d  clock tree and repair       -39.3     n/a       +15.0      n/a        n/a  n/a    n/a
+r42  b56cd0d  global route and repair     -37.8     n/a       +14.5      0          n/a  n/a    n/a
+r42  b56cd0d  detailed route, extracted   -19.4     -0.27     -2.1       0          0    n/a    n/a
+r42  b56cd0d  timing ECO swaps            -13.1     -0.05     -2.1       0          0    n/a    n/a
+r43  b56cd0d  clock tree and repair       -55.2     n/a       +11.4      n/a        n/a  n/a    n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run of each configuration are
@@ -135,4 +142,5 @@ the timing ECO's second pass that r37 added, and the ECO revision on
 r35's base, r38, which failed on the 3% limit and slew after its routes had
 lost their guides; r39 was stopped by a restart of the machine), and r40
 (both revisions with the fix on, from one ``make signoff`` from an empty
-folder, with the ECO routes' guides kept).
+folder, with the ECO routes' guides kept), and r41 to r43 (the base on the
+RTL whose handshake outputs fall at the assertion of ``rst_n``).
