@@ -81,8 +81,21 @@ so no slew repair follows the last route, and the timing ECO's round 2,
 whose route nothing times (the second pass is also part of the switch),
 ran.
 
-Its final stage, views, checks and sign-off, and its ECO revision, had not
-ended when this record was committed.
+The final stage (03:05) reports, on the extracted parasitics of the last
+route::
+
+    -26.94   slack (VIOLATED)   setup, SS, u_aligner/g_read[3].read_b[184] -> g_way[3].u_data_b/u_ram
+     -2.37   slack (VIOLATED)   hold, FF, u_aligner/uq_addr[31] -> u_window_queue/entry_window[6][16]
+    tns max -149.76
+    place13457/A   320.00  465.78 -145.78 (VIOLATED)   and 7 more pins over the slew limit
+
+The round-2 route took setup from -13.05 ps to -26.94 ps and hold from
+-2.07 ps to -2.37 ps, as on r36, where the timing ECO's second pass (part
+of the base slew fix) was added for this reason. The slew pins are the
+repair buffers' long nets of the global route. With the switch off,
+nothing mends either, so r42's base cannot pass sign-off. Its views,
+checks and sign-off, and its ECO revision, had not ended when this record
+was committed.
 
 r43: the base slew fix on r42's placement
 -----------------------------------------

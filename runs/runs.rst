@@ -96,6 +96,7 @@ r42  b56cd0d  clock tree and repair       -39.3     n/a       +15.0      n/a    
 r42  b56cd0d  global route and repair     -37.8     n/a       +14.5      0          n/a  n/a    n/a
 r42  b56cd0d  detailed route, extracted   -19.4     -0.27     -2.1       0          0    n/a    n/a
 r42  b56cd0d  timing ECO swaps            -13.1     -0.05     -2.1       0          0    n/a    n/a
+r42  b56cd0d  timing ECO round 2, final   -26.9     -0.15     -2.4       0          0    n/a    n/a
 r43  b56cd0d  clock tree and repair       -55.2     n/a       +11.4      n/a        n/a  n/a    n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
