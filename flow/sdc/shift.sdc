@@ -49,12 +49,13 @@ set_output_delay {*}$ring -min 0 $ring_out
 # scan enable
 # scan_en is left free, since the tester lowers it for each capture pulse and
 # raises it for the next shift. Chain 16 shifts on clk_ring, so scan_en is
-# timed against both clocks, and each register sees only the launch on its
-# own clock rather than the clock crossing bounds below.
+# timed against both clocks. The launch on the other clock is bounded by the
+# shift period rather than by the crossing bounds below, which would count
+# its 4,000 ps input delay against one functional core period.
 set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks clk_ring]
-set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay 10000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks clk_ring]
+set_max_delay 10000 -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk]
 
 # the ring shadow and its update toggle cross into the core within one functional core period, as in functional mode
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
