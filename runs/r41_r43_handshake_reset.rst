@@ -39,8 +39,8 @@ r42: the base at b56cd0d, from one command
 ------------------------------------------
 
 r42 is ``make signoff`` at b56cd0d from an empty folder, started at 22:32.
-Its clone was advanced to 0539f67 and then 7cbdc35 (bench and documents
-only) while it ran. Placement ended at 23:00, the tree stage at 23:28, global
+Its clone was advanced to 0539f67, 7cbdc35 (bench and documents only) and
+f6bce81 (the shift constraints, before its views) while it ran. Placement ended at 23:00, the tree stage at 23:28, global
 route at 00:58 and detailed route at 02:05.
 
 The small change to the netlist gave a placement that is harder to close
