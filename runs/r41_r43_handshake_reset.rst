@@ -106,5 +106,8 @@ route eco-timing final views UOC_BASE_SLEW_FIX=1`` from 01:01, then the
 base's checks and the ECO revision.
 
 r43 ended the tree stage at -55.2 ps of setup (the gate copies' enable pins
-again) and +11.4 ps of hold, with 9,274 hold cells, and had reached global
-route when this record was committed.
+again) and +11.4 ps of hold, with 9,274 hold cells. Its global route
+stopped at 03:41 on GRT-0116: the stage's timing repair (43 minutes, hold
+ending at -10.5 ps on a scan input, RSZ-0064) was followed by an incremental
+route that left congestion. The congestion map was not read in this
+session.

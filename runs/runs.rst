@@ -98,6 +98,7 @@ r42  b56cd0d  detailed route, extracted   -19.4     -0.27     -2.1       0      
 r42  b56cd0d  timing ECO swaps            -13.1     -0.05     -2.1       0          0    n/a    n/a
 r42  b56cd0d  timing ECO round 2, final   -26.9     -0.15     -2.4       0          0    n/a    n/a
 r43  b56cd0d  clock tree and repair       -55.2     n/a       +11.4      n/a        n/a  n/a    n/a
+r43  b56cd0d  global route, GRT-0116      n/a       n/a       -10.5      left       n/a  n/a    n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run of each configuration are
