@@ -650,8 +650,9 @@ domain. Every other register that needs a reset takes it synchronously from
 the synchronizer's output, so the clock must run while a reset is asserted and
 after it is released. The registers behind ``pw_ready``, ``redir_valid``,
 ``miss_valid`` and ``uq_valid`` would clear only at the next edge, so each of
-these ports is also ANDed with a copy of the core synchronizer's second stage,
-which falls as soon as ``rst_n`` is asserted.
+these ports is also ANDed with the core synchronizer's second stage, which
+falls as soon as ``rst_n`` is asserted. The AND takes the stage's output ahead
+of the ``scan_mode`` bypass, and the first stage feeds the second alone.
 
 A core reset writes the 64 tag rows as 0, pseudo-LRU bits included, one a
 cycle from the first cycle after the reset ends. It also requests the

@@ -184,7 +184,7 @@ module uoc
   // scan chains are stitched after synthesis
   assign scan_out = '0;
 
-  uoc_reset_sync #(.PORT_COPY(1'b1)) u_core_reset (
+  uoc_reset_sync u_core_reset (
     .clk(clk),
     .rst_async_n(rst_n),
     .scan_mode(scan_mode),

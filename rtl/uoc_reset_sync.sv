@@ -1,6 +1,4 @@
-module uoc_reset_sync #(
-  parameter bit PORT_COPY = 1'b0
-) (
+module uoc_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
   input  logic scan_mode,
@@ -31,22 +29,12 @@ module uoc_reset_sync #(
 
   assign rst_n = scan_mode ? rst_async_n : second_n;
 
-  // A copy of the second stage gates the handshake outputs, which must fall
-  // as soon as the reset is asserted. It keeps their output paths off the
-  // reset tree, and it samples the same settled first stage, so it matches
-  // rst_n. It is not bypassed in scan_mode, so that the static test pin has
-  // no path to the outputs. With rst_n held inactive it reads 1 from the
-  // second edge.
-  if (PORT_COPY) begin : g_port
-    DFFASRHQNx1_ASAP7_75t_L u_port (
-      .CLK(clk),
-      .D(first_n),
-      .RESETN(1'b1),
-      .SETN(rst_async_n),
-      .QN(port_rst_n)
-    );
-  end else begin : g_shared
-    assign port_rst_n = rst_n;
-  end
+  // The second stage also gates the handshake outputs, which must fall as
+  // soon as the reset is asserted, since rst_n sets it asynchronously. This
+  // output is taken ahead of the scan_mode bypass, so that the static test
+  // pin has no path to the outputs, and it has no flop of its own, so that
+  // the first stage feeds the second alone. With rst_n held inactive it
+  // reads 1 from the second edge.
+  assign port_rst_n = second_n;
 
 endmodule
