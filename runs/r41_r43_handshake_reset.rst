@@ -93,9 +93,30 @@ The round-2 route took setup from -13.05 ps to -26.94 ps and hold from
 -2.07 ps to -2.37 ps, as on r36, where the timing ECO's second pass (part
 of the base slew fix) was added for this reason. The slew pins are the
 repair buffers' long nets of the global route. With the switch off,
-nothing mends either, so r42's base cannot pass sign-off. Its views,
-checks and sign-off, and its ECO revision, had not ended when this record
-was committed.
+nothing mends either, so r42's base cannot pass sign-off.
+
+Its views, the base's own checks and ``signoff run signoff/uoc.toml
+--record`` (signoff 1.6d) ran from 03:08 UTC; the session's end stopped the
+sign-off run after its ``rtl`` group (its ``drc`` group had not reported)
+and the ECO revision in its first whole-block route. What they gave:
+
+- placement targets: utilization 57.0%, outside 52 to 56%;
+- clock targets: 9,650 sinks, skew 79 ps, insertion 320 ps (passed);
+- view check at SS: 1 of 2,676 figures outside, ``ring_data_out`` max,
+  Liberty 345.6 ps against 353.8 ps in the design (8.2 ps, 7.1 allowed);
+  the altered Liberty failed as it must;
+- sign-off ``crossings`` failed: ``reset/rst_n``, the first stage of the
+  core reset synchronizer fed both its second stage and the copy
+  (``u_core_reset.g_port.u_port``), where it must feed one flip-flop and
+  nothing else. ``signoff --early`` in CI does not run this group. 3ecf723
+  takes the copy out: the AND gates take the second stage's own output
+  ahead of the ``scan_mode`` bypass;
+- sign-off ``electrical`` failed on signal slew (8 pins at SS, worst
+  ``place13457/A`` 465.8 ps), and ``slack`` on setup at SS (-26.9 ps, 16
+  endpoints) and hold at FF (-2.4 ps, 1 endpoint), the figures of the final
+  stage above;
+- design, structure, bench, coverage, equiv, mutants (survivor 101, as
+  before), gatesim, lvs, power, routing, ir and rtl passed.
 
 r43: the base slew fix on r42's placement
 -----------------------------------------
