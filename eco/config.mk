@@ -8,8 +8,8 @@ include $(uoc_eco)/../flow/config.mk
 # at the same count, so it is pinned here like the base's.
 export NUM_CORES = 12
 
-# The base slew fix's second timing round (flow/route.mk: a slew repair in
-# eco_timing.tcl, run whenever the switch is on) is the base's alone. The
+# The base's timing round 2 with its slew repair (flow/route.mk,
+# eco_timing.tcl) is the base's alone. The
 # revision runs the same stage twice (Makefile, target eco), and keeps the
 # timing ECO with which r25 and r28 were built, since every cell that round
 # adds counts against its 3% limit (r25 used 1,883 of 1,964); the revision

@@ -75,28 +75,19 @@ export UOC_LAYER_ADJUSTMENT = M2 0.50 M3 0.35 M4 0.20 M5 0.20 M6 0.20 M7 0.20
 # slew is repaired again after the global route's last incremental route, at
 # most UOC_GRT_SLEW_ROUNDS times (global_route_post.tcl); and the stage's
 # stock repair, which global_route_post.tcl repeats on the final routes, is
-# skipped. It is off because the ECO revision on record was built on the
-# base without it, and a base built with it needs the revision rebuilt.
+# skipped. It is off because the ECO revision built on a base with it (r40)
+# touched more cells than its 3% limit allows.
 ifeq ($(UOC_BASE_SLEW_FIX),1)
 export PRE_GLOBAL_ROUTE_TCL = $(uoc_route)/scripts/global_route_stage_pre.tcl
 export UOC_OUTPUT_REACH = 20
 export UOC_LEAF_REACH = 35
 export UOC_GRT_SLEW_ROUNDS = 3
 export SKIP_INCREMENTAL_REPAIR = 1
-# the timing ECO's round 2 (eco_timing.tcl) repairs slew on the extracted
-# parasitics first, and it runs even when the swaps meet setup and hold, so
-# that a pin over the slew limit is mended
-export UOC_ECO_SLEW_REPAIR = 1
-export UOC_ECO_SLEW_MARGIN = 10
-UOC_ECO_ROUND2_ALWAYS = 1
 # a gate's copies take their enable from buffers amid compact groups of at
 # most this many copies within this span (um, width plus height), fed from
 # the gate's enable buffer (icg_clone.tcl)
 export UOC_GATE_ENABLE_CLUSTER_SIZE = 8
 export UOC_GATE_ENABLE_CLUSTER_SPAN = 40
-# the timing ECO runs a second time where its round 2 routed (see
-# uoc-eco-timing-again)
-UOC_ECO_AGAIN = 1
 endif
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
@@ -120,6 +111,18 @@ export UOC_ECO_HOLD_MARGIN = 5
 
 # A cell slowed for hold keeps at least this much setup slack through it.
 export UOC_ECO_HOLD_SETUP_GUARD = 20
+
+# Round 2 (eco_timing.tcl) repairs slew on the extracted parasitics first,
+# and it runs even when the swaps meet setup and hold, so that a pin over
+# the slew limit is mended; the timing ECO then runs a second time where
+# its round 2 routed (uoc-eco-timing-again). These were part of the base
+# slew fix until 24 December 2026: r42, built without them, lost 13.9 ps of
+# setup in its round 2's route and kept 8 pins over the slew limit to
+# sign-off, where r37 and r40, built with them, signed off.
+export UOC_ECO_SLEW_REPAIR = 1
+export UOC_ECO_SLEW_MARGIN = 10
+UOC_ECO_ROUND2_ALWAYS = 1
+UOC_ECO_AGAIN = 1
 
 # Swaps between threshold-voltage twins first, faster ones for setup and
 # then slower ones for hold, each made on the routed database with every
@@ -178,7 +181,7 @@ ifeq ($(UOC_ECO_AGAIN),1)
 	  echo "uoc-eco-timing-again: round 2 did not route, so the timing ECO's result was timed with every wire"; \
 	fi
 else
-	@echo "uoc-eco-timing-again: off (UOC_BASE_SLEW_FIX is not 1)"
+	@echo "uoc-eco-timing-again: off (UOC_ECO_AGAIN is not 1)"
 endif
 
 # hand-off views

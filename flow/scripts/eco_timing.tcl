@@ -4,8 +4,8 @@
 # Rebuffering, buffer removal and gate cloning are left out: in a fresh
 # session the resizer builds a net's buffer tree from global routes that the
 # incremental router does not hold (RSZ-0074 on r14, and a segmentation fault
-# in the buffer removal's slew estimate). With the base slew fix, a slew
-# repair comes first (below).
+# in the buffer removal's slew estimate). In the base, a slew repair comes
+# first (below); the ECO revision leaves it out (eco/config.mk).
 set eco_database 5_4_eco_held.odb
 source [file join [file dirname [info script]] eco_load.tcl]
 report_eco "after threshold-voltage swaps"
@@ -20,7 +20,7 @@ set before [cell_states]
 set connections [net_pins]
 global_route -start_incremental
 if {[info exists ::env(UOC_ECO_SLEW_REPAIR)]} {
-  # base slew fix only (UOC_BASE_SLEW_FIX=1, flow/route.mk)
+  # the base's timing ECO only (flow/route.mk)
   # On r33 the routed extraction left one pin over the slew limit at SS
   # (place13633/A, 332.9 ps: a placement repeater's net detoured to 198 um
   # round the SRAMs), which the swaps cannot mend, so slew is repaired on
