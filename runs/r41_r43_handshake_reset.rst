@@ -1,4 +1,4 @@
-r41 to r43: the layout of the mended handshake outputs
+r41 to r46: the layout of the mended handshake outputs
 =======================================================
 
 The RTL of c946b96 holds ``pw_ready``, ``redir_valid``, ``miss_valid`` and
@@ -132,3 +132,69 @@ stopped at 03:41 on GRT-0116: the stage's timing repair (43 minutes, hold
 ending at -10.5 ps on a scan input, RSZ-0064) was followed by an incremental
 route that left congestion. The congestion map was not read in this
 session.
+
+r44 and r45: the base at 3ecf723
+--------------------------------
+
+3ecf723 gates the four outputs with the core synchronizer's second stage
+itself, so its first stage feeds one flip-flop only. r44 (``make signoff
+UOC_BASE_SLEW_FIX=1``) and r45 (``make signoff``, the committed flow) started
+side by side from empty folders at 04:05 UTC, each on 8 threads, in clean
+clones of 3ecf723. The base slew fix changes nothing before the tree stage,
+and the two placements are the same (-164.1 ps at detailed placement, on
+the redirect pre-read's path from ``u_aligner/g_read[3].read_b[184]``
+through the target check and array control to ``g_way[3].u_data_b``'s
+address, with 144 ps of slew on the address net's placement buffers).
+
+=========================================  ============================  ============================
+Figure (flow's parasitics unless marked)   r44 (base slew fix on)        r45 (committed flow)
+=========================================  ============================  ============================
+detailed placement, setup                  -164.1 ps, -6.97 ns           the same
+tree stage, setup / hold                   -26.3 / +13.8 ps,             -26.1 / +13.7 ps,
+                                           5,460 hold cells              5,480 hold cells
+global route, first estimate               -208.0 / -11.5 ps (no stage   the stage's own repair ran
+                                           repair, by the switch)        (723 endpoints, 48 min) to
+                                                                         -13.3 / +14.6 ps
+hook's slew repair                         1,480 buffers, -200.5 ps      601 buffers, -12.5 / -1.4 ps
+hook's timing repair                       -17.9 ps after it; -77.4 ps   +0.03 ps after it, 20 hold
+                                           after its incremental route   cells; -1.2 / +14.2 ps after
+                                                                         its incremental route
+slew rounds (switch only)                  9 pins, then 0; -62.7 /      n/a; no pin over at the
+                                           +9.2 ps                       estimate
+global route, overflow / wire              0 / n/a                       0 / 944,398 um
+=========================================  ============================  ============================
+
+r44 was stopped at 07:09 in its detailed route: at -62.7 ps on the global
+routes, the swaps of the timing ECO (r42: +6 ps; r45: +45 ps) were not
+expected to close it. The same signal stopped r45's detailed route, since
+both runs had been started from one shell and shared its process group.
+r45 was started again from its saved global route at 07:39 (``make route
+eco-timing final views``, then the base's checks and the ECO revision), on
+the same 8 threads.
+
+r45's detailed route took 63 minutes and ended with no violation (812,514
+um of wire). On its extraction the timing ECO read -52.43 ps of setup (37
+endpoints, -0.37 ns) and +2.41 ps of hold: the routed wires of the SRAM
+address nets and the gate copies' enables are slower than their global
+estimates, where r42 lost 18 ps from its last global route. 87
+threshold-voltage swaps took setup to -7.73 ps (4 endpoints, the address
+pins of ``g_way[3].u_data_a``); hold needed no cell. Round 2 then sized 1
+cell and routed 14 nets again, with +10.33 ps of setup and +5.02 ps of
+hold on their estimates. Its route was running when the machine was shut
+down at about 09:15 UTC, and r45's folder under ``/var/cache`` did not
+survive the restart, so r45 has no figure after round 2's repair and no
+sign-off.
+
+With the base slew fix off, nothing times round 2's route before the final
+stage, where r42 lost 13.9 ps. 85132b4 therefore runs round 2 with its slew
+repair and the timing ECO's second pass in every base, and leaves the rest
+of the switch off.
+
+r46: the base at 3ecf723 with the timing ECO of 85132b4
+-------------------------------------------------------
+
+r46 is ``make signoff`` from an empty folder in a clean clone of 7764b4d
+(whose flow and RTL are those of 3ecf723), started at 09:21 UTC on 8
+threads. Its clone was advanced to 85132b4 at 09:35, during synthesis;
+that commit changes only the timing ECO's settings, which the run reads
+after its detailed route.

@@ -99,6 +99,12 @@ r42  b56cd0d  timing ECO swaps            -13.1     -0.05     -2.1       0      
 r42  b56cd0d  timing ECO round 2, final   -26.9     -0.15     -2.4       0          0    n/a    n/a
 r43  b56cd0d  clock tree and repair       -55.2     n/a       +11.4      n/a        n/a  n/a    n/a
 r43  b56cd0d  global route, GRT-0116      n/a       n/a       -10.5      left       n/a  n/a    n/a
+r44  3ecf723  detailed placement          -164.1    -6.97     n/a        n/a        n/a  n/a    n/a
+r44  3ecf723  global route, slew rounds   -62.7     n/a       +9.2       0          n/a  n/a    n/a
+r45  3ecf723  clock tree and repair       -26.1     n/a       +13.7      n/a        n/a  n/a    n/a
+r45  3ecf723  global route and repair     -1.2      n/a       +14.2      0          n/a  n/a    n/a
+r45  3ecf723  detailed route, extracted   -52.4     -0.37     +2.4       0          0    n/a    n/a
+r45  3ecf723  timing ECO swaps, lost      -7.7      n/a       n/a        0          0    n/a    n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run of each configuration are
@@ -144,5 +150,6 @@ the timing ECO's second pass that r37 added, and the ECO revision on
 r35's base, r38, which failed on the 3% limit and slew after its routes had
 lost their guides; r39 was stopped by a restart of the machine), and r40
 (both revisions with the fix on, from one ``make signoff`` from an empty
-folder, with the ECO routes' guides kept), and r41 to r43 (the base on the
-RTL whose handshake outputs fall at the assertion of ``rst_n``).
+folder, with the ECO routes' guides kept), and r41 to r46 (the base on the
+RTL whose handshake outputs fall at the assertion of ``rst_n``; r45's
+folder was lost with a restart of the machine).
