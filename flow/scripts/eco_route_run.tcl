@@ -48,8 +48,29 @@ if {$fresh} {
   global_route -congestion_iterations 30 -verbose \
     -critical_nets_percentage $critical -resistance_aware
 }
-eco_route $::env(REPORTS_DIR)/${stem}_drc.rpt $::env(LOG_DIR)/${stem}_route.log 0
+set drc_report $::env(REPORTS_DIR)/${stem}_drc.rpt
+eco_route $drc_report $::env(LOG_DIR)/${stem}_route.log 0
 check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+
+# A route that is not the loop's last attempt (UOC_ROUTE_LAST_ATTEMPT,
+# eco_route_loop.sh) fails when it ends with violations, and the loop then
+# routes every signal net again. On r46 the timing ECO's round 2 routed
+# 1,705 nets around its 7 slew buffers, 3 resized cells and 1 hold buffer;
+# its violations fell to 4 by the 7th iteration and rose to a few hundred
+# by the 64th, and that database went on to the final stage. The last
+# attempt's database goes on as before, and sign-off reads its violations.
+set violations 0
+set report [open $drc_report]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+}
+close $report
+puts "eco_route_run: $violations routing violations left"
+if {$violations > 0 && !([info exists ::env(UOC_ROUTE_LAST_ATTEMPT)] && $::env(UOC_ROUTE_LAST_ATTEMPT))} {
+  utl::error FLW 127 "$violations routing violations are left after the ECO's route"
+}
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
