@@ -1,4 +1,4 @@
-r41 to r46: the layout of the mended handshake outputs
+r41 to r47: the layout of the mended handshake outputs
 =======================================================
 
 The RTL of c946b96 holds ``pw_ready``, ``redir_valid``, ``miss_valid`` and
@@ -198,3 +198,38 @@ r46 is ``make signoff`` from an empty folder in a clean clone of 7764b4d
 threads. Its clone was advanced to 85132b4 at 09:35, during synthesis;
 that commit changes only the timing ECO's settings, which the run reads
 after its detailed route.
+
+r46 repeated r45 exactly as far as r45 had come: -164.12 ps at detailed
+placement, -26.13 / +13.68 ps and 5,480 hold cells after the tree stage,
+-1.21 / +14.22 ps and 944,398 um after the global route (11:47), no
+violation after the detailed route (12:50), and in the timing ECO -52.43 /
++2.41 ps (-0.37 ns) on the routed extraction and -7.73 ps after the same 87
+threshold-voltage swaps.
+
+Its round 2, now with the slew repair, put 7 buffers on the 7 nets over the
+slew limit on the extraction, resized 3 cells for setup and added 1 hold
+buffer: +0.13 / +5.02 ps and no pin over the slew limit on the changed
+nets' estimates. The route that followed took 66 nets with 436 pins and the
+1,639 nets whose wires lay over those pins (1,705 nets). Its violations fell
+to 4 by the 7th iteration, rose from the 34th, and the route ended after 49
+minutes with 285 (end-of-line keep-out, end-of-line and spacing on M2 to
+M4, and shorts). The flow took that database on as the routed result and
+started the timing ECO's second pass on it. r46 was stopped at 14:13,
+because a base with 285 routing violations cannot pass sign-off, and it has
+no final stage, views or sign-off.
+
+113f491 makes a route of the changed nets that ends with violations a
+failed attempt (FLW-0127), after which the loop routes every signal net
+again, as it does after DRT-1231.
+
+r47: r46's routed database on the flow of 113f491
+-------------------------------------------------
+
+r47 runs ``make eco-timing final views``, then the base's checks and the
+ECO revision, in a clean clone of 113f491 from 14:04 UTC, on 8 threads. Its
+folder is a copy of r46's up to the detailed route, whose routed database
+has r46's MD5 sum (1a8517ab...). The clone's files were dated back to 09:00
+so that make does not build the stages before the timing ECO again; their
+content is that of 7764b4d except for the two commits above, which act only
+from the timing ECO on. r47 had not ended its round 2's first route when
+this record was written.

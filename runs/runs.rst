@@ -105,6 +105,8 @@ r45  3ecf723  clock tree and repair       -26.1     n/a       +13.7      n/a    
 r45  3ecf723  global route and repair     -1.2      n/a       +14.2      0          n/a  n/a    n/a
 r45  3ecf723  detailed route, extracted   -52.4     -0.37     +2.4       0          0    n/a    n/a
 r45  3ecf723  timing ECO swaps, lost      -7.7      n/a       n/a        0          0    n/a    n/a
+r46  85132b4  timing ECO swaps            -7.7      n/a       +2.4       0          0    n/a    n/a
+r46  85132b4  timing ECO round 2 route    n/a       n/a       n/a        0          285  n/a    n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run of each configuration are
@@ -150,6 +152,6 @@ the timing ECO's second pass that r37 added, and the ECO revision on
 r35's base, r38, which failed on the 3% limit and slew after its routes had
 lost their guides; r39 was stopped by a restart of the machine), and r40
 (both revisions with the fix on, from one ``make signoff`` from an empty
-folder, with the ECO routes' guides kept), and r41 to r46 (the base on the
+folder, with the ECO routes' guides kept), and r41 to r47 (the base on the
 RTL whose handshake outputs fall at the assertion of ``rst_n``; r45's
 folder was lost with a restart of the machine).
