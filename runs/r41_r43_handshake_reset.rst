@@ -231,5 +231,9 @@ folder is a copy of r46's up to the detailed route, whose routed database
 has r46's MD5 sum (1a8517ab...). The clone's files were dated back to 09:00
 so that make does not build the stages before the timing ECO again; their
 content is that of 7764b4d except for the two commits above, which act only
-from the timing ECO on. r47 had not ended its round 2's first route when
-this record was written.
+from the timing ECO on. Its timing ECO gave r46's figures line for line up
+to round 2's repair, and its route of the same 1,705 nets gave r46's counts
+after the first two iterations (13,641 and 409 violations), more slowly
+(15 minutes for the second, against 10). r47 had not ended that route at
+14:55 UTC, when this record was written, so the whole-block attempt that
+113f491 adds has not yet been seen to run.
