@@ -23,6 +23,7 @@ eco-timing:
 	$(orfs) route
 	$(orfs) uoc-eco-timing
 	$(orfs) uoc-eco-timing-again
+	$(orfs) uoc-eco-skew
 
 final:
 	$(orfs) finish

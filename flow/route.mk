@@ -184,6 +184,28 @@ else
 	@echo "uoc-eco-timing-again: off (UOC_ECO_AGAIN is not 1)"
 endif
 
+# clock skew ECO (eco_skew.tcl), after the timing ECO: slower twins of the
+# clock cells that drive the core clock's earliest sinks, made with every
+# wire kept. r47's base signed off with 89 ps by the project's own measure
+# (check/clock_targets.tcl) and 81 ps by sign-off's figure, against the
+# 80 ps target. The stage aims 2 ps under the target, since sign-off's
+# parasitics are its own. On r47 it swapped 22 cells (3 leaf buffers and 19
+# clock-gate copies, all SLVT to RVT) and came to 78.9 ps, setup and hold
+# unchanged: the last early sinks hang on a clock gate whose enable path
+# missed setup by 31.7 ps with the slower twin, so it was left as it was.
+export UOC_SKEW_TARGET_PS = 78
+.PHONY: uoc-eco-skew
+uoc-eco-skew:
+	mkdir -p $(LOG_DIR)
+	UOC_EXTRACT_ODB=$(RESULTS_DIR)/5_route.odb UOC_EXTRACT_SPEF=$(RESULTS_DIR)/5_5_skew_before.spef \
+	  $(OPENROAD_CMD) $(uoc_route)/scripts/extract.tcl > $(LOG_DIR)/5_5_skew_extract.log 2>&1
+	$(UOC_ECO_CORNERS) $(OPENROAD_CMD) $(uoc_route)/scripts/eco_skew.tcl > $(LOG_DIR)/5_5_skew.log 2>&1
+	grep '^eco_skew:' $(LOG_DIR)/5_5_skew.log
+	UOC_APPLY_IN=5_route.odb UOC_APPLY_SWAPS=5_5_skew_swaps.tsv UOC_APPLY_OUT=5_5_skew.odb \
+	  $(UOC_ECO_CORNERS) $(OPENROAD_CMD) $(uoc_route)/scripts/eco_apply.tcl > $(LOG_DIR)/5_5_skew_apply.log 2>&1
+	grep '^eco_apply:' $(LOG_DIR)/5_5_skew_apply.log
+	cp $(RESULTS_DIR)/5_5_skew.odb $(RESULTS_DIR)/5_route.odb
+
 # hand-off views
 UOC_VIEWS ?= $(WORK_HOME)/views
 .PHONY: uoc-views
