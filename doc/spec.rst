@@ -861,7 +861,10 @@ clocks more than 40 ps ahead of the mean gets a buffer in front of its clock
 pin. The scan chains are then reordered so that the flops of one clock net
 follow each other, which leaves about one hold path between clock nets for
 each net a chain visits. Flops are LVT, and SLVT cells are kept under 35% of
-all cells.
+all cells. After the timing ECO on the routed database, a clock buffer or
+gate copy that drives a register or SRAM clock pin more than 78 ps before
+the latest sink gets its RVT twin, and then its LVT twin, where that costs
+no setup, hold or clock slew; the twins keep every wire.
 
 The SRAM inputs need 50 ps of hold at every corner, plus 10 ps of uncertainty.
 Write data reaches the four ways' SRAMs from one register per bit (up to 768

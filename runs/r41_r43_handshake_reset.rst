@@ -234,6 +234,140 @@ content is that of 7764b4d except for the two commits above, which act only
 from the timing ECO on. Its timing ECO gave r46's figures line for line up
 to round 2's repair, and its route of the same 1,705 nets gave r46's counts
 after the first two iterations (13,641 and 409 violations), more slowly
-(15 minutes for the second, against 10). r47 had not ended that route at
-14:55 UTC, when this record was written, so the whole-block attempt that
-113f491 adds has not yet been seen to run.
+(15 minutes for the second, against 10).
+
+The machine was restarted at about 15:26 UTC, in that route, and r47's
+folder under ``/var/cache`` survived; its clone did not. A new clone of
+050beb2 (113f491 and two records) was made at the same path with its files
+dated back to 09:00, and ``/work/r47-resume.sh`` (not committed) went on
+from round 2's saved ``5_4_eco_sized.odb`` at 15:27: the route loop of
+``uoc-eco-timing`` run on its own through ``make --eval``, with
+``UOC_ROUTE_WHOLE=1``, then ``uoc-eco-timing-again``, ``make final views``
+and ``make -j 2 signoff-base-checks signoff-eco``. ``UOC_ROUTE_WHOLE=1``
+skips the first attempt, the route of the 1,705 nets that r46 had ended
+with 285 violations from the same database; the second attempt of the
+committed loop reads only the sized database, the list ``*`` and
+``UOC_ROUTE_LAST_ATTEMPT=1``, as this one did, so its inputs are those of
+113f491's second attempt.
+
+r47's figures from there on, on 8 threads:
+
+=========================================  ============================
+Step                                       r47
+=========================================  ============================
+round 2's route, whole block               61,906 nets without wires,
+                                           26,994 violations after the
+                                           first iteration, 0 after the
+                                           7th (78 minutes, to 16:54)
+timing ECO, second pass, extracted         -2.69 / +5.78 ps (-6.15 ps of
+                                           TNS), one endpoint pair at
+                                           ``g_way[3].u_data_a``'s address
+2 threshold-voltage swaps                  -1.68 ps (``addr_in[1]``)
+its round 2                                1 slew buffer and 1 pin swap:
+                                           +11.22 / +5.78 ps on the
+                                           changed nets' estimates
+its route                                  8 nets with 18 pins and 100
+                                           nets over them; 1,029
+                                           violations after the first
+                                           iteration, 0 after the 3rd
+                                           (23 minutes of detailed
+                                           route, ended 17:42)
+final stage (flow's constraints)           +2.19 ps at SS, hold +1.27 ps
+                                           at FF, no pin over the slew
+                                           limit
+=========================================  ============================
+
+The base's own checks on that database: utilization 56.5% (fails, 52 to
+56%), SLVT share 18.5% (11,169 of 60,224 cells), scan shift through all 17
+chains, view check 0 failures of 2,676 figures at SS and at FF (the
+altered Liberty failed as it must), 7,907 hold cells, and the clock
+targets: insertion 333 ps, skew 89 ps, over the 80 ps target (fails).
+``signoff run signoff/uoc.toml --record`` gave::
+
+    SIGNOFF PASS uoc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +2.191 ps, hold +3.515 ps, clock slew 50.3 ps at TT, port skew
+33.2 ps at SS and sign-off's clock skew figure 81.1 ps (a figure that it
+records and does not judge). So the base passed sign-off and missed the
+skew target by the project's measure and by sign-off's figure.
+
+The final stage and the views ran from 17:42 to 18:01. The ECO revision
+started on that base at 18:01; it was stopped at 18:49 in its first
+whole-block route, since the base was to change.
+
+The clock skew ECO
+------------------
+
+The 72 sinks that arrived more than 80 ps before the latest (332.8 ps at
+``u_aligner/g_read[1].read_a[201]``) hang on 3 leaf buffers of the register
+tree and on 14 clock-gate copies, all SLVT. A trial on the final database, with those 17 cells
+given their RVT or LVT twins, read 78.8 ps (RVT) and 78.9 ps (LVT) with
+setup unchanged at SS. fc7d867 makes this a stage after the timing ECO
+(``uoc-eco-skew``, ``eco_skew.tcl``): the clock cells of the sinks more
+than 78 ps before the latest get their next slower twin one at a time, on
+the routed extraction at all three corners with every wire kept, and a swap
+is undone when it makes its own sink the latest, costs setup below 0 or
+hold below 5 ps, or gives a slew above the worst that a sink of the clock
+had before (62.1 ps at SS).
+
+A first version of the script compared slack in seconds against limits in
+picoseconds and a slew limit of 55 ps at SS that undid the swap of
+``clkbuf_leaf_20_clk_regs`` (61.2 ps); it stopped at 85.3 ps, and the
+final stage that had started on it was stopped and its database put back.
+The committed version gave, on r47's routed database::
+
+    eco_skew: before: skew 89.0 ps (earliest 243.8, latest 332.8), setup 2.19 ps, hold 5.78 ps
+    eco_skew: round 1, u_aligner/g_read\[2\].u_gate_b/u_icg_copy13 ICGx4_ASAP7_75t_SL -> ICGx4_ASAP7_75t_R undone: setup -31.68 ps
+    eco_skew: after round 1: skew 78.9 ps (earliest 253.9, latest 332.8), setup 2.19 ps, hold 5.78 ps
+    eco_skew: 22 clock cells swapped, skew 78.9 ps against a target of 78 ps
+    eco_apply: 22 cells swapped, 0 nets without wires
+
+22 cells (3 leaf buffers and 19 gate copies, SLVT to RVT). It stops at
+78.9 ps rather than its 78 ps aim because the earliest remaining sinks
+hang on a gate copy whose enable path then misses setup by 31.7 ps.
+
+The final stage, views, the base's own checks and sign-off then ran again
+on the swapped database (19:10 to 20:09 UTC); the ECO revision started
+beside the checks at 19:30, on 12 threads.
+
+=========================================  ============================
+Figure (sign-off unless marked)            r47 after the skew ECO
+=========================================  ============================
+setup at SS                                +2.191 ps (``read_b[177]`` to
+                                           ``g_way[3].u_data_a``
+                                           ``addr_in[1]``)
+hold at FF / TT / SS                       +3.511 / +9.257 / +16.217 ps
+                                           (``scan_in[10]`` to a read
+                                           register's SI)
+clock skew, own check at SS                79 ps (253.9 to 332.8 ps)
+sign-off's clock skew figure               72.2 ps
+insertion delay, own check                 333 ps
+port skew at SS                            32.8 ps (limit 58.8)
+clock slew at TT                           50.3 ps (limit 60)
+signal slew                                0 pins over; worst 280.3 ps
+                                           at SS
+SLVT share (own check)                     18.5% (11,147 of 60,224)
+utilization (own check)                    56.5% (fails, 52 to 56%)
+view check (own check)                     0 of 2,676 figures outside,
+                                           at SS and at FF
+scan shift (own check)                     17 chains pass
+wire / vias                                810,836 um / 698,422
+power / IR drop                            54.95 mW at TT / 0.59% (VDD)
+DRC / LVS / routing                        pass (0 violations)
+=========================================  ============================
+
+``signoff run signoff/uoc.toml --record`` gave::
+
+    SIGNOFF PASS uoc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote the base's rows of ``runs/signoff.csv``. ``make
+signoff-base-checks`` failed on utilization alone. The layout picture of
+the README is this final database.
+
+r47 was built in pieces: r46's stages to the detailed route (7764b4d,
+advanced to 85132b4), its timing ECO resumed on 113f491 after a restart,
+and the skew stage of fc7d867 run on its result. One ``make signoff`` from
+an empty folder at fc7d867 has not been run. By the reasoning above, its
+round-2 route would first spend about 49 minutes on the 1,705 nets and then
+route the whole block from r47's inputs; that is reasoned from the scripts,
+not seen.

@@ -107,13 +107,17 @@ r45  3ecf723  detailed route, extracted   -52.4     -0.37     +2.4       0      
 r45  3ecf723  timing ECO swaps, lost      -7.7      n/a       n/a        0          0    n/a    n/a
 r46  85132b4  timing ECO swaps            -7.7      n/a       +2.4       0          0    n/a    n/a
 r46  85132b4  timing ECO round 2 route    n/a       n/a       n/a        0          285  n/a    n/a
+r47  113f491  round 2 route, whole block  n/a       n/a       n/a        0          0    n/a    n/a
+r47  113f491  timing ECO pass 2 swaps     -1.7      -0.00     +5.8       0          0    n/a    n/a
+r47  113f491  final stage, signed off     +2.2      0.00      +3.5       0          0    60224  n/a
+r47  fc7d867  clock skew ECO, signed off  +2.2      0.00      +3.5       0          0    60224  n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run of each configuration are
 kept in ``signoff.csv``, which ``signoff run ... --record`` writes: rows
-``uoc`` from ``signoff/uoc.toml`` on run r19's final database after the
-timing ECO (work folder r19, SIGNOFF PASS; r21 rebuilt the same database),
-rows ``uoc_eco`` from ``signoff/uoc_eco.toml`` on run r25's final database
+``uoc`` from ``signoff/uoc.toml`` on run r47's final database after the
+clock skew ECO (work folder r47, SIGNOFF PASS, RTL 3ecf723; release 1.0's
+rows were those of r19), rows ``uoc_eco`` from ``signoff/uoc_eco.toml`` on run r25's final database
 (work folder r25, SIGNOFF PASS).
 
 Cells are standard cells of the synthesized netlist (r01, r02, r04) or of the
@@ -154,4 +158,5 @@ lost their guides; r39 was stopped by a restart of the machine), and r40
 (both revisions with the fix on, from one ``make signoff`` from an empty
 folder, with the ECO routes' guides kept), and r41 to r47 (the base on the
 RTL whose handshake outputs fall at the assertion of ``rst_n``; r45's
-folder was lost with a restart of the machine).
+folder was lost with a restart of the machine, and r47 is the base signed
+off on it, with the clock skew ECO).

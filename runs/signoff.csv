@@ -5,19 +5,19 @@ uoc,bench_cycles,3707
 uoc,bench_hit_latency_max,6
 uoc,bench_hit_uops_per_kcycle,6000
 uoc,bench_redirect_latency_max,4
-uoc,cell_area_um2,8657.59
+uoc,cell_area_um2,8729.63
 uoc,core_area_um2,40490.6
 uoc,die_area_um2,42296.2
-uoc,excepted_endpoints,336
-uoc,exceptions,18
-uoc,hold_slack_ns,0.006248
+uoc,excepted_endpoints,31716
+uoc,exceptions,19
+uoc,hold_slack_ns,0.003511
 uoc,max_delays_ns,11.176
 uoc,period_ns,1.176
-uoc,power_mw,55.0426
-uoc,setup_slack_ns,0.002616
-uoc,synth_cells,47365
-uoc,timed_endpoints,46299
-uoc,wire_length_um,792812
+uoc,power_mw,54.9472
+uoc,setup_slack_ns,0.002191
+uoc,synth_cells,47300
+uoc,timed_endpoints,56811
+uoc,wire_length_um,810836
 uoc_eco,bench_activity_from_ns,2497
 uoc_eco,bench_activity_to_ns,4261
 uoc_eco,bench_cycles,3707
