@@ -676,9 +676,9 @@ Wrappers
 Wrapper                Cell                               Behaviour
 =====================  =================================  ==================================================
 ``uoc_reset_sync``     two ``DFFASRHQNx1_ASAP7_75t_L``    released at the second edge, raw port in
-                                                          ``scan_mode``; the core's has a copy of
-                                                          the second stage, never bypassed, for
-                                                          the handshake outputs
+                                                          ``scan_mode``; the core's second stage,
+                                                          ahead of the bypass, also gates the
+                                                          handshake outputs
 ``uoc_clock_gate``     ``ICGx1_ASAP7_75t_L``              ``CLK``, ``ENA``, ``SE`` and ``GCLK``, with ``SE``
                                                           driven by ``scan_en``
 ``uoc_sram``           ``fakeram7_64x256``                chip enable held low in ``scan_mode``
@@ -693,7 +693,7 @@ in reset without an inverter.
 Scan
 ----
 
-Every register is a scan flop (``SDFH``) except the five flops of the two
+Every register is a scan flop (``SDFH``) except the four flops of the two
 reset synchronizers. These are left out of the chains on purpose. They are
 asynchronous-reset cells with no scan twin, and in ``scan_mode`` the raw reset
 port drives the reset net past them, so their state never reaches a scan
