@@ -371,3 +371,105 @@ an empty folder at fc7d867 has not been run. By the reasoning above, its
 round-2 route would first spend about 49 minutes on the 1,705 nets and then
 route the whole block from r47's inputs; that is reasoned from the scripts,
 not seen.
+
+r47's ECO revision
+------------------
+
+The revision started at 19:30 UTC on r47's final base (after the skew ECO),
+on 12 threads, with ``make signoff-eco`` in the r47 clone. ``eco.tcl``
+gave::
+
+    eco: 545 uq_ pins on M5 move east by 127.296 um
+    eco: 545 uq_ port buffers move to the first row under their pins
+    eco: 1553 cells added, moved or resized, 0 removed
+    eco: 2048 nets lose their wires
+
+The session ended in the fresh global route of its first whole-block route,
+which stopped the run. The saved ``5_eco_sized.odb`` survived in
+``/var/cache/uoc-r47``; the clone did not. At 21:12 UTC on 24 December a new
+clone at the same path (cb3bee8, whose ``eco`` and ``flow`` files are those
+of fc7d867), with its files dated back, resumed from that database: an
+uncommitted script ran the route command of the ``uoc-eco`` recipe that
+follows ``eco.tcl``, the recipe's report, and then the rest of ``make
+eco`` in order, one ORFS call a stage. CI ran beside it for its first 23
+minutes.
+
+=========================================  ============================
+Stage                                      r47, ECO revision
+=========================================  ============================
+first whole-block route                    fresh global route 52 min, 0
+                                           overflow, 1,030,288 um;
+                                           detailed route 74 min, 0
+                                           violations
+its extraction (``eco_report.tcl``, SS)    -11.21 / +2.66 ps, TNS
+                                           -43.7 ps; ``uq_`` outputs
+                                           -4.4 ps (1 of 544), ``pw_``
+                                           inputs +38.2 ps, ``redir_``
+                                           outputs +88.7 ps (r40:
+                                           -38.16 / -2.54 ps)
+first slew repair                          365 slew misses, 254 nets
+                                           listed, 255 repeaters and
+                                           ``ring_data_out``'s buffer
+                                           moved 127.8 um to its pin
+                                           (r40: 287 repeaters); its
+                                           whole-block route 63 min, 0
+                                           violations
+timing ECO                                 -3.94 / +3.70 ps; 2 swaps
+                                           (two ``AND2x2`` of the line
+                                           builder, RVT to SLVT):
+                                           +0.35 ps; no cell for the 3
+                                           hold endpoints under the
+                                           margin; no round 2
+second slew repair                         15 slew misses, 24 nets, 24
+                                           repeaters; its whole-block
+                                           route 64 min, 0 violations
+timing ECO, second time                    -32.55 / +3.25 ps; 23 swaps
+                                           (21 in the window queue, 2
+                                           in the array control, all to
+                                           SLVT): +9.05 ps;
+                                           no cell for the 3 hold
+                                           endpoints under the margin
+=========================================  ============================
+
+The second timing ECO found -32.6 ps where the first had found -3.9 ps.
+The second whole-block route moved internal paths by some tens of
+picoseconds, as it did on r40. Here 23 swaps were enough to mend that.
+
+The slew swaps found 1 pin over the limit and gave its driver
+(``place13381``, ``BUFx3``) its SLVT twin, which left none. The final
+stage and the GDS followed. Then
+came the revision's checks and ``signoff run signoff/uoc_eco.toml
+--record``, side by side as ``make signoff-eco`` orders them, from a second
+uncommitted script in the same clone.
+
+The revision's own checks, on its final database:
+
+=========================================  ============================
+Own check                                  r47, ECO revision
+=========================================  ============================
+cells touched (``make eco-count``)         1,858 of 65,796 base cells
+                                           (2.82%, limit 1,973): pass;
+                                           fails on the 4% copy, as it
+                                           must
+placement targets                          ``uq_`` pins on the east
+                                           half; utilization 56.9%
+                                           (fails, 52 to 56%)
+SLVT share                                 18.3% (11,173 of 61,143)
+scan shift                                 17 chains pass
+clock targets                              skew 81 ps (fails, 80 ps);
+                                           insertion 337 ps
+view check                                 0 of 2,676 figures outside,
+                                           at SS and at FF; fails on
+                                           the altered slow model
+=========================================  ============================
+
+The clock tree is the base's, cell for cell (sign-off's ``frozen`` group
+passed), and the base measured 79 ps. The revision's extraction puts the
+latest sink 4 ps later (insertion 337 ps against 333 ps), so skew rises by
+2 ps. The cause has not been read. The three whole-block routes placed
+every signal wire again beside the kept clock wires, and the revision
+cannot change the tree, so the skew ECO does not run there.
+
+At 03:02 UTC sign-off had passed 24 groups, among them slack, electrical,
+frozen, equiv, gatesim, lvs, drc, ir, power and routing, and had not ended. Its
+verdict is not in this record.

@@ -111,6 +111,9 @@ r47  113f491  round 2 route, whole block  n/a       n/a       n/a        0      
 r47  113f491  timing ECO pass 2 swaps     -1.7      -0.00     +5.8       0          0    n/a    n/a
 r47  113f491  final stage, signed off     +2.2      0.00      +3.5       0          0    60224  n/a
 r47  fc7d867  clock skew ECO, signed off  +2.2      0.00      +3.5       0          0    60224  n/a
+r47  fc7d867  ECO rev. first route, ext.  -11.2     -0.04     +2.7       0          0    n/a    n/a
+r47  fc7d867  ECO rev. timing ECO swaps   +0.4      n/a       +3.7       0          0    n/a    n/a
+r47  fc7d867  ECO rev. 2nd timing ECO     +9.1      n/a       +3.3       0          0    n/a    n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run of each configuration are
@@ -159,4 +162,5 @@ lost their guides; r39 was stopped by a restart of the machine), and r40
 folder, with the ECO routes' guides kept), and r41 to r47 (the base on the
 RTL whose handshake outputs fall at the assertion of ``rst_n``; r45's
 folder was lost with a restart of the machine, and r47 is the base signed
-off on it, with the clock skew ECO).
+off on it, with the clock skew ECO, and the ECO revision on r47's base
+resumed after a session's end).
