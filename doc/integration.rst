@@ -260,7 +260,8 @@ Known limitations
   handshake outputs high until the first ``clk`` edge after the assertion
   of ``rst_n``. The base on the mended RTL (run r47) passes sign-off and
   the view check at SS and FF, with utilization 56.5% against 56%; its
-  ECO revision is built, and its sign-off is not yet recorded.
+  ECO revision (run r47) passes sign-off too, with 1,858 cells touched
+  (2.82%), utilization 56.9% and the own skew check at 81 ps against 80 ps.
 * Both revisions of release 1.0 pass sign-off (the base on run r19, and r21
   from one ``make signoff``; the ECO revision on run r25), but two of the project's
   own checks miss: utilization is 56.4% in the base and 56.7% in the ECO

@@ -470,6 +470,10 @@ latest sink 4 ps later (insertion 337 ps against 333 ps), so skew rises by
 every signal wire again beside the kept clock wires, and the revision
 cannot change the tree, so the skew ECO does not run there.
 
-At 03:02 UTC sign-off had passed 24 groups, among them slack, electrical,
-frozen, equiv, gatesim, lvs, drc, ir, power and routing, and had not ended. Its
-verdict is not in this record.
+``signoff run signoff/uoc_eco.toml --record`` ended at 03:05 UTC on 25
+December::
+
+    SIGNOFF PASS uoc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and wrote the ``uoc_eco`` rows of ``runs/signoff.csv``. ``make -k -j 4``
+of the checks failed on the two own checks above.

@@ -114,14 +114,15 @@ r47  fc7d867  clock skew ECO, signed off  +2.2      0.00      +3.5       0      
 r47  fc7d867  ECO rev. first route, ext.  -11.2     -0.04     +2.7       0          0    n/a    n/a
 r47  fc7d867  ECO rev. timing ECO swaps   +0.4      n/a       +3.7       0          0    n/a    n/a
 r47  fc7d867  ECO rev. 2nd timing ECO     +9.1      n/a       +3.3       0          0    n/a    n/a
+r47  fc7d867  ECO rev. final, signed off  +9.0      0.00      +3.2       0          0    61143  n/a
 ===  =======  ==========================  ========  ========  =========  =========  ===  =====  ===========================
 
 The main figures of the last whole sign-off run of each configuration are
 kept in ``signoff.csv``, which ``signoff run ... --record`` writes: rows
 ``uoc`` from ``signoff/uoc.toml`` on run r47's final database after the
 clock skew ECO (work folder r47, SIGNOFF PASS, RTL 3ecf723; release 1.0's
-rows were those of r19), rows ``uoc_eco`` from ``signoff/uoc_eco.toml`` on run r25's final database
-(work folder r25, SIGNOFF PASS).
+rows were those of r19), rows ``uoc_eco`` from ``signoff/uoc_eco.toml`` on run r47's ECO revision
+(work folder r47, SIGNOFF PASS; release 1.0's were those of r25).
 
 Cells are standard cells of the synthesized netlist (r01, r02, r04) or of the
 placed design without taps (r03). Slack of r01 is the floorplan-stage

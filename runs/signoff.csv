@@ -24,16 +24,16 @@ uoc_eco,bench_cycles,3707
 uoc_eco,bench_hit_latency_max,6
 uoc_eco,bench_hit_uops_per_kcycle,6000
 uoc_eco,bench_redirect_latency_max,4
-uoc_eco,cell_area_um2,8784.58
+uoc_eco,cell_area_um2,8853.08
 uoc_eco,core_area_um2,40490.6
 uoc_eco,die_area_um2,42296.2
-uoc_eco,excepted_endpoints,336
-uoc_eco,exceptions,18
-uoc_eco,hold_slack_ns,0.004636
+uoc_eco,excepted_endpoints,31716
+uoc_eco,exceptions,19
+uoc_eco,hold_slack_ns,0.003249
 uoc_eco,max_delays_ns,11.176
 uoc_eco,period_ns,1.176
-uoc_eco,power_mw,56.3248
-uoc_eco,setup_slack_ns,0.002625
-uoc_eco,synth_cells,47365
-uoc_eco,timed_endpoints,46299
-uoc_eco,wire_length_um,895661
+uoc_eco,power_mw,56.0947
+uoc_eco,setup_slack_ns,0.009045
+uoc_eco,synth_cells,47300
+uoc_eco,timed_endpoints,56811
+uoc_eco,wire_length_um,908200
